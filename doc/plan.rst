@@ -1,0 +1,359 @@
+Cattolica-DBBC channel bank
+===========================
+
+The channel bank is the digital baseband converter of the VLBI backend
+chip. It takes four complex IF streams of 120 Msps from the ADC capture
+block, splits each into eight 15 MHz subbands, tunes ``TUNERS`` channels of
+7.5 MHz out of each IF, requantizes them to two bits, packs every channel
+into 1 KB blocks and sends the blocks, with their time stamps and the
+statistics, to the formatter on one 32-bit AXI4-Stream. It is built on IHP
+SG13G2 with the approved subset of the standard cells, in two levels: the
+IF partition ``dbbc_if``, hardened once and placed four times (``u_if0`` to
+``u_if3``), and the top ``dbbc_bank``, which holds the sixteen SRAMs.
+
+Ports, registers and packet formats are in :doc:`interface`. This document
+gives the function, the numbers that verification needs, the floorplan and
+the clocking.
+
+Parameters
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Value
+     - Meaning
+   * - ``TUNERS``
+     - 4 (3 to 5 allowed)
+     - tuner channels per IF
+   * - channels
+     - 4 x ``TUNERS`` = 16
+     - one SRAM and one packer each
+   * - ``smp_clk``
+     - 120 MHz (8.333 ns)
+     - sample clock, one sample per IF per cycle
+   * - ``lnk_clk``
+     - 62.5 MHz (16.0 ns)
+     - configuration link clock, asynchronous to ``smp_clk``
+
+Signal processing
+-----------------
+
+All arithmetic is two's complement integer arithmetic. ``floor(a / 2^k)`` is
+an arithmetic shift right. ``sat(v, w)`` limits ``v`` to the range of a
+``w``-bit signed word, ``[-2^(w-1), 2^(w-1) - 1]``. The reference model in
+``model/`` computes exactly these formulas, and the RTL must match it bit
+for bit.
+
+Frames and markers
+~~~~~~~~~~~~~~~~~~
+
+A frame is eight consecutive input samples of one IF. The sample that
+carries an epoch marker starts frame 0 and has branch index 0. Frames are
+numbered ``m = 0, 1, 2, ...`` from the last restart, and the sample of
+frame ``m`` with branch index ``b`` is ``x[8m + b]``, counted from the
+marked sample. Samples before the marked sample keep their place in the
+input stream (``x[-1]`` is the sample before it).
+
+* The first marker after a sample-domain reset is a restart.
+* A later marker whose sample has branch index 0 of an even frame, so a
+  multiple of 16 samples after the last restart, is on phase. It ends an
+  epoch and starts the next one without disturbing the frame.
+* A later marker at any other place is off phase. It is a restart, and it
+  is counted as a phase error.
+
+A restart makes the marked sample branch 0 of frame 0, clears the halfband
+delay lines of every tuner to zero, sets every NCO phase to zero, and drops
+the statistics of the epoch that it cuts short (no snapshot is taken, see
+Statistics). The frame that the restart cuts short yields no output.
+
+Two markers must be at least 1,024 samples apart (the minimum epoch). A
+shorter epoch is still processed, and its statistics may be lost as an
+overrun.
+
+Polyphase filter bank
+~~~~~~~~~~~~~~~~~~~~~
+
+The prototype filter has 32 taps ``h[p]``, ``p = 0..31``, symmetric, so
+``h[p] = h[31 - p]``. Its 16 programmable coefficients are
+``coef[0..15]``, 12-bit signed, with ``h[p] = coef[min(p, 31 - p)]``.
+
+For every input sample ``n`` (complex, ``x = xi + j xq``, 8-bit signed
+parts) the filter makes one branch output, with ``b = n mod 8``::
+
+   si[n] = sum over t = 0..3 of h[8t + 7 - b] * xi[n - 8t]
+   sq[n] = sum over t = 0..3 of h[8t + 7 - b] * xq[n - 8t]
+   yi[n] = sat(floor(si[n] / 2^9), 12)
+   yq[n] = sat(floor(sq[n] / 2^9), 12)
+
+The branch outputs ``y[8m + 0 .. 8m + 7]`` form frame ``m`` of the FFT
+input. The coefficient set that frame ``m`` uses is the one active for that
+frame (see Configuration). Input samples before the first sample after
+reset are zero.
+
+Reset values of ``coef[0..15]``::
+
+   -5, -18, -38, -67, -100, -124, -117, -57,
+   77, 295, 590, 942, 1310, 1648, 1907, 2047
+
+These are a 32-tap Hamming-windowed sinc with its cut-off at one subband,
+scaled to a peak of 2047.
+
+FFT
+~~~
+
+Each frame of eight branch outputs ``y[0..7]`` (12-bit complex) gives eight
+subband samples ``X[0..7]`` (12-bit complex), in three radix-2
+decimation-in-frequency stages with a scaling of one half in each. For a
+stage of span ``s`` (4, 2, then 1) and each pair ``(a, c) = (v[k], v[k+s])``
+inside a group of ``2s``::
+
+   top    = floor((a + c) / 2)                 (each part)
+   d      = floor((a - c) / 2)                 (each part)
+   bottom = sat(twiddle(d, r), 12)             (each part)
+
+``r`` is the position of ``k`` in its group (0 to ``s - 1``), and the
+twiddle is ``W8^(r * 4 / s)``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - exponent
+     - ``twiddle(d)`` (real part, imaginary part)
+   * - 0
+     - ``(dr, di)``
+   * - 1
+     - ``(floor((dr + di) * 181 / 256), floor((di - dr) * 181 / 256))``
+   * - 2
+     - ``(di, -dr)``
+   * - 3
+     - ``(floor((di - dr) * 181 / 256), floor(-(dr + di) * 181 / 256))``
+
+Here ``181 / 256`` stands for ``1 / sqrt(2)``. Products are exact before the
+floor, so ``floor(v * 181 / 256)`` is ``floor((181 v) / 2^8)``. After the
+third stage, position ``k`` holds subband ``bitreverse3(k)``. The FFT
+returns the subbands in natural order, so ``X[k]`` is the subband at
+``k`` x 15 MHz (``k = 4`` is the band at the Nyquist frequency).
+
+Tuners
+~~~~~~
+
+Tuner ``t`` (``t = 0 .. TUNERS - 1``) has a subband select ``sel[t]`` (0 to
+7), a 32-bit NCO frequency word ``freq[t]`` and a 32-bit phase
+accumulator ``phase[t]``. In frame ``m`` it uses the phase ``phase_m`` and
+then adds ``freq`` (modulo 2^32). A restart sets ``phase_0 = 0``. A
+configuration change at an on-phase marker of frame ``M`` sets
+``phase_M = 0`` for the tuners that the change restarts (see
+Configuration). The other tuners go on with ``phase_M = phase_(M-1) +
+freq_old``.
+
+Sine table. ``Q[k] = floor(511 * sin(2 pi k / 256) + 0.5)`` for
+``k = 0..64`` (``Q[0] = 0``, ``Q[64] = 511``). For an 8-bit phase ``p``
+with quadrant ``p[7:6]`` and ``k = p[5:0]``::
+
+   sin8(p) =  Q[k]        quadrant 0
+              Q[64 - k]   quadrant 1
+             -Q[k]        quadrant 2
+             -Q[64 - k]   quadrant 3
+   cos8(p) = sin8((p + 64) mod 256)
+
+The mixer takes ``p = phase_m[31:24]``, ``C = cos8(p)``, ``S = sin8(p)``
+(10-bit signed) and the selected subband sample ``X = X[sel]`` of frame
+``m``::
+
+   zi[m] = sat(floor((Xi * C - Xq * S) / 2^9), 12)
+   zq[m] = sat(floor((Xi * S + Xq * C) / 2^9), 12)
+
+The halfband filter has 15 fixed taps
+``hb = (-4, 0, 18, 0, -70, 0, 312, 512, 312, 0, -70, 0, 18, 0, -4)``, and
+decimates by two. Channel sample ``j`` of a tuner is made from frames up to
+``2j``::
+
+   ci[j] = sat(floor((sum over i = 0..14 of hb[i] * zi[2j - i]) / 2^10), 12)
+   cq[j] = sat(floor((sum over i = 0..14 of hb[i] * zq[2j - i]) / 2^10), 12)
+
+``z[m]`` for ``m < 0`` is zero, because a restart clears the delay lines.
+Channel sample ``j`` is the first sample of its epoch when frame ``2j``
+starts with a marker.
+
+Requantizer
+~~~~~~~~~~~
+
+Each channel has an 11-bit threshold ``thr[t]`` (0 to 2047). Each part
+``v`` of a channel sample gives a 2-bit code::
+
+   code(v) = 0   if v < -thr
+             1   if -thr <= v < 0
+             2   if 0 <= v < thr
+             3   if v >= thr
+
+The channel's 4-bit sample is ``{code(ci), code(cq)}`` (I code in bits 3:2).
+The codes are offset binary, from the most negative level (0) to the most
+positive (3). The reset value of every threshold is 16.
+
+Statistics
+~~~~~~~~~~
+
+For every channel sample, the requantizer adds one to the state counter of
+its I code and to that of its Q code, and adds
+``floor((ci * ci + cq * cq) / 16)`` to the channel's power accumulator.
+State counters are 24 bits and the power accumulator 32 bits, all
+saturating at their largest value. An epoch's counts start with the first
+channel sample of the epoch and end before the first sample of the next.
+
+At an on-phase marker, the counts of the epoch that ends are copied to the
+snapshot registers, and counting restarts from zero. The snapshot is then
+locked until the top signals that it has read it (``stat_done``). A marker
+that arrives while the snapshot is locked counts as an overrun, and the
+counts of the epoch that it ends are lost. A restart takes no snapshot. The
+first marker after reset starts counting.
+
+Latency
+~~~~~~~
+
+Latency is counted at the partition's ports, from the cycle in which the
+newest input sample of a channel sample (the last sample of frame ``2j``)
+is in the partition's input register to the cycle in which its 4-bit
+sample is on ``ch_data`` with ``ch_valid``. The filters' group delay is not
+counted, because it lies in the formula. The limit is 64 cycles, and the
+latency is the same for every channel, because all ``TUNERS`` channels of
+one partition leave in the same cycle.
+
+Configuration
+-------------
+
+Every configuration register has a shadow copy, which the link writes, and
+an active copy, which the datapath uses. A change is made in three steps:
+
+1. The station writes the shadow registers.
+2. It arms the partition with an ARM packet.
+3. At the partition's next marker, ``if_align`` takes the arm and sends an
+   apply bit down the pipeline with the marked sample. Each stage copies
+   its shadow registers to its active ones as the apply bit passes it, so
+   the change takes effect exactly at the marked sample: from frame 0 for
+   the filter bank and the tuners, and from the epoch's first channel
+   sample for the requantizer.
+
+The arm is sampled only in the cycle of a marker. While a change is in
+flight (from that marker until the apply bit has left ``requant``, about
+140 cycles), the parser reads no more words from the link, so no shadow
+register changes while a change moves through the pipeline.
+
+A change is applied whole or not at all. Before the first shadow write to
+a partition after an ARM, the parser sends a cancel to that partition and
+waits until its status shows neither armed nor in flight. Either the
+cancel came first and the arm is dropped, or the marker came first and the
+change has fully left the pipeline. The station arms again after its
+writes.
+
+A change restarts the NCO phase of tuner ``t`` only if it contains a write
+to ``freq[t]`` (either half) or a write of 1 to bit ``t`` of the restart
+register. Other tuners keep their phase running.
+
+Top
+---
+
+Blocks
+~~~~~~
+
+Each channel packs eight 4-bit samples into a 32-bit word, the first
+sample in bits 3:0. A block is 256 words (2,048 channel samples, 1 KB). A
+channel's SRAM holds two blocks: words 0 to 255 and 256 to 511. The packer
+fills one half while the arbiter sends the other.
+
+* After reset, a channel's first block starts with the first channel sample
+  of its partition's first epoch.
+* A block carries the epoch count and the sample offset of its first
+  sample, and the channel's block sequence number, which counts every
+  block started since reset, including discarded ones.
+* When a block is complete and the other half has not been sent yet, the
+  complete block is discarded and counted, and the next block is written
+  into the same half. With ``m_axis_tready`` high no block is discarded.
+* A restart of a partition discards the partly filled blocks of its
+  channels (counted as discards) and starts new blocks at the first channel
+  sample of the new epoch.
+
+Epochs and time stamps
+~~~~~~~~~~~~~~~~~~~~~~
+
+``timebase`` keeps, for each partition, the epoch count and the sample
+offset (channel samples since the first sample of the epoch). The first
+epoch after reset has count 0, and every marker adds one. A write to the
+epoch preset registers with the load bit set makes the epoch that starts at
+the partition's next marker take the preset value.
+
+Arbitration
+~~~~~~~~~~~
+
+The arbiter sends one packet at a time. At each packet boundary a waiting
+statistics packet goes first (partitions in order 0 to 3), then the data
+channels with a complete block in round-robin order, starting after the
+last channel sent. Packets never interleave.
+
+Rates
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - payload rate, ``TUNERS`` = 4
+     - 16 x 7.5 Msps x 4 bit = 480 Mbit/s, one word per 8 cycles
+   * - block period
+     - 2,048 channel samples = 32,768 cycles
+   * - throughput limit
+     - 32 / ``TUNERS`` cycles per payload word
+   * - minimum epoch
+     - 1,024 input samples
+
+The throughput is measured over whole block periods with
+``m_axis_tready`` high, as cycles per payload word.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a two-flop
+synchroniser in its own domain. ``test_mode`` bypasses the synchronisers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+   * - ``smp_rst_n``
+     - Every sample-domain register returns to its reset value, including
+       the configuration, the time base and the packers. Blocks in progress
+       are dropped. ``m_axis_tvalid`` is low during the reset. The
+       configuration FIFO is emptied on both sides.
+   * - ``lnk_rst_n``
+     - The configuration FIFO is emptied on both sides and a packet in
+       progress is dropped. The datapath and the configuration it holds
+       are not touched.
+
+``cfg_ready`` stays low until both domains are out of reset. After either
+reset the parser discards words until one with ``cfg_first``. A port
+accepts no transfer while the logic behind it is in reset.
+
+Each reset must be held low for at least 8 ``lnk_clk`` cycles (128 ns),
+which covers the two-flop synchroniser of the other domain and its
+reset synchroniser, with margin.
+
+Cell list
+---------
+
+Yield engineering approved a subset of the standard cells. The script
+``flow/lib/cell_list.py`` reads the installed Liberty and removes:
+
+* full- and half-adder cells, found by function (this library has none);
+* combinational cells with four logic inputs (NAND4, NOR4, AND4, OR4 and
+  the two-by-two AOI and OAI). Flip-flops, latches and clock gates are not
+  combinational and stay, so the scan flops with D, SCD, SCE and RESET_B
+  stay;
+* drive-1 NAND, NOR, AOI, OAI and mux cells;
+* delay cells.
+
+On this library that is 23 cells. Synthesis, repair, the clock tree, hold
+fixing, fill and every ECO read the same list, and an audit of each level's
+final netlist must find no removed cell.
