@@ -203,8 +203,11 @@ statistics packets return the measurements.
      - 0
 
 Unused bits are ignored, and writes to other addresses are dropped. A write
+to the restart mask sets the bits that are 1 and leaves the others. A write
 to either half of ``freq[t]`` also sets restart bit t. Restart bits are
-cleared when a change is applied.
+cleared when a change is applied, and a cancel leaves them set. Shadow
+values written before a cancel stay, and join the next change, which
+copies the whole shadow set.
 
 Top registers
 -------------
@@ -227,7 +230,8 @@ Top registers
    * - ``0x08``
      - 3:0
      - epoch load; a 1 in bit p loads the preset into the epoch count of
-       the epoch that starts at partition p's next marker
+       the epoch that starts at partition p's next marker. The bit clears
+       when it is used, and a write replaces all four bits
      - 0
 
 Top registers take effect as soon as they are written.
@@ -273,9 +277,10 @@ is zero.
    * - Payload word
      - Contents
    * - 0
-     - ``{phase_errors[15:0], overruns[15:0]}``, since reset, saturating
+     - ``{phase_errors[15:0], overruns[15:0]}``, counted since reset
+       (saturating) and frozen when the snapshot is taken
    * - 1
-     - channel samples in the epoch
+     - channel samples in the epoch (32 bits, saturating)
    * - ``2 + 9t + c`` (c = 0..3)
      - tuner t, I state count of code c
    * - ``2 + 9t + 4 + c`` (c = 0..3)

@@ -206,8 +206,9 @@ At an on-phase marker, the counts of the epoch that ends are copied to the
 snapshot registers, and counting restarts from zero. The snapshot is then
 locked until the top signals that it has read it (``stat_done``). A marker
 that arrives while the snapshot is locked counts as an overrun, and the
-counts of the epoch that it ends are lost. A restart takes no snapshot. The
-first marker after reset starts counting.
+counts of the epoch that it ends are lost. A restart takes no snapshot,
+counts no overrun and leaves a locked snapshot locked. The first marker
+after reset starts counting.
 
 Latency
 ~~~~~~~
@@ -264,14 +265,14 @@ fills one half while the arbiter sends the other.
 
 * After reset, a channel's first block starts with the first channel sample
   of its partition's first epoch.
-* A block carries the epoch count and the sample offset of its first
-  sample, and the channel's block sequence number, which counts every
+* A block is started by its first sample. It carries the epoch count and
+  the sample offset of that sample, and the channel's block sequence number, which counts every
   block started since reset, including discarded ones.
 * When a block is complete and the other half has not been sent yet, the
   complete block is discarded and counted, and the next block is written
   into the same half. With ``m_axis_tready`` high no block is discarded.
 * A restart of a partition discards the partly filled blocks of its
-  channels (counted as discards) and starts new blocks at the first channel
+  channels (counted as discards; an empty block is not counted) and starts new blocks at the first channel
   sample of the new epoch.
 
 Epochs and time stamps

@@ -1,0 +1,155 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work started,
+in two rounds. Each finding below has the case that fails, its severity,
+the change made to the plan, and the test or run that covers it. Bench runs
+are named by their plusargs (``tb_bank`` is the top-level bench,
+``tb_if`` the partition bench).
+
+First round
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 8 28 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-01
+     - An arm from the link at any cycle let the filter bank pass the
+       marked sample with the old coefficients while the tuners and the
+       requantizer applied the new set, so one change took effect in two
+       epochs.
+     - high
+     - ``if_align`` samples the arm only in a marker cycle and sends an
+       apply bit with the marked sample. Each stage copies shadow to active
+       as the bit passes. The parser stops while a change is in flight.
+     - ``tb_if`` +test=config_race, ``tb_bank`` +test=config
+   * - DR-02
+     - With ``tready`` used only through a register, a word was replaced
+       one cycle after ``tready`` fell and was lost.
+     - high
+     - ``m_axis_tready`` drives the output register's hold select
+       directly. Its registered copy only stalls the read side.
+     - ``tb_bank`` +test=backpressure
+   * - DR-03
+     - A read takes about three cycles from address to the east strip, so
+       a two-entry skid buffer lost words or limited the drain rate.
+     - medium
+     - Output FIFO of 16 words, reads issued against its free entries.
+     - ``tb_bank`` +test=backpressure, +test=workload
+   * - DR-04
+     - IF inputs going straight into a partition end on its early clock
+       pins, beyond the port-register window of sign-off.
+     - high
+     - Every top port but clocks and resets starts or ends at a top
+       register next to its buffer. IF inputs are registered in the west
+       strip.
+     - signoff ``clocks`` and ``sdc`` at the top, both modes
+   * - DR-05
+     - A capture mode folded into ``func`` let the raw resets reach every
+       flop through the synchroniser bypass.
+     - high
+     - ``func`` holds ``test_mode`` and ``scan_en`` at 0, ``shift`` at 1,
+       and each mode has its own crossing entry.
+     - signoff ``crossings`` in both modes at both levels
+   * - DR-06
+     - After a sample reset in mid-packet, the parser took the next word
+       of the station's packet as a header.
+     - high
+     - ``cfg_first`` marks each packet's first word. After any reset the
+       parser discards words until ``cfg_first``. Output packets start
+       with a sync pattern and their length.
+     - ``tb_bank`` +test=resets
+   * - DR-07
+     - One statistics packet for all partitions mixed epochs when markers
+       were not simultaneous, and lost snapshots silently.
+     - medium
+     - One packet per partition, tagged with its epoch count. Snapshot
+       held until read, overruns counted, minimum epoch stated.
+     - ``tb_bank`` +test=markers, ``tb_if`` +test=epochs
+   * - DR-08
+     - A free-running frame counter counted the first marker after reset
+       as a phase error in 15 of 16 starts.
+     - medium
+     - The first marker after reset sets the phase. Only later markers
+       off that phase count.
+     - ``tb_if`` +test=phases
+   * - DR-09
+     - ``TUNERS`` of 3 or 5 against fixed channel counts and a fixed
+       throughput limit.
+     - medium
+     - Packer and SRAM counts follow ``4 x TUNERS``, the limit is
+       ``32 / TUNERS``, the outline is redone before freeze.
+     - first synthesis cell count in ``runs/``
+   * - DR-10
+     - Metal1 and Metal5 are both horizontal, so a partition grid of only
+       Metal5 straps reaches no rail.
+     - high
+     - Narrow vertical Metal4 straps in the partition, vertical TopMetal1
+       at the top.
+     - signoff ``grid`` and ``ir`` at both levels
+   * - DR-11
+     - An 87 um band channel with packers in it left under two rows of
+       room once 40 um was kept free for pin access.
+     - medium
+     - Only the SRAM input and read-data registers stay in the band
+       channel, widened to about 118 um. Packers sit in the spine strip.
+     - top global route with no overflow
+   * - DR-12
+     - Counting all pins, the four-input rule removed the reset scan
+       flops.
+     - medium
+     - The four-input rule covers combinational cells only. A test holds
+       the script's output to the planned 23 cells.
+     - ``tests/test_cell_list.py``, the cell audit of both netlists
+
+Second round
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 8 28 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-13
+     - A marker could apply a half-written change, such as a 32-bit NCO
+       frequency written in two 16-bit halves with the marker between
+       them.
+     - high
+     - Before the first shadow write to a partition after an arm, the
+       parser cancels the arm and waits until the partition reports
+       neither armed nor in flight. The station arms again after its
+       writes.
+     - ``tb_if`` +test=config_race, ``tb_bank`` +test=config
+   * - DR-14
+     - After an off-phase marker, the rest of the block was sent with
+       time stamps on a grid shifted by the restart.
+     - high
+     - A restart discards and counts the partly filled blocks of the
+       partition's channels and starts new blocks at the new epoch with a
+       new time stamp.
+     - ``tb_bank`` +test=markers
+   * - DR-15
+     - Any change restarted the NCO phase of every channel, so a channel
+       whose settings did not change lost its phase coherence.
+     - medium
+     - A change restarts the phase of a tuner only if its frequency was
+       written or its restart bit set.
+     - ``tb_if`` +test=config
+   * - DR-16
+     - The partition had no way to learn that its snapshot had been read,
+       so it could not hold it.
+     - medium
+     - ``stat_valid`` and ``stat_done`` ports. The snapshot is locked when
+       copied and unlocked by ``stat_done``. A marker during the lock
+       counts an overrun.
+     - ``tb_if`` +test=epochs, ``tb_bank`` +test=backpressure
