@@ -148,7 +148,7 @@ packet has ``cfg_first`` high, and every other word has it low.
    * - 8
      - top registers (WRITE only)
 
-A packet with another opcode or target, a WRITE that a new ``cfg_first``
+The low byte of an ARM is ignored. A packet with another opcode or target, a WRITE that a new ``cfg_first``
 cuts short, and any word after a complete packet and before the next
 ``cfg_first`` are discarded.
 
@@ -160,7 +160,10 @@ The parser handles one packet at a time, in order:
 * ARM: the parser arms the partitions. Each takes the arm at its next
   marker.
 * While any partition has a change in flight, the parser reads no word
-  from the link.
+  from the link. The link goes on accepting words until the FIFO is full.
+
+Each ARM and each cancel holds the parser for 16 sample cycles, the round
+trip of the register bus.
 
 Partition registers
 -------------------
@@ -288,7 +291,7 @@ is zero.
    * - ``2 + 9t + 8``
      - tuner t, power accumulator
    * - ``2 + 9 TUNERS + t``
-     - tuner t, blocks discarded since reset, saturating
+     - tuner t, blocks discarded since reset (16 bits, saturating)
 
 Partition ports
 ---------------
@@ -386,7 +389,9 @@ is registered inside the partition next to its pin.
      - north, south
      - scan chains
 
-The snapshot words at ``stat_addr`` have the layout of payload words 0 to
+``stat_valid`` rises at most 15 cycles before the ``ch_epoch`` of the
+epoch that follows the snapshot, and falls within 16 cycles of
+``stat_done``. The snapshot words at ``stat_addr`` have the layout of payload words 0 to
 ``1 + 9 x TUNERS`` of the statistics packet. Other addresses read zero.
 
 Where requests meet

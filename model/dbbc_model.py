@@ -635,7 +635,7 @@ class Bank:
                 for t in range(tuners):
                     times = out.discarded[8 * p + t].values()
                     discards.append(min(sum(1 for when in times if when < snap["sample"]),
-                                        MASK32))
+                                        0xFFFF))
                 header = stats_header(p, number, counts[snap["marker"] - 1], tuners)
                 packets.append((header, list(snap["words"]) + discards))
             out.stats.append(packets)
