@@ -294,6 +294,7 @@ def statistics(scenario, samples, reads_by_epoch):
     snapshots = []
     counts = None
     pending = None
+    pending_overruns = 0
     epoch_index = -1
     for sample in samples:
         if sample["epoch"]:
@@ -302,12 +303,14 @@ def statistics(scenario, samples, reads_by_epoch):
                 if locked:
                     overruns += 1
                 else:
+                    # Word 0 is frozen when the snapshot is taken
                     pending = counts
+                    pending_overruns = overruns
                     locked = True
             counts = {"n": 0, "i": [[0] * 4 for _ in range(tuners)],
                       "q": [[0] * 4 for _ in range(tuners)], "p": [0] * tuners}
             if locked and reads_by_epoch[epoch_index]:
-                snapshots.append({"counts": pending, "overruns": overruns})
+                snapshots.append({"counts": pending, "overruns": pending_overruns})
                 locked = False
         counts["n"] += 1
         for t, (ci, cq) in enumerate(sample["c"]):
