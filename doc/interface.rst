@@ -389,9 +389,8 @@ is registered inside the partition next to its pin.
      - north, south
      - scan chains
 
-``stat_valid`` rises at most 15 cycles before the ``ch_epoch`` of the
-epoch that follows the snapshot, and falls within 16 cycles of
-``stat_done``. The snapshot words at ``stat_addr`` have the layout of payload words 0 to
+``stat_valid`` rises two cycles after the ``ch_epoch`` of the marker that
+took the snapshot, and falls within 16 cycles of ``stat_done``. The snapshot words at ``stat_addr`` have the layout of payload words 0 to
 ``1 + 9 x TUNERS`` of the statistics packet. Other addresses read zero.
 
 Where requests meet
