@@ -341,6 +341,135 @@ Each reset must be held low for at least 8 ``lnk_clk`` cycles (128 ns),
 which covers the two-flop synchroniser of the other domain and its
 reset synchroniser, with margin.
 
+Floorplan
+---------
+
+The bank is a landscape rectangle of aspect ratio 1.6, north up. The four
+partitions stand in a column along the west edge (``u_if0`` north to
+``u_if3`` south), each facing its band of four SRAMs across the spine
+strip. Samples move west to east through every partition, so the IF pins
+face the west strip and the channel pins face the spine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Contents
+     - Size
+   * - west strip
+     - IF port buffers and input registers, the clock pin
+     - 30 um
+   * - partition column
+     - ``u_if0`` to ``u_if3``, 30 um channels between them
+     - partition width
+   * - spine strip
+     - clock spine, register bus drivers, the 16 packers beside the
+       ``ch_`` pins
+     - 100 um
+   * - SRAM field
+     - one band per partition: the north pair R0 with pins facing south,
+       the south pair MX with pins facing north
+     - 2 x 416.64 + 30 um
+   * - band channel
+     - SRAM input and read-data registers only, 40 um free along each pin
+       row
+     - band pitch minus 2 x 191.34 um
+   * - east strip
+     - arbiter, statistics, output FIFO, next to the ``m_axis_`` pins
+     - the rest of the width, at least 300 um
+   * - north strip
+     - configuration FIFO and parser, next to the ``cfg_`` pins
+     - 40 um
+
+The sizes follow from the partition. Its height is the largest number of
+3.78 um rows that leaves a 30 um channel in a band pitch of 500 um, which
+is 125 rows or 472.5 um. Its width is the synthesised cell area, scan flops
+included, at 58% utilisation over that height. The die height is the
+larger of the SRAM bands (4 x 500 um, the 40 um north strip and a 7.56 um
+south margin) and the width that the partition column, the spine, the SRAM
+field and the east strip need, divided by 1.6. The die width is then 1.6
+times the height. The top outline is fixed from these figures at RTL
+freeze.
+
+Partitions route signals on Metal1 to Metal4 and carry their supply pins on
+Metal5. The top routes signals on Metal1 to Metal5, and its grid is on
+Metal5 and TopMetal1. Nothing of the bank is drawn on TopMetal2.
+
+Power
+-----
+
+Metal1 and Metal5 run horizontally and Metal4 and TopMetal1 vertically, so
+each grid has a vertical layer to reach the rails.
+
+* Partition: Metal1 rails, vertical Metal4 straps of 2 um every 50 to 100
+  um, and horizontal Metal5 straps, which are its supply pins. Its share of
+  the static IR-drop limit is 1.0%.
+* Top: Metal1 rails, vertical TopMetal1 straps across the die, horizontal
+  Metal5 straps outside the partitions and across each SRAM's Metal4
+  supply pins. The TopMetal1 straps cross the partitions' Metal5 pins and
+  join them there. Its share of the limit is 2.0%, since the drops of the
+  two levels add.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Modes
+     - Source
+   * - ``smp_clk``
+     - 8.333 ns
+     - ``func``
+     - port on the west edge
+   * - ``lnk_clk``
+     - 16.0 ns
+     - ``func``
+     - port on the north edge, asynchronous to ``smp_clk``
+   * - every clock
+     - 40.0 ns
+     - ``shift``
+     - scan shift at 25 MHz
+
+Setup is judged at the slow corner (1.08 V, 125 C) with 5% OCV and 250 ps
+of uncertainty, hold at the slow and the fast corner with 50 ps.
+
+Each partition has its own clock pin in the middle of its east edge and its
+own balanced tree. Its insertion delay is written into its timing views.
+At the top, the tree starts at ``smp_clk`` on the west edge, level with the
+channel between ``u_if1`` and ``u_if2``, runs east through that channel to a
+north-south spine between the partition column and the SRAM field, and
+feeds the partition pins, the SRAM bands and the east strip from there. The
+branches to the partitions are shorter by the partitions' own latency, and
+the SRAM clock pins take the early side of the skew window, which helps the
+6.4 ns read path of the SRAMs. Across both levels the insertion delay is at
+most 5.1 ns to every flip-flop and SRAM clock pin and the skew at most
+0.7 ns, at the slow corner.
+
+The only crossings are the configuration FIFO's Gray pointers and its
+words, and the resets. Each crossing path is bounded by one ``smp_clk``
+period with ``set_max_delay -ignore_clock_latency``, and its hold check is
+removed.
+
+Registers that change rarely (coefficients, thresholds, shadow and active
+configuration, snapshots, block stamps) and state that changes once per
+frame sit behind ``clock_gate``, whose test enable is ``scan_en``.
+
+Test
+----
+
+Every flip-flop is a scan flop. Each partition has eight chains from its
+north pins to its south pins. At the top, chain k runs from a top register
+behind ``scan_in[k]`` through ``u_if0`` to ``u_if3`` and the top's own flops
+to a top register before ``scan_out[k]``. A chain that changes clock passes
+a lockup latch, and no chain ends on the first stage of a synchroniser.
+SRAM outputs are observed through their read registers. The SRAMs' BIST
+pins are tied inactive and ``A_DLY`` is tied to 1.
+
+In ``func``, ``test_mode`` and ``scan_en`` are 0. In ``shift``, both are 1.
+
 Cell list
 ---------
 
