@@ -50,23 +50,31 @@ def to_signed(value, width):
 
 def align(epochs, armed):
     # The counter steps once while the input register still holds its reset value
+    # A restart that cuts short the frame of an apply bit carries the bit again
     seen = False
     count = 1
+    apply_open = False
     result = []
     for n, marker in enumerate(epochs):
         off_phase = count != 0
         phase = 0 if marker else count
+        take = bool(marker and armed[n])
+        resend = bool(marker and apply_open)
         result.append({
             "branch": phase % 8,
             "odd": phase >> 3,
             "epoch": int(marker),
             "restart": int(marker and (not seen or off_phase)),
-            "apply": int(marker and armed[n]),
-            "take": int(marker and armed[n]),
+            "apply": int(take or resend),
+            "take": int(take),
             "phase_error": int(marker and seen and off_phase),
         })
         seen = seen or bool(marker)
         count = (phase + 1) % 16
+        if take or resend:
+            apply_open = True
+        elif phase % 8 == 7:
+            apply_open = False
     return result
 
 
