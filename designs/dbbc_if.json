@@ -37,7 +37,9 @@
       "+test=phase",
       "+test=offphase",
       "+test=overrun",
-      "+test=reset"
+      "+test=reset",
+      "+test=saturate",
+      "+test=history"
     ]
   },
   "spec": "doc/plan.rst",

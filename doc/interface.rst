@@ -237,7 +237,8 @@ Top registers
        when it is used, and a write replaces all four bits
      - 0
 
-Top registers take effect as soon as they are written.
+Top registers take effect as soon as they are written. Writes to other top
+addresses are dropped.
 
 Output packets
 --------------

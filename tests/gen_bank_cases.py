@@ -35,6 +35,7 @@ RESET_PS = 128000
 SEND_MARGIN = 700
 TRANSIT_STEP = 30
 PROBE_LEAD = 6
+SATURATE_SEED = 0x81AF14C1
 
 
 class Segment:
@@ -413,6 +414,9 @@ def case_markers():
     segment.tail = 5000
     limit = segment.length - 3000
 
+    # IF 1 carries a full-scale tone at one eighth of the sample rate
+    segment.params[1] = {"seed": SATURATE_SEED, "step": 0x20000000, "amp": 127, "noise_shift": 2}
+
     # IF 0 as reference, IF 1 late then off phase, IF 2 missing one, IF 3 early and short
     base = [64 + 1024 * k for k in range(60)]
     off = base[11] + 100 + 517
@@ -423,18 +427,33 @@ def case_markers():
                                 + [base[9] - 32 + 512, base[11] - 32 + 1008])
     for p in range(4):
         segment.markers[p] = [m for m in segment.markers[p] if m < limit]
+
+    # Full-scale taps on IF 1 drive the stage-2 difference at the -j twiddle to -2048
+    saturate = [-2048 if k % 4 in (0, 3) else 2047 for k in range(16)]
     for p in range(4):
-        segment.change(p, segment.markers[p][1], tuner_setup(rng),
-                       send_at=segment.markers[p][0] + 200)
+        writes = tuner_setup(rng)
+        if p == 1:
+            writes += (model.coef_writes(saturate) + model.sel_write(2, 3)
+                       + model.sel_write(3, 7))
+        segment.change(p, segment.markers[p][1], writes, send_at=segment.markers[p][0] + 200)
 
     # short epochs of IF 3 may lose their statistics
     segment.options |= 0x8 << 4
 
-    # bring IF 2 back to the count of the others after its missed marker
+    # bring IF 2 back to the count of the others after its missed marker, and move
+    # IF 0 on by 2^16 epochs with its preset written before the others
+    segment.top_write(base[8] - 680, model.TOP_PRESET + 0, 8)
+    segment.top_write(base[8] - 640, model.TOP_PRESET + 1, 1)
     segment.top_write(base[8] - 600, model.TOP_PRESET + 4, 8)
     segment.top_write(base[8] - 560, model.TOP_PRESET + 5, 0)
-    segment.top_write(base[8] - 520, model.TOP_LOAD, 1 << 2)
+    segment.top_write(base[8] - 520, model.TOP_LOAD, (1 << 2) | (1 << 0))
     segment.change(3, base[14] - 32, model.thr_write(1, 9))
+
+    # load IF 3 from a preset that a write to an unused top address must leave alone
+    segment.top_write(base[16] + 60, model.TOP_PRESET + 6, 0x0123)
+    segment.top_write(base[16] + 100, model.TOP_PRESET + 7, 0x4567)
+    segment.top_write(base[16] + 140, 0x0F, 0xA5A5)
+    segment.top_write(base[16] + 180, model.TOP_LOAD, 1 << 3)
     return [segment], 0
 
 

@@ -31,6 +31,7 @@ OP_RESET = 0x40
 OP_END = 0x4F
 
 RESET_CYCLES = 16
+RESET_TRAFFIC = 1 << 16
 DRAIN = 100
 
 # Snapshot timing the bench can rely on: stat_valid at most 7 + 64 + 32 cycles
@@ -47,9 +48,10 @@ STATUS_FLIGHT = 2
 
 class Segment:
 
-    def __init__(self, length, reset=None):
+    def __init__(self, length, reset=None, traffic=False):
         self.length = length
         self.reset = reset
+        self.traffic = traffic
         self.markers = []
         self.changes = []
         self.requests = []
@@ -95,8 +97,8 @@ class Case:
         self.params = {"seed": seed, "step": step, "amp": amp, "noise_shift": noise_shift}
         self.segments = []
 
-    def segment(self, length, reset=None):
-        seg = Segment(length, reset)
+    def segment(self, length, reset=None, traffic=False):
+        seg = Segment(length, reset, traffic)
         self.segments.append(seg)
         return seg
 
@@ -134,7 +136,10 @@ def write_case(case):
     group_next = 1
     for number, seg in enumerate(case.segments):
         markers = sorted(seg.markers)
-        if markers and markers[0] < 32:
+
+        # Only a reset with traffic ends on the first accepted sample
+        after_traffic = number > 0 and case.segments[number - 1].traffic
+        if markers and markers[0] < 32 and not after_traffic:
             raise ValueError("%s: first marker before sample 32" % case.name)
         main = run_model(case, seg, seg.changes)
         check_release(case, number, seg, main)
@@ -178,7 +183,7 @@ def write_case(case):
                 raise ValueError("%s: event at %d after the segment end" % (case.name, n))
             cmd.append((op, n, arg))
         if seg.reset is not None:
-            cmd.append((OP_RESET, seg.length, seg.reset))
+            cmd.append((OP_RESET, seg.length, seg.reset | (RESET_TRAFFIC if seg.traffic else 0)))
         else:
             cmd.append((OP_END, seg.length, DRAIN))
 
@@ -548,7 +553,44 @@ def reset():
     return case
 
 
-CASES = [workload, config, transit, cancel, phase, offphase, overrun, reset]
+def saturate():
+    """Saturated W8^1 and W8^3 outputs of the first FFT stage meeting the -j twiddle."""
+    case = Case("saturate", 0x81AF14C1, 0x20000000, 127, 2)
+    markers = [64 + 1024 * k for k in range(4)]
+    seg = case.segment(markers[-1] + 300)
+    for m in markers:
+        seg.marker(m)
+
+    # Set full-scale taps with a sign per branch. The W8^1 and W8^3 outputs of the first
+    # stage then saturate in opposite directions, and their stage-2 difference reaches -2048.
+    coef = [2047 if k % 4 in (0, 3) else -2048 for k in range(16)]
+    writes = (model.coef_writes(coef) + model.sel_write(2, 3) + model.sel_write(3, 7)
+              + model.thr_write(2, 700) + model.thr_write(3, 700))
+    change(seg, markers[1], writes, markers[0] + 40)
+    return case
+
+
+def history():
+    """IF traffic through resets, and first markers on the first samples after them."""
+    case = Case("history", 0x68E31DA4, int(0.09 * 2 ** 32), 100, 2)
+
+    # Stream before the first reset
+    seg = case.segment(1300, RESET_CYCLES, traffic=True)
+    for sample in (64, 576, 1088):
+        seg.marker(sample)
+
+    # The filter history of the first frames must hold zeros, not the samples before the reset
+    for first in (0, 2, 1):
+        last = first == 1
+        seg = case.segment(1240, None if last else RESET_CYCLES, traffic=not last)
+        for sample in (first, first + 512, first + 1024):
+            seg.marker(sample)
+        if first == 2:
+            change(seg, first + 512, model.sel_write(1, 6) + model.thr_write(1, 30), first + 100)
+    return case
+
+
+CASES = [workload, config, transit, cancel, phase, offphase, overrun, reset, saturate, history]
 
 
 def main():
