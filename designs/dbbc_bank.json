@@ -61,7 +61,13 @@
     "dbbc_if"
   ],
   "platform": "ihp-sg13g2",
-  "flow": null,
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "flow/constraints/dbbc_bank_func.sdc",
+      "flow/constraints/dbbc_bank_common.sdc"
+    ]
+  },
   "goal": null,
   "lineage": {
     "kind": "own",

@@ -46,7 +46,13 @@
   "model": "model/dbbc_model.py",
   "macros": [],
   "platform": "ihp-sg13g2",
-  "flow": null,
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "flow/constraints/dbbc_if_func.sdc",
+      "flow/constraints/dbbc_if_common.sdc"
+    ]
+  },
   "goal": null,
   "lineage": {
     "kind": "own",

@@ -1,0 +1,126 @@
+# dbbc_bank floorplan
+
+source [file join [file dirname [info script]] setup.tcl]
+
+read_kit $blocks
+read_verilog $build_dir/1_synth.v
+link_design $design
+read_constraints $sdc_func
+set_approved_cells
+
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set block [ord::get_db_block]
+set row_height 3.78
+set site_width 0.48
+
+proc dbu {microns} { return [expr {round($microns * $::dbu)}] }
+proc size_of {inst} {
+    set master [$inst getMaster]
+    return [list [expr {double([$master getWidth]) / $::dbu}] [expr {double([$master getHeight]) / $::dbu}]]
+}
+
+# Find the partitions and the SRAMs by their masters
+set partitions {}
+set srams {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master eq "dbbc_if"} {
+        regexp {u_if(\d+)} [$inst getName] -> index
+        dict set partitions $index $inst
+    } elseif {$master eq $sram_name} {
+        regexp {gen_part\[(\d+)\]\.gen_tuner\[(\d+)\]} [string map {\\ {}} [$inst getName]] -> part tuner
+        dict set srams $part $tuner $inst
+    }
+}
+if {[dict size $partitions] != 4 || [dict size $srams] != 4} {
+    utl::error FLOW 10 "found [dict size $partitions] partitions and SRAMs for [dict size $srams] partitions, expected 4 of each"
+}
+lassign [size_of [dict get $partitions 0]] partition_width partition_height
+lassign [size_of [dict get $srams 0 0]] sram_width sram_height
+set tuners [dict size [dict get $srams 0]]
+
+# Outline: four SRAM bands and the north strip set the height, unless the partition column
+# and the SRAM field need more width than that height allows at the aspect ratio
+set field_x [expr {ceil(($west_strip + $partition_width + $spine_strip) / $site_width) * $site_width}]
+set needed_width [expr {$field_x + 2 * $sram_width + $sram_gap + $min_east_strip}]
+set band_height [expr {$south_margin + 4 * $band_pitch + $north_strip}]
+set die_height [expr {ceil(max($band_height, $needed_width / $aspect) / $row_height) * $row_height}]
+set die_width [expr {ceil($aspect * $die_height / $site_width) * $site_width}]
+set east_strip [expr {$die_width - $field_x - 2 * $sram_width - $sram_gap}]
+puts "floorplan: die [format %.2f $die_width] x [format %.2f $die_height] um, partition [format %.2f $partition_width] x [format %.2f $partition_height] um, east strip [format %.1f $east_strip] um, north strip [format %.1f [expr {$die_height - $band_height + $north_strip}]] um"
+# Keep the rails 0.96 um off the east and west edges, so that only the TopMetal1 straps are supply pins
+initialize_floorplan -site CoreSite -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_margin_x 0 [expr {$die_width - $core_margin_x}] $die_height]
+make_cell_tracks {Metal1 Metal2 Metal3 Metal4 Metal5}
+make_tracks TopMetal1
+
+# Place a macro with its lower-left corner at x y, on the row grid
+proc place_at {inst x y orient} {
+    $inst setOrient $orient
+    $inst setLocation [dbu $x] [dbu $y]
+    set box [$inst getBBox]
+    $inst setLocation [expr {2 * [dbu $x] - [$box xMin]}] [expr {2 * [dbu $y] - [$box yMin]}]
+    $inst setPlacementStatus FIRM
+}
+
+# Stack the partitions on the west, u_if0 north, each centred on its band, with the origin on the
+# site and row grid so that their pins fall on the top's tracks
+dict for {index inst} $partitions {
+    set band_y [expr {$south_margin + (3 - $index) * $band_pitch}]
+    set y [expr {round(($band_y + ($band_pitch - $partition_height) / 2) / $row_height) * $row_height}]
+    place_at $inst [expr {ceil($west_strip / $site_width) * $site_width}] $y R0
+}
+
+# Place each band's SRAMs east of its partition: the upper pair pins south, the lower pair pins north
+set keepouts {}
+dict for {part row} $srams {
+    set band_y [expr {$south_margin + (3 - $part) * $band_pitch}]
+    dict for {tuner inst} $row {
+        set x [expr {$field_x + ($tuner % 2) * ($sram_width + $sram_gap)}]
+        if {$tuner < 2} {
+            set y [expr {$band_y + $band_pitch - $sram_back_gap / 2 - $sram_height}]
+            place_at $inst $x $y R0
+            lappend keepouts [list $x [expr {$y - $sram_pin_keepout}] [expr {$x + $sram_width}] [expr {$y + $sram_height + $sram_halo}]]
+        } else {
+            set y [expr {$band_y + $sram_back_gap / 2}]
+            place_at $inst $x $y MX
+            lappend keepouts [list $x [expr {$y - $sram_halo}] [expr {$x + $sram_width}] [expr {$y + $sram_height + $sram_pin_keepout}]]
+        }
+    }
+}
+
+# Keep cells off the SRAMs' halos and the strips along their pin rows
+foreach box $keepouts {
+    lassign $box x0 y0 x1 y1
+    odb::dbBlockage_create $block [dbu [expr {$x0 - $sram_halo}]] [dbu $y0] [dbu [expr {$x1 + $sram_halo}]] [dbu $y1]
+}
+
+# Remove the rows under the macros
+cut_rows -halo_width_x $partition_halo -halo_width_y $partition_halo
+
+# Give each constant load its own tie cell
+repair_tie_fanout sg13g2_tielo/L_LO
+repair_tie_fanout sg13g2_tiehi/L_HI
+
+# Clock pin on the west edge, level with the channel between u_if1 and u_if2
+set clock_y [expr {round(($south_margin + 2 * $band_pitch) / 0.42) * 0.42}]
+place_pin -pin_name smp_clk -layer $pin_layer_sides -location [list 0 $clock_y] -pin_size {0.60 0.20} -force_to_die_boundary
+
+# IF inputs on the west edge, each beside its own partition
+dict for {index inst} $partitions {
+    set box [$inst getBBox]
+    set_io_pin_constraint -pin_names [ports_matching [list if${index}_*]] \
+        -region left:[expr {double([$box yMin]) / $dbu}]-[expr {double([$box yMax]) / $dbu}]
+}
+set_io_pin_constraint -pin_names [ports_matching {smp_rst_n test_mode scan_en}] \
+    -region left:[expr {$clock_y - 20}]-[expr {$clock_y + 20}]
+
+# Output stream on the east edge, configuration link and scan inputs on the north, scan outputs on the south
+set_io_pin_constraint -pin_names [ports_matching {m_axis_*}] -region right:*
+set_io_pin_constraint -pin_names [ports_matching {cfg_* lnk_clk lnk_rst_n}] \
+    -region top:[expr {$field_x}]-[expr {$field_x + 2 * $sram_width + $sram_gap}]
+set_io_pin_constraint -pin_names [ports_matching {scan_in*}] -region top:$west_strip-[expr {$west_strip + $partition_width}]
+set_io_pin_constraint -pin_names [ports_matching {scan_out*}] -region bottom:$west_strip-[expr {$west_strip + $partition_width}]
+place_pins -hor_layers $pin_layer_sides -ver_layers $pin_layer_ends -min_distance 2 -min_distance_in_tracks
+
+save_stage $build_dir/2_floorplan.odb

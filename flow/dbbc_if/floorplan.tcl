@@ -1,0 +1,43 @@
+# dbbc_if floorplan
+
+source [file join [file dirname [info script]] setup.tcl]
+
+read_kit
+read_verilog $build_dir/1_synth.v
+link_design $design
+read_constraints $sdc_func
+set_approved_cells
+
+# Size the core: the fewest rows that leave at most the channel to the next partition, and the
+# width from the cell area at the target utilization
+set row_height 3.78
+set site_width 0.48
+set rows [expr {int(ceil(($band_pitch - $max_channel) / $row_height))}]
+set core_height [expr {$rows * $row_height}]
+set area [cell_area]
+set core_width [expr {ceil($area / $utilization / $core_height / $site_width) * $site_width}]
+set die_width [expr {$core_width + 2 * $core_margin_x}]
+set die_height $core_height
+puts "floorplan: cell area [format %.0f $area] um2, core [format %.2f $core_width] x [format %.2f $core_height] um, $rows rows"
+
+initialize_floorplan -site CoreSite \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_margin_x 0 [expr {$die_width - $core_margin_x}] $die_height]
+make_cell_tracks {Metal1 Metal2 Metal3 Metal4 Metal5}
+
+# Give each constant load its own tie cell
+repair_tie_fanout sg13g2_tielo/L_LO
+repair_tie_fanout sg13g2_tiehi/L_HI
+
+# Place the clock pin at the middle of the east edge
+set clock_y [snap [expr {$die_height / 2}] 0.42]
+place_pin -pin_name smp_clk -layer $pin_layer_sides -location [list $die_width $clock_y] -pin_size {0.60 0.20} -force_to_die_boundary
+
+# Constrain the other pins to their sides
+set_io_pin_constraint -pin_names [ports_matching {if_*}] -region left:*
+set_io_pin_constraint -pin_names [ports_matching {ch_* reg_* stat_* smp_rst_n test_mode scan_en}] -region right:*
+set_io_pin_constraint -pin_names [ports_matching {scan_in*}] -region top:*
+set_io_pin_constraint -pin_names [ports_matching {scan_out*}] -region bottom:*
+place_pins -hor_layers $pin_layer_sides -ver_layers $pin_layer_ends -min_distance 2 -min_distance_in_tracks
+
+save_stage $build_dir/2_floorplan.odb

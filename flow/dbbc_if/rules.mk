@@ -1,0 +1,72 @@
+# Partition dbbc_if stages
+
+$(IF)/1_synth.stamp: $(LIB)/dont_use.txt FORCE
+	@$(STAMP) $@ $(IF_RTL) $(SYNTH_FILES) $(LIB)/dont_use.txt $(LIB_SLOW) ABC_DELAY_PS=$(ABC_DELAY_PS)
+
+$(IF)/1_synth.v: $(IF)/1_synth.stamp
+	mkdir -p $(IF)/reports
+	DESIGN=dbbc_if OUT_DIR=$(IF) LIB_DIR=$(LIB) FLOW_DIR=flow LIB_SLOW=$(LIB_SLOW) SRAM_LIB_SLOW=$(SRAM_LIB_SLOW) \
+	ABC_DELAY_PS=$(ABC_DELAY_PS) BLACKBOX_NETLISTS= RTL_FILES="$(IF_RTL)" \
+	yosys -q -l $(IF)/synth.log -c flow/synth/synth.tcl
+	mv $(IF)/synth.v $@
+	$(PYTHON) flow/lib/audit_cells.py $@ --removed $(LIB)/removed_cells.txt
+
+$(IF)/2_floorplan.stamp: $(IF)/1_synth.v FORCE
+	@$(STAMP) $@ $< $(FLOW_LIB) flow/dbbc_if/setup.tcl flow/dbbc_if/floorplan.tcl $(IF_SDC)
+
+$(IF)/2_floorplan.odb: $(IF)/2_floorplan.stamp
+	$(OPENROAD) -log $(IF)/floorplan.log flow/dbbc_if/floorplan.tcl
+
+$(IF)/3_pdn.stamp: $(IF)/2_floorplan.odb FORCE
+	@$(STAMP) $@ $< $(FLOW_LIB) flow/dbbc_if/setup.tcl flow/dbbc_if/pdn.tcl
+
+$(IF)/3_pdn.odb: $(IF)/3_pdn.stamp
+	$(OPENROAD) -log $(IF)/pdn.log flow/dbbc_if/pdn.tcl
+
+$(IF)/4_place.stamp: $(IF)/3_pdn.odb FORCE
+	@$(STAMP) $@ $< $(FLOW_LIB) flow/dbbc_if/setup.tcl flow/lib/place.tcl $(IF_SDC)
+
+$(IF)/4_place.odb: $(IF)/4_place.stamp
+	LEVEL=dbbc_if $(OPENROAD) -log $(IF)/place.log flow/lib/place.tcl
+
+$(IF)/5_cts.stamp: $(IF)/4_place.odb FORCE
+	@$(STAMP) $@ $< $(FLOW_LIB) flow/dbbc_if/setup.tcl flow/dbbc_if/cts.tcl $(IF_SDC)
+
+$(IF)/5_cts.odb: $(IF)/5_cts.stamp
+	$(OPENROAD) -log $(IF)/cts.log flow/dbbc_if/cts.tcl
+
+$(IF)/6_eco.stamp: $(IF)/5_cts.odb FORCE
+	@$(STAMP) $@ $< $(FLOW_LIB) flow/dbbc_if/setup.tcl flow/dbbc_if/eco.tcl $(IF_SDC)
+
+$(IF)/6_eco.odb: $(IF)/6_eco.stamp
+	$(OPENROAD) -log $(IF)/eco.log flow/dbbc_if/eco.tcl
+
+$(IF)/abstract.stamp: $(IF)/5_cts.odb FORCE
+	@$(STAMP) $@ $< $(FLOW_LIB) flow/dbbc_if/setup.tcl flow/dbbc_if/abstract.tcl $(IF_SDC)
+
+$(IF)/dbbc_if.lef: $(IF)/abstract.stamp
+	CORNER=slow $(OPENROAD) -log $(IF)/abstract_slow.log flow/dbbc_if/abstract.tcl
+	CORNER=fast $(OPENROAD) -log $(IF)/abstract_fast.log flow/dbbc_if/abstract.tcl
+	CORNER=typ $(OPENROAD) -log $(IF)/abstract_typ.log flow/dbbc_if/abstract.tcl
+
+$(IF)/place.png: $(IF)/4_place.odb
+	$(PYTHON_EXE) flow/lib/picture.py $(IF)/4_place.def $@ --lef $(CELL_LEFS)
+
+if-synth: $(IF)/1_synth.v
+if-floorplan: $(IF)/2_floorplan.odb
+if-pdn: $(IF)/3_pdn.odb
+if-place: $(IF)/4_place.odb
+if-cts: $(IF)/5_cts.odb
+if-eco: $(IF)/6_eco.odb
+if-abstract: $(IF)/dbbc_if.lef
+if-picture: $(IF)/place.png
+
+if-check: $(IF)/4_place.odb
+	LEVEL=dbbc_if $(OPENROAD) -log $(IF)/check_floorplan.log flow/checks/floorplan_figures.tcl
+	$(PYTHON) flow/checks/check_floorplan.py dbbc_if $(IF)/floorplan_figures.json
+
+if-early: $(IF)/4_place.odb
+	signoff run signoff/dbbc_if.toml --early $(IF)/4_place.odb
+
+dbbc_if: if-place if-abstract if-picture
+
