@@ -51,7 +51,8 @@
       "+test=reset_sample",
       "+test=reset_link",
       "+test=reset_both",
-      "+test=markers"
+      "+test=markers",
+      "+test=cut"
     ]
   },
   "spec": "doc/plan.rst",

@@ -39,7 +39,8 @@
       "+test=overrun",
       "+test=reset",
       "+test=saturate",
-      "+test=history"
+      "+test=history",
+      "+test=cut"
     ]
   },
   "spec": "doc/plan.rst",

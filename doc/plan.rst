@@ -70,7 +70,12 @@ Statistics). The frame that the restart cuts short yields no output.
 
 Two markers must be at least 1,024 samples apart (the minimum epoch). A
 shorter epoch is still processed, and its statistics may be lost as an
-overrun.
+overrun. A marker that the next marker follows within seven samples leaves
+no epoch behind: its frame 0 is cut short, so it takes no snapshot, adds
+nothing to the epoch count and marks no channel sample, although it still
+sets the frame and counts as a phase error if it was off phase itself. The
+marker that cuts it is a restart, and a change taken at the cut marker
+lands at the restart.
 
 Polyphase filter bank
 ~~~~~~~~~~~~~~~~~~~~~

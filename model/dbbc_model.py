@@ -43,7 +43,7 @@ A marker at the release sample finds the snapshot unlocked.
    * - ``marker_of[j]``, ``offset[j]``
      - marker that started the epoch of sample j, and its sample offset
    * - ``markers[k]``
-     - dict with sample, kind ("first", "on" or "off"), apply, restarted
+     - dict with sample, kind ("first", "on", "off", or "cut" for a marker whose frame 0 the next marker cuts short), apply, restarted
        (tuner mask), config, overrun, snapshot
    * - ``snapshots[s]``
      - dict with marker, sample, release and words (the ``stat_rdata``
@@ -388,13 +388,18 @@ class Partition:
         active = Registers(tuners)
         info = []
         last_restart = None
-        for sample in markers:
+        for index, sample in enumerate(markers):
             if last_restart is None:
                 kind = "first"
             elif (sample - last_restart) % 16 == 0:
                 kind = "on"
             else:
                 kind = "off"
+            # a marker whose frame 0 the next marker cuts short leaves no epoch behind
+            cut_kind = None
+            if index + 1 < len(markers) and markers[index + 1] - sample < 8:
+                cut_kind = kind
+                kind = "cut"
             if kind != "on":
                 last_restart = sample
             restarted = 0
@@ -406,7 +411,7 @@ class Partition:
                 restarted = shadow.restart
                 shadow.restart = 0
                 active.restart = 0
-            info.append({"sample": sample, "kind": kind, "apply": applied,
+            info.append({"sample": sample, "kind": kind, "cut_kind": cut_kind, "apply": applied,
                          "restarted": restarted, "config": active,
                          "overrun": False, "snapshot": None})
 
@@ -540,10 +545,10 @@ class Partition:
             sample = entry["sample"]
             if locked_until is not None and locked_until <= sample:
                 locked_until = None
-            if entry["kind"] == "off":
+            if entry["kind"] == "off" or entry["cut_kind"] == "off":
                 phase_errors = min(phase_errors + 1, ERROR_MAX)
                 continue
-            if entry["kind"] == "first":
+            if entry["kind"] in ("first", "cut"):
                 continue
             if locked_until is not None:
                 entry["overrun"] = True
@@ -659,10 +664,12 @@ class Bank:
                 elif addr == TOP_LOAD:
                     load = data & 0xF
                 position += 1
-            if load >> p & 1:
+            if entry["kind"] == "cut":
+                counts.append(counts[-1] if counts else 0)
+            elif load >> p & 1:
                 counts.append(preset[p])
                 load &= ~(1 << p)
-            elif k == 0:
+            elif not any(other["kind"] != "cut" for other in result.markers[:k]):
                 counts.append(0)
             else:
                 counts.append((counts[-1] + 1) & MASK32)

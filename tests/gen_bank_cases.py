@@ -36,6 +36,8 @@ SEND_MARGIN = 700
 TRANSIT_STEP = 30
 PROBE_LEAD = 6
 SATURATE_SEED = 0x81AF14C1
+CUT_INDEX = 40
+CUT_OFFSET = 5
 
 
 class Segment:
@@ -83,14 +85,10 @@ class Segment:
         self.packet(send_at, model.link_write(8, addr, data))
         self.top_writes.append((send_at + 200, addr, data))
 
-    # Check that every ARM lands between the marker before and its own
+    # Check that every change is armed between the marker before and its own
     def check_arms(self):
-        arms = {}
-        for p in range(4):
-            for marker, _ in self.changes[p]:
-                arms.setdefault(p, []).append(marker)
+        armed = {p: {marker: False for marker, _ in self.changes[p]} for p in range(4)}
         time = 0
-        pending = {p: sorted(set(m)) for p, m in arms.items()}
         for send_at, flags, probe, words in self.link:
             if send_at is not None and send_at >= 0:
                 time = max(time, send_at + (PROBE_LEAD if flags & LINK_PROBE else 0))
@@ -100,15 +98,17 @@ class Segment:
                 continue
             targets = range(4) if (data >> 8) & 15 == 4 else [(data >> 8) & 15]
             for p in targets:
-                future = [m for m in pending.get(p, []) if m > time]
-                if not future:
-                    continue
-                marker = future[0]
-                before = [m for m in self.markers[p] if m < marker]
-                if before and time < before[-1]:
-                    raise ValueError("ARM of IF %d at %d before marker %d" % (p, time, before[-1]))
+                later = [m for m in self.markers[p] if m > time]
+                if not later or later[0] not in armed[p]:
+                    raise ValueError("ARM of IF %d at %d is taken at no change" % (p, time))
+                marker = later[0]
                 if time > marker - 250:
                     raise ValueError("ARM of IF %d at %d too close to marker %d" % (p, time, marker))
+                armed[p][marker] = True
+        for p in range(4):
+            for marker, done in sorted(armed[p].items()):
+                if not done:
+                    raise ValueError("change of IF %d at marker %d is never armed" % (p, marker))
 
     def run(self):
         self.check_arms()
@@ -179,7 +179,11 @@ def encode_segment(segment):
     # markers as the model classified them
     for p in range(4):
         for entry in out.partitions[p].markers:
-            record(REC_MARKER, [p, entry["sample"], KIND_CODE[entry["kind"]]])
+            # A cut marker bounds the phase errors as its own kind would and takes no snapshot
+            kind = entry["kind"]
+            if kind == "cut":
+                kind = "off" if entry["cut_kind"] == "off" else "first"
+            record(REC_MARKER, [p, entry["sample"], KIND_CODE[kind]])
 
     for send_at, flags, probe, packet in segment.link:
         body = [send_at if send_at is not None else 0xFFFFFFFE, flags, probe, len(packet)]
@@ -422,7 +426,9 @@ def case_markers():
     off = base[11] + 100 + 517
     segment.markers[0] = base
     segment.markers[1] = [m + 100 for m in base[:12]] + [off + 1024 * k for k in range(60)]
-    segment.markers[2] = [m for k, m in enumerate(base) if k != 6]
+    segment.markers[2] = [m for k, m in enumerate(base) if k != 6 and k < CUT_INDEX]
+    cut_take = base[CUT_INDEX] + 3
+    segment.markers[2] += [cut_take, cut_take + CUT_OFFSET]
     segment.markers[3] = sorted([m - 32 for m in base]
                                 + [base[9] - 32 + 512, base[11] - 32 + 1008])
     for p in range(4):
@@ -454,6 +460,34 @@ def case_markers():
     segment.top_write(base[16] + 100, model.TOP_PRESET + 7, 0x4567)
     segment.top_write(base[16] + 140, 0x0F, 0xA5A5)
     segment.top_write(base[16] + 180, model.TOP_LOAD, 1 << 3)
+
+    # IF 2 takes a change at an off-phase marker whose frame the next marker cuts short.
+    # These are its last markers, so no epoch count of IF 2 is sent after them. The
+    # changes of the other IFs sent later land only if the cut change leaves the pipeline.
+    segment.change(2, cut_take, model.thr_write(0, 70) + model.sel_write(3, 6)
+                   + [(model.REG_COEF + 12, 0x520)], send_at=base[CUT_INDEX - 1] + 200)
+    segment.change(0, base[CUT_INDEX + 2], model.sel_write(1, 2) + model.thr_write(1, 21))
+    segment.change(3, base[CUT_INDEX + 3] - 32, model.freq_writes(2, 0x01230000))
+    return [segment], 0
+
+
+# A change at an on-phase marker whose frame the next marker cuts short
+def case_cut():
+    rng = random.Random(808)
+    segment = Segment(rng, 12500)
+    segment.tail = 3000
+    base = [64 + 1024 * k for k in range(11)]
+    for p in range(4):
+        segment.markers[p] = list(base)
+    segment.markers[2] = base[:5] + [base[4] + CUT_OFFSET] + [m + CUT_OFFSET for m in base[5:]]
+    for p in range(4):
+        segment.change(p, base[1], tuner_setup(rng), send_at=base[0] + 200)
+
+    # Later changes on the same IF and on another land only if the cut one leaves the pipeline
+    segment.change(2, base[4], model.thr_write(0, 70) + model.sel_write(3, 6)
+                   + [(model.REG_COEF + 12, 0x520)], send_at=base[3] + 200)
+    segment.change(2, base[6] + CUT_OFFSET, model.thr_write(3, 12))
+    segment.change(0, base[7], model.sel_write(1, 2) + model.thr_write(1, 21))
     return [segment], 0
 
 
@@ -465,6 +499,7 @@ CASES = {
     "reset_link": case_reset_link,
     "reset_both": case_reset_both,
     "markers": case_markers,
+    "cut": case_cut,
 }
 
 

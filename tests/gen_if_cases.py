@@ -45,6 +45,9 @@ STATUS_IDLE = 0
 STATUS_ARMED = 1
 STATUS_FLIGHT = 2
 
+# Cycles from the marker that takes a change until reg_status reads idle
+CHANGE_TRANSIT = 54
+
 
 class Segment:
 
@@ -259,6 +262,11 @@ def change(seg, marker, writes, at):
     seg.status(marker + 10, STATUS_FLIGHT)
 
 
+def settled(seg, marker):
+    seg.status(marker + CHANGE_TRANSIT - 1, STATUS_FLIGHT)
+    seg.status(marker + CHANGE_TRANSIT, STATUS_IDLE)
+
+
 def thresholds_for(case, seg, sel, freq):
     """Thresholds near the RMS of each tuner's channel samples."""
     pilot = model.Partition(TUNERS)
@@ -450,8 +458,40 @@ def phase():
     return case
 
 
+def cut_markers(markers, shift):
+    """Seven changes, each cut short by an off-phase marker 1 to 7 samples after its own."""
+    trials = []
+    previous = markers[-1]
+    for d in range(1, 8):
+        take = previous + 400 + shift
+        trials.append((take, take + d, previous + 20))
+        markers += [take, take + d]
+        previous = take + d
+    final = previous + 400
+    markers += [final, final + 192]
+    return trials, final
+
+
+def cut_changes(seg, trials, final, rng):
+    # Queue each next change while the cut one is in flight, so the parser holds it
+    for k, (take, cut, at) in enumerate(trials):
+        writes = ([(model.REG_COEF + rng.randrange(16), rng.randrange(-2048, 2048) & 0xFFF)
+                   for _ in range(3)]
+                  + model.sel_write(k % TUNERS, rng.randrange(8))
+                  + model.thr_write((k + 1) % TUNERS, rng.randrange(4, 200))
+                  + model.restart_write(1 << ((k + 2) % TUNERS)))
+        if k % 2:
+            writes += model.freq_writes((k + 3) % TUNERS, rng.getrandbits(32))
+        change(seg, take, writes, at)
+        seg.status(cut + 10, STATUS_FLIGHT)
+        settled(seg, cut)
+    change(seg, final, model.thr_write(0, 25) + model.sel_write(1, 0), trials[-1][1] + 20)
+    settled(seg, final)
+
+
 def offphase():
-    """Off-phase markers at every offset, cut frames and a change at a restart."""
+    """Off-phase markers at every offset, cut frames, a change at a restart, and changes
+    taken at off-phase markers and cut short by the next one."""
     case = Case("offphase", 0x27D4EB2F, int(0.61 * 2 ** 32), 110, 3)
     markers = [64]
     at = 64
@@ -470,11 +510,28 @@ def offphase():
     markers.append(change_marker + 16 + 192)
     markers.append(change_marker + 16 + 192 + 24)
     markers.append(change_marker + 16 + 192 + 24 + 192)
+
+    rng = random.Random(23)
+    trials, final = cut_markers(markers, 5)
+
     seg = case.segment(markers[-1] + 300)
     for m in markers:
         seg.marker(m)
     writes = model.freq_writes(0, 0x05000000) + model.thr_write(2, 9) + model.sel_write(3, 2)
     change(seg, change_marker, writes, at + 30)
+    cut_changes(seg, trials, final, rng)
+    return case
+
+
+def cut():
+    """Changes taken at on-phase markers and cut short 1 to 7 samples later."""
+    case = Case("cut", 0x3C6EF372, int(0.27 * 2 ** 32), 95, 3)
+    markers = [64, 256]
+    trials, final = cut_markers(markers, 0)
+    seg = case.segment(markers[-1] + 300)
+    for m in markers:
+        seg.marker(m)
+    cut_changes(seg, trials, final, random.Random(29))
     return case
 
 
@@ -590,7 +647,7 @@ def history():
     return case
 
 
-CASES = [workload, config, transit, cancel, phase, offphase, overrun, reset, saturate, history]
+CASES = [workload, config, transit, cancel, phase, offphase, overrun, reset, saturate, history, cut]
 
 
 def main():
