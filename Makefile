@@ -70,7 +70,7 @@ CI := build/ci
 .PHONY: ci ci-unit ci-sign-if ci-sign-bank ci-early-if ci-early-bank ci-xprop
 
 ci: ci-unit ci-sign-if ci-sign-bank ci-xprop ci-place ci-early-if ci-early-bank
-	@echo "ci: every check passed"
+	@echo "ci: 7 passed, 0 failed"
 
 ci-unit: cell-list
 	$(PYTHON) -m pytest -q tests/test_model.py tests/test_cell_list.py tests/unit

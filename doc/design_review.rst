@@ -28,7 +28,7 @@ First round
      - ``if_align`` samples the arm only in a marker cycle and sends an
        apply bit with the marked sample. Each stage copies shadow to active
        as the bit passes. The parser stops while a change is in flight.
-     - ``tb_if`` +test=config_race, ``tb_bank`` +test=config
+     - ``tb_if`` +test=transit, ``tb_bank`` +test=config
    * - DR-02
      - With ``tready`` used only through a register, a word was replaced
        one cycle after ``tready`` fell and was lost.
@@ -40,7 +40,7 @@ First round
      - A read takes about three cycles from address to the east strip, so
        a two-entry skid buffer lost words or limited the drain rate.
      - medium
-     - Output FIFO of 16 words, reads issued against its free entries.
+     - Output FIFO of 8 words, reads issued against its free entries.
      - ``tb_bank`` +test=backpressure, +test=workload
    * - DR-04
      - IF inputs going straight into a partition end on its early clock
@@ -64,28 +64,29 @@ First round
      - ``cfg_first`` marks each packet's first word. After any reset the
        parser discards words until ``cfg_first``. Output packets start
        with a sync pattern and their length.
-     - ``tb_bank`` +test=resets
+     - ``tb_bank`` +test=reset_sample, +test=reset_link, +test=reset_both;
+       ``tests/unit/test_cfg_link.py``
    * - DR-07
      - One statistics packet for all partitions mixed epochs when markers
        were not simultaneous, and lost snapshots silently.
      - medium
      - One packet per partition, tagged with its epoch count. Snapshot
        held until read, overruns counted, minimum epoch stated.
-     - ``tb_bank`` +test=markers, ``tb_if`` +test=epochs
+     - ``tb_bank`` +test=markers, ``tb_if`` +test=overrun
    * - DR-08
      - A free-running frame counter counted the first marker after reset
        as a phase error in 15 of 16 starts.
      - medium
      - The first marker after reset sets the phase. Only later markers
        off that phase count.
-     - ``tb_if`` +test=phases
+     - ``tb_if`` +test=phase, ``tb_bank`` +test=reset_both
    * - DR-09
      - ``TUNERS`` of 3 or 5 against fixed channel counts and a fixed
        throughput limit.
      - medium
      - Packer and SRAM counts follow ``4 x TUNERS``, the limit is
        ``32 / TUNERS``, the outline is redone before freeze.
-     - first synthesis cell count in ``runs/``
+     - first synthesis cell count, ``runs/tuners.rst``
    * - DR-10
      - Metal1 and Metal5 are both horizontal, so a partition grid of only
        Metal5 straps reaches no rail.
@@ -129,7 +130,8 @@ Second round
        parser cancels the arm and waits until the partition reports
        neither armed nor in flight. The station arms again after its
        writes.
-     - ``tb_if`` +test=config_race, ``tb_bank`` +test=config
+     - ``tb_if`` +test=cancel, +test=transit, ``tb_bank`` +test=config,
+       ``tests/unit/test_cfg_link.py``
    * - DR-14
      - After an off-phase marker, the rest of the block was sent with
        time stamps on a grid shifted by the restart.
@@ -152,4 +154,43 @@ Second round
      - ``stat_valid`` and ``stat_done`` ports. The snapshot is locked when
        copied and unlocked by ``stat_done``. A marker during the lock
        counts an overrun.
-     - ``tb_if`` +test=epochs, ``tb_bank`` +test=backpressure
+     - ``tb_if`` +test=overrun, ``tb_bank`` +test=backpressure
+
+Found in verification
+---------------------
+
+These cases came up while the benches and the four-state check ran on the
+RTL. The plan was corrected as stated and the case became a test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 8 28 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-17
+     - An arm taken at a marker, then an off-phase marker within seven
+       samples. The restart cut the frame that carried the apply bit, the
+       FFT dropped it, the partition stayed in flight and the parser stopped
+       reading the link until the next reset.
+     - high
+     - The restart carries the apply bit again, so the change lands at the
+       restart.
+     - ``tb_if`` +test=offphase, ``tb_bank`` +test=markers
+   * - DR-18
+     - Two markers closer than eight samples. The RTL lost the first
+       marker's epoch with its cut frame, while the plan counted it.
+     - low
+     - The plan states that such a marker leaves no epoch behind, and the
+       model follows it.
+     - ``tb_if`` +test=cut, ``tb_bank`` +test=cut
+   * - DR-19
+     - A gated register starts with its random power-up value in a
+       simulation whose synchronised reset is already low at time zero,
+       because it sees no reset event and no clock.
+     - medium
+     - The clock gate opens while reset is asserted.
+     - every bench run from a random start, ``tests/xprop``
