@@ -1,0 +1,95 @@
+Runs
+====
+
+Every run that decided something, newest last. Slack figures are at the
+slow corner (``slow_1p08V_125C``) in ``func`` with 250 ps uncertainty and
+5% derates, from the flow's own timing unless the stage is sign-off. A dash
+means the stage does not give the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - S1
+     - ``tuner_bank``
+     - synthesis
+     - -1.50
+     - -
+     - -
+     - -
+     - -
+     - 202,763
+     - :doc:`synth_adders`
+   * - S2
+     - ``tuner_bank``
+     - synthesis, prefix adders
+     - +3.21
+     - 0
+     - -
+     - -
+     - -
+     - 211,165
+     - :doc:`synth_adders`
+   * - S3
+     - ``dbbc_if``
+     - synthesis, ``TUNERS`` 3 and 4
+     - +2.72
+     - 0
+     - -
+     - -
+     - -
+     - 608,000
+     - :doc:`tuners`
+   * - P1
+     - ``dbbc_if``
+     - placement
+     - +1.25
+     - 0
+     - -
+     - -
+     - -
+     - 789,839
+     - :doc:`place_first`
+   * - P2
+     - ``dbbc_bank``
+     - placement
+     - +0.97
+     - 0
+     - -
+     - -
+     - -
+     - 7,200,959
+     - :doc:`place_first`
+   * - C1
+     - ``dbbc_if``
+     - clock tree
+     - +0.80
+     - 0
+     - -
+     - -
+     - -
+     - -
+     - :doc:`place_first`
+   * - C2
+     - ``dbbc_bank``
+     - clock tree
+     - -
+     - -
+     - -1.44
+     - -
+     - -
+     - -
+     - :doc:`place_first`
+
+Areas of synthesis runs are cell areas from Yosys, those of placement are
+the placed cell area with macros (the top counts its partitions and
+SRAMs).
