@@ -50,6 +50,7 @@ test: cell-list
 
 include flow/dbbc_if/rules.mk
 include flow/dbbc_bank/rules.mk
+include flow/signoff.mk
 
 # Continuous integration: synthesis and global placement of the partition
 

@@ -1,0 +1,121 @@
+# Sign-off of both levels and the project's own checks
+
+CHECKS := build/checks
+SIGNOFF_IF := build/signoff_full_if
+SIGNOFF_BANK := build/signoff_full_bank
+STA := sta -no_init -no_splash -exit -threads $(THREADS)
+
+# Extra flags of the sign-off runs: --record renews runs/signoff.csv after a change that moves the figures
+SIGNOFF_FLAGS ?=
+
+# Final databases and layouts, as the sign-off configurations name them
+IF_FINAL := $(IF)/6_final.odb $(IF)/6_final.gds
+BANK_FINAL := $(BANK)/6_final.odb $(BANK)/6_final.gds
+
+# Chains as the stitching wrote them
+IF_CHAINS := $(IF)/scan_chains.txt
+BANK_CHAINS := $(BANK)/scan_chains.txt
+
+# What each level's sign-off run leaves for the own checks
+IF_SIGNED := $(SIGNOFF_IF)/layout/final.v $(SIGNOFF_IF)/layout/final.def $(SIGNOFF_IF)/layout/final.odb
+BANK_SIGNED := $(SIGNOFF_BANK)/layout/final.v $(SIGNOFF_BANK)/layout/final.def $(SIGNOFF_BANK)/layout/final.odb
+
+FLAT_MODES := func shift
+FLAT_CORNERS := slow_1p08V_125C fast_1p32V_m40C
+
+SIGNOFF_STEPS := signoff-if signoff-bank clock-slew flat-timing clock-targets partition-targets \
+	audit-final scan-sim xprop-final
+
+.PHONY: signoff $(SIGNOFF_STEPS)
+
+# Build every level to GDS, then run each step and judge them together
+signoff: all $(IF_FINAL) $(BANK_FINAL)
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+		echo "signoff: running $$step"; \
+		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$step || failed="$$failed $$step"; \
+	done; \
+	for step in $(SIGNOFF_STEPS); do \
+		case " $$failed " in *" $$step "*) echo "signoff:   $$step FAIL";; *) echo "signoff:   $$step PASS";; esac; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: FAIL ($${failed# })"; exit 1; fi; \
+	echo "signoff: PASS"
+
+# Whole sign-off runs; only SIGNOFF PASS signs a level off
+signoff-if: $(IF_FINAL)
+	@mkdir -p $(CHECKS)
+	signoff run signoff/dbbc_if.toml --out $(SIGNOFF_IF) $(SIGNOFF_FLAGS) 2>&1 | tee $(CHECKS)/signoff_if.log; \
+	status=$${PIPESTATUS[0]}; verdict=$$(grep -o 'SIGNOFF [A-Z]*' $(CHECKS)/signoff_if.log | tail -1); \
+	if [ $$status -eq 0 ] && [ "$$verdict" = "SIGNOFF PASS" ]; then echo "signoff-if: PASS"; \
+	else echo "signoff-if: FAIL ($${verdict:-no verdict}, exit $$status)"; exit 1; fi
+
+signoff-bank: $(BANK_FINAL)
+	@mkdir -p $(CHECKS)
+	signoff run signoff/dbbc_bank.toml --out $(SIGNOFF_BANK) $(SIGNOFF_FLAGS) 2>&1 | tee $(CHECKS)/signoff_bank.log; \
+	status=$${PIPESTATUS[0]}; verdict=$$(grep -o 'SIGNOFF [A-Z]*' $(CHECKS)/signoff_bank.log | tail -1); \
+	if [ $$status -eq 0 ] && [ "$$verdict" = "SIGNOFF PASS" ]; then echo "signoff-bank: PASS"; \
+	else echo "signoff-bank: FAIL ($${verdict:-no verdict}, exit $$status)"; exit 1; fi
+
+# A clock-path slew limit in an SDC would need its own measurement on the final layout. None of
+# the SDCs sets one, so none is measured; this step fails as soon as one appears.
+CLOCK_SLEW_SDC := $(wildcard flow/constraints/*.sdc)
+
+clock-slew:
+	@sdc="$(CLOCK_SLEW_SDC)"; \
+	if [ -z "$$sdc" ]; then echo "clock-slew: FAIL: no SDC under flow/constraints"; exit 1; fi; \
+	if grep -n 'set_max_transition.*-clock_path' $$sdc; then \
+		echo "clock-slew: FAIL: an SDC limits clock-path slew, and no check measures it"; exit 1; fi; \
+	echo "clock-slew: PASS: no SDC limits clock-path slew (set_max_transition -clock_path), so no clock-slew measurement is needed"
+
+# Setup and hold of the flat design, one session for each mode and corner
+flat-timing: $(IF_SIGNED) $(BANK_SIGNED)
+	@mkdir -p $(CHECKS)/flat_timing; \
+	failed=""; \
+	for mode in $(FLAT_MODES); do \
+		for corner in $(FLAT_CORNERS); do \
+			MODE=$$mode CORNER=$$corner IF_OUT=$(SIGNOFF_IF) BANK_OUT=$(SIGNOFF_BANK) REPORT_DIR=$(CHECKS)/flat_timing \
+				$(STA) flow/checks/flat_timing.tcl 2>&1 | tee $(CHECKS)/flat_timing/$${mode}_$${corner}.log; \
+			[ $${PIPESTATUS[0]} -eq 0 ] || failed="$$failed $$mode/$$corner"; \
+		done; \
+	done; \
+	grep -h 'WNS' $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(CHECKS)/flat_timing/$(mode)_$(corner).log)) \
+		| sed 's/^flat_timing:/flat-timing:  /'; \
+	if [ -n "$$failed" ]; then echo "flat-timing: FAIL ($${failed# })"; exit 1; fi; \
+	echo "flat-timing: PASS"
+
+# Sample clock insertion delay and skew to every flop and SRAM clock pin, slow corner
+clock-targets: $(IF_SIGNED) $(BANK_SIGNED)
+	@mkdir -p $(CHECKS)/clock_targets
+	IF_OUT=$(SIGNOFF_IF) BANK_OUT=$(SIGNOFF_BANK) REPORT_DIR=$(CHECKS)/clock_targets \
+		$(STA) flow/checks/clock_targets.tcl 2>&1 | tee $(CHECKS)/clock_targets/clock_targets.log; \
+	exit $${PIPESTATUS[0]}
+
+# Partition utilization at the floorplan and final, channels between partitions
+partition-targets: $(IF_SIGNED) $(BANK_SIGNED)
+	@mkdir -p $(CHECKS)
+	IF_FLOORPLAN_DB=$(IF)/2_floorplan.odb IF_DB=$(SIGNOFF_IF)/layout/final.odb BANK_DB=$(SIGNOFF_BANK)/layout/final.odb \
+		$(OPENROAD) -no_splash -log $(CHECKS)/partition_targets.log flow/checks/partition_targets.tcl
+
+# Removed cells in each level's final netlist, and in its DEF for the cells without signal pins
+audit-final: cell-list $(IF_SIGNED) $(BANK_SIGNED)
+	$(PYTHON) flow/lib/audit_cells.py --removed $(LIB)/removed_cells.txt \
+		$(SIGNOFF_IF)/layout/final.v $(SIGNOFF_IF)/layout/final.def \
+		$(SIGNOFF_BANK)/layout/final.v $(SIGNOFF_BANK)/layout/final.def
+
+# Shift through every chain of the partition alone and of the top with its partitions. A chain
+# file is rewritten at each placement, so one newer than its level's final database describes
+# another stitching and is refused.
+scan-sim: $(IF_SIGNED) $(BANK_SIGNED) $(IF_CHAINS) $(BANK_CHAINS)
+	@for pair in "$(IF_CHAINS) $(firstword $(IF_FINAL))" "$(BANK_CHAINS) $(firstword $(BANK_FINAL))"; do \
+		set -- $$pair; \
+		if [ -n "$$2" ] && [ "$$1" -nt "$$2" ]; then echo "scan-sim: FAIL: $$1 is newer than $$2"; exit 1; fi; \
+	done
+	$(PYTHON) tests/scan/run_scan_shift.py $(SIGNOFF_IF)/layout/final.v $(IF_CHAINS) \
+		--work $(CHECKS)/scan_if --threads $(THREADS)
+	$(PYTHON) tests/scan/run_scan_shift.py $(SIGNOFF_BANK)/layout/final.v $(BANK_CHAINS) \
+		--block $(SIGNOFF_IF)/layout/final.v $(IF_CHAINS) --work $(CHECKS)/scan_bank --threads $(THREADS)
+
+# Four-state reset check on the final netlists of both levels
+xprop-final: $(IF_SIGNED) $(BANK_SIGNED)
+	$(PYTHON) tests/xprop/run_xprop.py --netlist $(SIGNOFF_BANK)/layout/final.v $(SIGNOFF_IF)/layout/final.v \
+		--build $(CHECKS)/xprop_final
