@@ -386,15 +386,35 @@ face the west strip and the channel pins face the spine.
      - configuration FIFO and parser, next to the ``cfg_`` pins
      - 40 um
 
-The sizes follow from the partition. Its height is the largest number of
-3.78 um rows that leaves a 30 um channel in a band pitch of 500 um, which
-is 125 rows or 472.5 um. Its width is the synthesised cell area, scan flops
-included, at 58% utilisation over that height. The die height is the
-larger of the SRAM bands (4 x 500 um, the 40 um north strip and a 7.56 um
-south margin) and the width that the partition column, the spine, the SRAM
-field and the east strip need, divided by 1.6. The die width is then 1.6
-times the height. The top outline is fixed from these figures at RTL
-freeze.
+The sizes follow from the partition. Its width is its synthesised cell
+area, scan flops included, at 58% utilisation over its height. At 1.6:1 the
+partition column, not the SRAM bands, decides the die width, so a taller and
+narrower partition makes the die smaller. With the partition 144 rows of
+3.78 um high (544.32 um) and a 30 um channel, the band pitch is 574.32 um,
+which leaves 191.64 um between the pin rows of a band. The die height is the
+larger of the SRAM bands (4 x 574.32 um, the 40 um north strip and a 7.56 um
+south margin) and the width that the west strip, the partition column, the
+spine, the SRAM field and an east strip of at least 300 um need, divided by
+1.6. The die width is 1.6 times the height. Near 143 to 144 rows the two
+limits meet and the die is smallest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size
+   * - partition, ``dbbc_if``
+     - 2,438.88 x 544.32 um (2,436.96 um of core, 769,249 um2 of cells)
+   * - band pitch, channel between partitions
+     - 574.32 um, 29.82 um
+   * - top outline, ``dbbc_bank``
+     - 3,756.00 x 2,347.38 um, 8.817 mm2
+   * - east strip, north strip
+     - 323.8 um, 42.5 um
+
+The first estimate was 3,300 x 2,060 um, for partitions of 18,000 cells.
+The measured partition holds about 28,900 cells, two thirds of its area in
+flip-flops.
 
 Partitions route signals on Metal1 to Metal4 and carry their supply pins on
 Metal5. The top routes signals on Metal1 to Metal5, and its grid is on

@@ -2,10 +2,14 @@
 include = "signoff/dbbc_if.limits.toml"
 design = "designs/dbbc_if.json"
 
+# Synthesised netlist before scan stitching, routed database and its stream
 [files]
 synth = "build/dbbc_if/1_synth.v"
 odb = "build/dbbc_if/6_final.odb"
 gds = "build/dbbc_if/6_final.gds"
+
+# Supplies enter over the Metal5 block pins, which the top's TopMetal1 straps cross every 40 um
+# along their whole length, so no source points are given
 
 # Functional mode, test controls held at 0
 [[mode]]

@@ -20,7 +20,7 @@ TARGETS = {
     "dbbc_if": {
         "utilization": (0.575, 0.585),
         "max_channel": 30.0,
-        "band_pitch": 500.0,
+        "band_pitch": 574.32,
         "sides": [
             ("west", ["if_*"]),
             ("east", ["ch_*", "reg_*", "stat_*", "smp_clk", "smp_rst_n", "test_mode", "scan_en"]),

@@ -9,29 +9,87 @@ set_approved_cells
 set_wire_estimates
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
 
-# Build the tree within the cells' fanout limit of 8
-clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
-    -sink_clustering_enable -sink_clustering_size 8 -distance_between_buffers 100
+# Hold the tree's slew at the slow corner well inside the typical-corner limit of 150 ps at the
+# clock pins
+set clock_slew 0.20
+set_max_transition $clock_slew -clock_path [all_clocks]
+
+# Build the tree within the cells' fanout limit of 8: leaf clusters of at most 8 sinks within
+# 100 um, and root buffers every 150 um, which gave the least spread across the 2.4 mm core
+clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_8 sg13g2_buf_16} \
+    -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 100 \
+    -distance_between_buffers 150
 set_propagated_clock [all_clocks]
 repair_clock_nets
+
+# Split the loads of any tree buffer that drives more than 8. The tree builder adds no inner level
+# where a gated branch is small, and its root then drives every leaf cluster; each group of loads,
+# in order along the row, gets a buffer of its own.
+set block [ord::get_db_block]
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
+set split 0
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} continue
+    set net [[$inst findITerm X] getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [$iterm getAvgXY] found x y
+        lappend loads [list $iterm $x $y]
+    }
+    if {[llength $loads] <= 8} continue
+    set loads [lsort -integer -index 2 [lsort -integer -index 1 $loads]]
+    set groups [expr {int(ceil([llength $loads] / 8.0))}]
+    for {set group 0} {$group < $groups} {incr group} {
+        set members [lrange $loads [expr {$group * 8}] [expr {$group * 8 + 7}]]
+        set x [expr {round([tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / [llength $members])}]
+        set y [expr {round([tcl::mathop::+ {*}[lmap member $members {lindex $member 2}]] / [llength $members])}]
+        set name "clksplit_${split}_$group"
+        set buffer [odb::dbInst_create $block $buffer_master $name]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set leaf [odb::dbNet_create $block "${name}_net"]
+        $leaf setSigType CLOCK
+        foreach member $members {
+            set iterm [lindex $member 0]
+            $iterm disconnect
+            $iterm connect $leaf
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $leaf
+    }
+    puts "flow: split the [llength $loads] loads of [$inst getName] into $groups groups"
+    incr split
+}
+global_connect
+detailed_placement
+
+estimate_parasitics -placement
+report_register_clock_arrival
 
 # Read the constraints again, so that port budgets follow the built tree
 set ::clock_tree_built 1
 read_constraints $sdc_func
+set_propagated_clock [all_clocks]
+set_max_transition $clock_slew -clock_path [all_clocks]
 estimate_parasitics -placement
 
-# Repair setup, then hold at the fast corner with a small margin, with the test controls free so
-# that shift paths get their hold repair too
+# Repair setup at the slow corner, then hold at the slow and fast corners with a small margin,
+# with the test controls free so that shift paths get their hold repair too
 unset_case_analysis [get_ports {test_mode scan_en}]
-repair_timing -setup
-repair_timing -hold -hold_margin 0.03
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 0.05
 detailed_placement
 check_placement -verbose
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 
 estimate_parasitics -placement
 report_timing_summary $build_dir/reports/cts.rpt "clock tree"
-report_clock_skew
-report_clock_latency
+report_worst_slack -min
+report_register_clock_arrival
+report_clock_latency -scenes slow
+report_clock_latency -scenes fast
+report_design_area
 
+global_connect
 save_stage $build_dir/5_cts.odb

@@ -8,11 +8,7 @@ link_design $design
 read_constraints $sdc_func
 set_approved_cells
 
-# Size the core: the fewest rows that leave at most the channel to the next partition, and the
-# width from the cell area at the target utilization
-set row_height 3.78
-set site_width 0.48
-set rows [expr {int(ceil(($band_pitch - $max_channel) / $row_height))}]
+# Size the core: the planned rows, and the width from the cell area at the target utilization
 set core_height [expr {$rows * $row_height}]
 set area [cell_area]
 set core_width [expr {ceil($area / $utilization / $core_height / $site_width) * $site_width}]
@@ -33,11 +29,17 @@ repair_tie_fanout sg13g2_tiehi/L_HI
 set clock_y [snap [expr {$die_height / 2}] 0.42]
 place_pin -pin_name smp_clk -layer $pin_layer_sides -location [list $die_width $clock_y] -pin_size {0.60 0.20} -force_to_die_boundary
 
+# Place each chain's ends at one x, scan_in on the north edge and scan_out on the south, so that
+# the links between stacked partitions run straight across the channel
+for {set k 0} {$k < 8} {incr k} {
+    set scan_x [snap [expr {($k + 0.5) * $die_width / 8}] $site_width]
+    place_pin -pin_name "scan_in\[$k\]" -layer $pin_layer_ends -location [list $scan_x $die_height] -pin_size {0.20 0.60} -force_to_die_boundary
+    place_pin -pin_name "scan_out\[$k\]" -layer $pin_layer_ends -location [list $scan_x 0] -pin_size {0.20 0.60} -force_to_die_boundary
+}
+
 # Constrain the other pins to their sides
 set_io_pin_constraint -pin_names [ports_matching {if_*}] -region left:*
 set_io_pin_constraint -pin_names [ports_matching {ch_* reg_* stat_* smp_rst_n test_mode scan_en}] -region right:*
-set_io_pin_constraint -pin_names [ports_matching {scan_in*}] -region top:*
-set_io_pin_constraint -pin_names [ports_matching {scan_out*}] -region bottom:*
 place_pins -hor_layers $pin_layer_sides -ver_layers $pin_layer_ends -min_distance 2 -min_distance_in_tracks
 
 save_stage $build_dir/2_floorplan.odb

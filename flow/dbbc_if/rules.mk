@@ -1,5 +1,7 @@
 # Partition dbbc_if stages
 
+.PHONY: if-scan if-route if-gds
+
 $(IF)/1_synth.stamp: $(LIB)/dont_use.txt FORCE
 	@$(STAMP) $@ $(IF_RTL) $(SYNTH_FILES) $(LIB)/dont_use.txt $(LIB_SLOW) ABC_DELAY_PS=$(ABC_DELAY_PS)
 
@@ -24,7 +26,7 @@ $(IF)/3_pdn.odb: $(IF)/3_pdn.stamp
 	$(OPENROAD) -log $(IF)/pdn.log flow/dbbc_if/pdn.tcl
 
 $(IF)/4_place.stamp: $(IF)/3_pdn.odb FORCE
-	@$(STAMP) $@ $< $(FLOW_LIB) flow/dbbc_if/setup.tcl flow/lib/place.tcl $(IF_SDC)
+	@$(STAMP) $@ $< $(FLOW_LIB) flow/dbbc_if/setup.tcl flow/lib/place.tcl flow/lib/scan_chains.tcl $(IF_SDC)
 
 $(IF)/4_place.odb: $(IF)/4_place.stamp
 	LEVEL=dbbc_if $(OPENROAD) -log $(IF)/place.log flow/lib/place.tcl
@@ -41,7 +43,17 @@ $(IF)/6_eco.stamp: $(IF)/5_cts.odb FORCE
 $(IF)/6_eco.odb: $(IF)/6_eco.stamp
 	$(OPENROAD) -log $(IF)/eco.log flow/dbbc_if/eco.tcl
 
-$(IF)/abstract.stamp: $(IF)/5_cts.odb FORCE
+$(IF)/6_final.stamp: $(IF)/5_cts.odb FORCE
+	@$(STAMP) $@ $< $(FLOW_LIB) flow/dbbc_if/setup.tcl flow/dbbc_if/route.tcl $(IF_SDC)
+
+$(IF)/6_final.odb: $(IF)/6_final.stamp
+	$(OPENROAD) -log $(IF)/route.log flow/dbbc_if/route.tcl
+
+$(IF)/6_final.gds: $(IF)/6_final.odb flow/lib/stream_gds.py
+	$(PYTHON_EXE) flow/lib/stream_gds.py $(IF)/6_final.def $@ --lef $(CELL_LEFS) \
+		--gds $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds --map $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
+
+$(IF)/abstract.stamp: $(IF)/6_final.odb FORCE
 	@$(STAMP) $@ $< $(FLOW_LIB) flow/dbbc_if/setup.tcl flow/dbbc_if/abstract.tcl $(IF_SDC)
 
 $(IF)/dbbc_if.lef: $(IF)/abstract.stamp
@@ -58,8 +70,13 @@ if-pdn: $(IF)/3_pdn.odb
 if-place: $(IF)/4_place.odb
 if-cts: $(IF)/5_cts.odb
 if-eco: $(IF)/6_eco.odb
+if-route: $(IF)/6_final.odb
+if-gds: $(IF)/6_final.gds
 if-abstract: $(IF)/dbbc_if.lef
 if-picture: $(IF)/place.png
+
+if-scan: $(IF)/4_place.odb
+	$(PYTHON) tests/scan/run_scan_shift.py $(IF)/4_place.v $(IF)/scan_chains.txt --work $(IF)/scan_shift --threads $(THREADS)
 
 if-check: $(IF)/4_place.odb
 	LEVEL=dbbc_if $(OPENROAD) -log $(IF)/check_floorplan.log flow/checks/floorplan_figures.tcl
@@ -68,5 +85,5 @@ if-check: $(IF)/4_place.odb
 if-early: $(IF)/4_place.odb
 	signoff run signoff/dbbc_if.toml --early $(IF)/4_place.odb
 
-dbbc_if: if-place if-abstract if-picture
+dbbc_if: if-gds if-abstract if-picture
 

@@ -41,8 +41,11 @@ proc set_approved_cells {} {
     set_dont_use [read_list $::cell_list_dir/dont_use.txt]
 }
 
-# Estimate wires from the kit's layer resistance and capacitance
+# Estimate wires from the platform's layer resistance and capacitance, which match extraction.
+# The technology LEF's capacitance is about half of the extracted one, and timing on it read
+# 1.7 ns better than sign-off on the routed partition.
 proc set_wire_estimates {} {
+    source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
     set_wire_rc -signal -layers {Metal2 Metal3 Metal4}
     set_wire_rc -clock -layers {Metal4 Metal5}
 }
@@ -91,6 +94,21 @@ proc report_timing_summary {path title} {
     report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end >> $path
     report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 3 >> $path
     puts "flow: $title: WNS [format %.3f $wns] ns, TNS [format %.3f $tns] ns"
+}
+
+# Spread of the late clock arrival over the register clock pins, clock gates left out
+proc report_register_clock_arrival {} {
+    set arrivals {}
+    foreach pin [get_pins -quiet */CLK] {
+        if {![get_property $pin is_register_clock]} continue
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival ne ""} { lappend arrivals $arrival }
+    }
+    set arrivals [lsort -real $arrivals]
+    set low [lindex $arrivals 0]
+    set high [lindex $arrivals end]
+    puts [format "flow: clock arrival at %d register pins %.3f to %.3f ns, spread %.3f ns" \
+        [llength $arrivals] $low $high [expr {$high - $low}]]
 }
 
 # Sum of the instances' cell area in um2

@@ -19,6 +19,13 @@ buffer_ports -inputs -outputs
 
 # Place by timing
 global_placement -timing_driven -density $place_density
+
+# Stitch the scan chains by location; a block's own chains come from the file beside its view
+source $flow_dir/lib/scan_chains.tcl
+set block_chain_file ""
+foreach {name lef libs} $blocks { set block_chain_file [file join [file dirname $lef] scan_chains.txt] }
+stitch_scan_chains $build_dir/scan_chains.txt -block_chain_file $block_chain_file
+
 estimate_parasitics -placement
 report_timing_summary $build_dir/reports/place_global.rpt "global placement"
 
@@ -57,3 +64,4 @@ check_power_grid -net VSS
 
 save_stage $build_dir/4_place.odb
 write_def $build_dir/4_place.def
+write_verilog $build_dir/4_place.v
