@@ -73,6 +73,10 @@ CI := build/ci
 ci: ci-unit ci-sign-if ci-sign-bank ci-xprop ci-place ci-early-if ci-early-bank
 	@echo "ci: 7 passed, 0 failed"
 
+# The mutation check of the partition runs first and alone: its equivalence proofs have a time
+# limit, and a loaded machine leaves more of them undecided
+ci-sign-bank ci-xprop ci-place ci-early-if ci-early-bank: | ci-sign-if
+
 ci-unit: cell-list
 	$(PYTHON) -m pytest -q tests/test_model.py tests/test_cell_list.py tests/unit
 

@@ -9,25 +9,365 @@ set_approved_cells
 set_wire_estimates
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
 
-# Build both trees within the cells' fanout limit of 8. The SRAMs and partitions cluster apart
-# from the flops; the partitions' clock arcs carry their own insertion, which the builder
-# subtracts from their branches.
-clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
-    -sink_clustering_enable -sink_clustering_size 8 -distance_between_buffers 100 \
-    -macro_clustering_size 4
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+proc dbu {microns} { return [expr {round($microns * $::dbu)}] }
+proc microns {value} { return [expr {double($value) / $::dbu}] }
+proc centre {object} {
+    set box [$object getBBox]
+    return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+proc arrival {iterm} {
+    return [get_property [get_pins [string map {\\ {}} [$iterm getName]]] arrival_max_rise]
+}
+
+# Take the partitions' and the SRAMs' clock pins off smp_clk. The register tree is built alone,
+# the partitions get their own trunk, and the SRAMs join the register tree afterwards.
+set clock_port [$block findBTerm smp_clk]
+set clock_net [$clock_port getNet]
+set partition_pins {}
+set sram_pins {}
+foreach iterm [$clock_net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$master getName] eq "dbbc_if"} {
+        lappend partition_pins $iterm
+    } elseif {[$master getName] eq $sram_name} {
+        lappend sram_pins $iterm
+    } else {
+        continue
+    }
+    $iterm disconnect
+}
+puts "cts: [llength $partition_pins] partition and [llength $sram_pins] SRAM clock pins set aside"
+
+# Sample-clock register arrivals at the slow corner, min mean max, of the sinks on some nets or all
+proc register_arrivals {{pins {}}} {
+    if {![llength $pins]} {
+        foreach pin [all_registers -clock smp_clk -clock_pins] {
+            if {[string match sg13g2_* [get_property [get_cells -of_objects $pin] ref_name]]} { lappend pins $pin }
+        }
+    }
+    set values {}
+    foreach pin $pins {
+        set value [get_property $pin arrival_max_rise]
+        if {$value ne ""} { lappend values $value }
+    }
+    set values [lsort -real $values]
+    return [list [lindex $values 0] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [lindex $values end] [llength $values]]
+}
+
+# Add a buffer at a point, driven from a net; returns its output net
+set buffer_count 0
+proc add_buffer {master net point prefix} {
+    set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] "${prefix}_$::buffer_count"]
+    incr ::buffer_count
+    $inst setLocation [dbu [lindex $point 0]] [dbu [lindex $point 1]]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $net
+    set output [odb::dbNet_create $::block "[$inst getName]_net"]
+    $output setSigType CLOCK
+    [$inst findITerm X] connect $output
+    return $output
+}
+
+# Run a buffered wire from one point to another, first across then up, a buffer every step
+proc run_wire {net from to step master prefix} {
+    lassign $from x y
+    lassign $to x1 y1
+    foreach axis {x y} {
+        set target [expr {$axis eq "x" ? $x1 : $y1}]
+        set here [expr {$axis eq "x" ? $x : $y}]
+        set count [expr {int(abs($target - $here) / $step)}]
+        set direction [expr {$target >= $here ? 1 : -1}]
+        for {set i 1} {$i <= $count} {incr i} {
+            set here [expr {$here + $direction * $step}]
+            if {$axis eq "x"} { set x $here } else { set y $here }
+            set net [add_buffer $master $net [list $x $y] $prefix]
+        }
+        if {$axis eq "x"} { set x $x1 } else { set y $y1 }
+    }
+    return [add_buffer $master $net [list $x $y] $prefix]
+}
+
+# Put a chain of buffers between a net's driver and some of its loads; returns the new net
+proc pad_net {net loads count master point prefix} {
+    set output $net
+    for {set i 0} {$i < $count} {incr i} {
+        set output [add_buffer $master $output [list [lindex $point 0] [expr {[lindex $point 1] + 4 * $i}]] $prefix]
+    }
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $output
+    }
+    return $output
+}
+
+# Loads of a net
+proc loads_of {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    return $loads
+}
+
+# Own trunk: from the clock pin east through the channel between u_if1 and u_if2 to a spine
+# beside the partitions' clock pins. From the spine, branches of equal length run north and
+# south to the channels between u_if0 and u_if1 and between u_if2 and u_if3, and from there to
+# the two partitions beside each. The top's registers hang on two taps, one at the root for the
+# west strip and one at the spine for the rest, and the tree builder makes their leaves.
+set trunk_step 350.0
+set trunk_master sg13g2_buf_16
+set root_point [centre $clock_port]
+set pins_by_index {}
+foreach iterm $partition_pins {
+    regexp {u_if(\d+)} [[$iterm getInst] getName] -> index
+    dict set pins_by_index $index $iterm
+}
+set partition_box [[[dict get $pins_by_index 0] getInst] getBBox]
+set column_middle [microns [expr {([$partition_box xMin] + [$partition_box xMax]) / 2}]]
+lassign [centre [dict get $pins_by_index 0]] pin_x
+set spine_x [expr {$pin_x + 12.0}]
+set trunk_y [lindex $root_point 1]
+
+set west_tap [add_buffer sg13g2_buf_8 $clock_net [list 15.0 $trunk_y] register_tap]
+set trunk_start [list [expr {[lindex $root_point 0] + 6.0}] $trunk_y]
+set trunk [add_buffer $trunk_master $clock_net $trunk_start clock_trunk]
+set spine [run_wire $trunk $trunk_start [list $spine_x $trunk_y] $trunk_step $trunk_master clock_trunk]
+set east_tap [add_buffer sg13g2_buf_16 $spine [list [expr {$spine_x + 8.0}] $trunk_y] register_tap]
+set west_sinks {}
+set east_sinks {}
+foreach iterm [loads_of $clock_net] {
+    set inst [$iterm getInst]
+    if {[string match clock_trunk* [$inst getName]] || [string match register_tap* [$inst getName]]} continue
+    $iterm disconnect
+    if {[lindex [centre $iterm] 0] < $column_middle} {
+        $iterm connect $west_tap
+        lappend west_sinks $iterm
+    } else {
+        $iterm connect $east_tap
+        lappend east_sinks $iterm
+    }
+}
+puts "cts: [llength $west_sinks] sinks on the west tap, [llength $east_sinks] on the spine tap"
+
+set partition_nets {}
+set branch_loads {}
+foreach {upper lower} {0 1 2 3} {
+    set upper_y [lindex [centre [dict get $pins_by_index $upper]] 1]
+    set lower_y [lindex [centre [dict get $pins_by_index $lower]] 1]
+    set middle_y [expr {($upper_y + $lower_y) / 2}]
+    set branch [run_wire $spine [list $spine_x $trunk_y] [list $spine_x $middle_y] $trunk_step $trunk_master partition_trunk]
+    foreach index [list $upper $lower] {
+        set iterm [dict get $pins_by_index $index]
+        set leaf [run_wire $branch [list $spine_x $middle_y] [list $spine_x [lindex [centre $iterm] 1]] $trunk_step $trunk_master partition_trunk]
+        $iterm connect $leaf
+        dict set partition_nets $index $leaf
+    }
+}
+foreach iterm [loads_of $spine] {
+    if {[string match partition_trunk* [[$iterm getInst] getName]]} { lappend branch_loads $iterm }
+}
+
+# Build the leaves on the taps, under every clock gate, and the link clock's tree, within the
+# cells' fanout limit of 8
+set clock_nets [list [$west_tap getName] [$east_tap getName] lnk_clk]
+# Name the gated nets plainly, since the builder finds no escaped name
+set gate_count 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] findMTerm GCLK] eq "NULL"} continue
+    set net [[$inst findITerm GCLK] getNet]
+    $net rename "gated_clock_$gate_count"
+    lappend clock_nets [$net getName]
+    incr gate_count
+}
+clock_tree_synthesis -clk_nets $clock_nets -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
+    -sink_clustering_enable -sink_clustering_size 8 -distance_between_buffers 150
 set_propagated_clock [all_clocks]
 repair_clock_nets
+estimate_parasitics -placement
+
+# The partitions' own insertion delay, from the clock-tree arcs of their slow view
+proc view_latency {path} {
+    set handle [open $path]
+    set text [read $handle]
+    close $handle
+    foreach kind {min max} {
+        regexp "timing_type : ${kind}_clock_tree_path;\[^\}\]*values\\(\"(\[0-9.\]+)\"\\)" $text -> value
+        dict set latency $kind $value
+    }
+    return $latency
+}
+set partition_latency [view_latency [dict get [lindex $blocks 2] slow]]
+set latency_min [dict get $partition_latency min]
+set latency_max [dict get $partition_latency max]
+set latency_middle [expr {($latency_min + $latency_max) / 2}]
+puts [format "cts: partition insertion %.3f to %.3f ns from its slow view" $latency_min $latency_max]
+
+# Register clock pins below a net, through buffers
+proc sinks_below {net} {
+    set pins {}
+    set pending [list $net]
+    while {[llength $pending]} {
+        set current [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach iterm [loads_of $current] {
+            set inst [$iterm getInst]
+            if {[string match sg13g2_buf* [[$inst getMaster] getName]]} {
+                lappend pending [[$inst findITerm X] getNet]
+            } elseif {[[$inst getMaster] findMTerm GCLK] eq "NULL" && [[$iterm getMTerm] getName] eq "CLK"} {
+                lappend pins [get_pins [$iterm getName]]
+            }
+        }
+    }
+    return $pins
+}
+
+# Group the register clock pins by the branch that they hang on: each clock gate's own, and the
+# ungated ones on each side of the partition column's middle. The tree builder does not balance
+# gated branches against the rest: their registers came 1.1 ns early.
+set groups {}
+set gated {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] findMTerm GCLK] eq "NULL"} continue
+    set pins [sinks_below [[$inst findITerm GCLK] getNet]]
+    if {![llength $pins]} continue
+    dict set groups [$inst getName] [list [list [$inst findITerm CLK]] $pins]
+    foreach pin $pins { dict set gated [get_full_name $pin] 1 }
+}
+set west_pins {}
+set east_pins {}
+foreach pin [all_registers -clock smp_clk -clock_pins] {
+    if {![string match sg13g2_* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    if {[dict exists $gated [get_full_name $pin]]} continue
+    set x [lindex [centre [sta::sta_to_db_pin $pin]] 0]
+    if {$x < $column_middle} { lappend west_pins $pin } else { lappend east_pins $pin }
+}
+set west_root [lindex [loads_of $clock_net] [lsearch -glob [lmap iterm [loads_of $clock_net] {[$iterm getInst] getName}] register_tap*]]
+set east_root [lindex [loads_of $spine] [lsearch -glob [lmap iterm [loads_of $spine] {[$iterm getInst] getName}] register_tap*]]
+dict set groups west [list [list $west_root] $west_pins]
+dict set groups east [list [list $east_root] $east_pins]
+
+# Balance: pad the early branches at their roots until the mean arrivals of every group of
+# registers and of the partitions' flops meet the latest of them. A pad's delay depends on what
+# it drives (0.1 ns into a tap or gate, 0.35 ns into the trunk's large buffers), so each group
+# learns its own step, and a pad that would overshoot by more than half a step is left out.
+# Padding the spine tap moves the gates under it too.
+set target ""
+set steps {}
+set last_means {}
+set last_counts {}
+for {set round 0} {$round < 6} {incr round} {
+    set means {}
+    dict for {name group} $groups {
+        lassign [register_arrivals [lindex $group 1]] low mean high count
+        dict set means $name $mean
+    }
+    set pin_arrivals [lmap index {0 1 2 3} {arrival [dict get $pins_by_index $index]}]
+    dict set means partition [expr {[tcl::mathop::+ {*}$pin_arrivals] / 4 + $latency_middle}]
+    if {$target eq ""} { set target [tcl::mathfunc::max {*}[dict values $means]] }
+    puts [format "cts: round %d, target %.3f ns, %s" $round $target [join [lmap {name mean} $means {format "%s %.3f" [lindex [split $name .] end] $mean}] ", "]]
+    dict for {name count} $last_counts {
+        set gain [expr {([dict get $means $name] - [dict get $last_means $name]) / $count}]
+        if {$gain > 0.03} { dict set steps $name $gain }
+    }
+    set last_means $means
+    set last_counts {}
+    foreach name [concat east [dict keys $means]] {
+        set mean [dict get $means $name]
+        if {$name eq "east" && [dict size $last_counts]} continue
+        if {![dict exists $steps $name]} { dict set steps $name [expr {$name eq "partition" ? 0.35 : 0.12}] }
+        set count [expr {int(($target - $mean) / [dict get $steps $name] + 0.5)}]
+        if {$count < 1} continue
+        dict set last_counts $name $count
+        set loads [expr {$name eq "partition" ? $branch_loads : [lindex [dict get $groups $name] 0]}]
+        set point [centre [lindex $loads 0]]
+        pad_net [[lindex $loads 0] getNet] $loads $count sg13g2_buf_4 [list [expr {[lindex $point 0] - 10.0}] [lindex $point 1]] clock_delay
+        if {$name eq "east"} break
+    }
+    if {![dict size $last_counts]} break
+    estimate_parasitics -placement
+}
+set east_mean [dict get $means east]
+
+# SRAMs: hang each clock pin on the register tree net near it, within 250 um, with room under
+# the fanout limit and an arrival closest to the early side of the window
+proc hang_srams {pins target} {
+    set candidates {}
+    foreach net [$::block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver ""
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm } else { incr loads }
+        }
+        if {$driver eq "" || $loads >= 8} continue
+        set name [[$driver getInst] getName]
+        if {![string match sg13g2_buf* [[[$driver getInst] getMaster] getName]]} continue
+        if {[string match partition_trunk* $name] || [string match clock_* $name] || [string match register_tap* $name]} continue
+        lappend candidates [list $net $driver [centre $driver] $loads]
+    }
+    set hung {}
+    foreach pin $pins {
+        lassign [centre $pin] x y
+        set best ""
+        set best_error Inf
+        foreach candidate $candidates {
+            lassign $candidate net driver point loads
+            if {[dict exists $hung [$net getId]] && $loads + [dict get $hung [$net getId]] >= 8} continue
+            set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
+            if {$distance > 250.0} continue
+            set error [expr {abs([arrival $driver] + 0.0003 * $distance - $target)}]
+            if {$error < $best_error} {
+                set best $net
+                set best_error $error
+            }
+        }
+        if {$best eq ""} { utl::error FLOW 60 "cts: no clock net near [[$pin getInst] getName]" }
+        $pin connect $best
+        dict incr hung [$best getId]
+    }
+}
+set sram_early 0.15
+hang_srams $sram_pins [expr {$east_mean - $sram_early}]
+estimate_parasitics -placement
+repair_clock_nets
+detailed_placement
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+
+# Report the arrivals that set the skew across both levels
+lassign [register_arrivals] register_min register_mean register_max register_count
+set pin_arrivals [lsort -real [lmap index {0 1 2 3} {arrival [dict get $pins_by_index $index]}]]
+set sram_arrivals [lsort -real [lmap pin $sram_pins {arrival $pin}]]
+set low [expr {min($register_min, [lindex $sram_arrivals 0], [lindex $pin_arrivals 0] + $latency_min)}]
+set high [expr {max($register_max, [lindex $sram_arrivals end], [lindex $pin_arrivals end] + $latency_max)}]
+set handle [open $build_dir/reports/cts_arrivals.rpt w]
+foreach line [list \
+    [format "registers %.3f to %.3f ns, mean %.3f" $register_min $register_max $register_mean] \
+    [format "SRAM clock pins %.3f to %.3f ns" [lindex $sram_arrivals 0] [lindex $sram_arrivals end]] \
+    [format "partition clock pins %.3f to %.3f ns, flops %.3f to %.3f ns" [lindex $pin_arrivals 0] [lindex $pin_arrivals end] \
+        [expr {[lindex $pin_arrivals 0] + $latency_min}] [expr {[lindex $pin_arrivals end] + $latency_max}]] \
+    [format "insertion at most %.3f ns, skew %.3f ns, slow corner, placement parasitics" $high [expr {$high - $low}]]] {
+    puts "cts: $line"
+    puts $handle $line
+}
+close $handle
 
 # Read the constraints again, so that port budgets follow the built tree
 set ::clock_tree_built 1
 read_constraints $sdc_func
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Repair setup, then hold at the fast corner with a small margin, with the test controls free so
-# that shift paths get their hold repair too
+# Repair setup, then hold at both corners, with the test controls free so that shift paths get
+# their hold repair too
 unset_case_analysis [get_ports {test_mode scan_en}]
-repair_timing -setup
-repair_timing -hold -hold_margin 0.03
+repair_timing -setup -repair_tns 100
+if {[catch {repair_timing -hold -hold_margin 0.05 -max_buffer_percent 20} message]} {
+    puts "cts: hold repair stopped: $message"
+}
 detailed_placement
 check_placement -verbose
 set_case_analysis 0 [get_ports {test_mode scan_en}]
@@ -35,7 +375,7 @@ global_connect
 
 estimate_parasitics -placement
 report_timing_summary $build_dir/reports/cts.rpt "clock tree"
+report_worst_slack -min
 report_clock_skew
-report_clock_latency
 
 save_stage $build_dir/5_cts.odb

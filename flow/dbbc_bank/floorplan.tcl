@@ -39,6 +39,12 @@ lassign [size_of [dict get $partitions 0]] partition_width partition_height
 lassign [size_of [dict get $srams 0 0]] sram_width sram_height
 set tuners [dict size [dict get $srams 0]]
 
+# Each band holds one partition and its channel. The partitions stack at a pitch on the 0.42 um
+# track grid, so that their side pins land on the top's tracks; that keeps every channel just
+# under the 30 um limit.
+set band_pitch [expr {$partition_height + $partition_channel}]
+set partition_pitch [snap $band_pitch 0.42]
+
 # Outline: four SRAM bands and the north strip set the height, unless the partition column
 # and the SRAM field need more width than that height allows at the aspect ratio
 set field_x [expr {ceil(($west_strip + $partition_width + $spine_strip) / $site_width) * $site_width}]
@@ -65,11 +71,12 @@ proc place_at {inst x y orient} {
 
 # Stack the partitions on the west, u_if0 north, each centred on its band, with the origin on the
 # site and row grid so that their pins fall on the top's tracks
+set partition_x [expr {ceil($west_strip / $site_width) * $site_width}]
+set partition_y [snap [expr {$south_margin + ($band_pitch - $partition_height) / 2}] 0.42]
 dict for {index inst} $partitions {
-    set band_y [expr {$south_margin + (3 - $index) * $band_pitch}]
-    set y [expr {round(($band_y + ($band_pitch - $partition_height) / 2) / $row_height) * $row_height}]
-    place_at $inst [expr {ceil($west_strip / $site_width) * $site_width}] $y R0
+    place_at $inst $partition_x [expr {$partition_y + (3 - $index) * $partition_pitch}] R0
 }
+puts "floorplan: band pitch [format %.2f $band_pitch] um, partition pitch [format %.2f $partition_pitch] um, channel [format %.2f [expr {$partition_pitch - $partition_height}]] um"
 
 # Place each band's SRAMs east of its partition: the upper pair pins south, the lower pair pins north
 set keepouts {}
@@ -103,7 +110,7 @@ repair_tie_fanout sg13g2_tielo/L_LO
 repair_tie_fanout sg13g2_tiehi/L_HI
 
 # Clock pin on the west edge, level with the channel between u_if1 and u_if2
-set clock_y [expr {round(($south_margin + 2 * $band_pitch) / 0.42) * 0.42}]
+set clock_y [expr {round(($partition_y + 2 * $partition_pitch - $partition_channel / 2) / 0.42) * 0.42}]
 place_pin -pin_name smp_clk -layer $pin_layer_sides -location [list 0 $clock_y] -pin_size {0.60 0.20} -force_to_die_boundary
 
 # IF inputs on the west edge, each beside its own partition
@@ -115,12 +122,21 @@ dict for {index inst} $partitions {
 set_io_pin_constraint -pin_names [ports_matching {smp_rst_n test_mode scan_en}] \
     -region left:[expr {$clock_y - 20}]-[expr {$clock_y + 20}]
 
-# Output stream on the east edge, configuration link and scan inputs on the north, scan outputs on the south
+# Output stream on the east edge, configuration link on the north
 set_io_pin_constraint -pin_names [ports_matching {m_axis_*}] -region right:*
 set_io_pin_constraint -pin_names [ports_matching {cfg_* lnk_clk lnk_rst_n}] \
     -region top:[expr {$field_x}]-[expr {$field_x + 2 * $sram_width + $sram_gap}]
-set_io_pin_constraint -pin_names [ports_matching {scan_in*}] -region top:$west_strip-[expr {$west_strip + $partition_width}]
-set_io_pin_constraint -pin_names [ports_matching {scan_out*}] -region bottom:$west_strip-[expr {$west_strip + $partition_width}]
+
+# Scan inputs straight above u_if0's scan inputs, scan outputs straight below u_if3's scan outputs
+foreach {port index y} [list scan_in 0 $die_height scan_out 3 0] {
+    set inst [dict get $partitions $index]
+    foreach bterm [[$inst getMaster] getMTerms] {
+        if {![regexp "^${port}\\\[(\\d+)\\\]\$" [$bterm getName] -> k]} continue
+        set pin_x [expr {double([[[$inst findITerm [$bterm getName]] getBBox] xCenter]) / $dbu}]
+        place_pin -pin_name "${port}\[$k\]" -layer $pin_layer_ends -location [list $pin_x $y] -pin_size {0.20 0.72} -force_to_die_boundary
+    }
+}
+
 place_pins -hor_layers $pin_layer_sides -ver_layers $pin_layer_ends -min_distance 2 -min_distance_in_tracks
 
 save_stage $build_dir/2_floorplan.odb

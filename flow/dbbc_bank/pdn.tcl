@@ -14,13 +14,26 @@ add_global_connection -net VSS -inst_pattern {.*u_sram.*} -pin_pattern {^VSS!$} 
 global_connect
 set_voltage_domain -power VDD -ground VSS
 
+# Strap sizes in um
+set strap_width 4.0
+set strap_pitch 40.0
+set row_height 3.78
+set metal5_width 1.6
+set metal5_pitch [expr {26 * $row_height}]
+set metal5_offset [expr {5 * $row_height - $metal5_width / 2}]
+set metal5_clearance 4.0
+
 # Top grid: Metal1 rails in the top's rows, joined by via stacks to TopMetal1 straps across the
 # whole die, which are the supply pins; TopMetal2 stays free for the chip. The straps pair every
-# 40 um, so that both supplies cross the 30 um west strip. Metal5 straps between the macros
-# leave channels that pdngen can't repair (PDN-0179), so Metal5 is used over the SRAMs only.
+# 40 um, so that both supplies cross the 30 um west strip, and end before the east edge.
 define_pdn_grid -name top -pins TopMetal1
 add_pdn_stripe -grid top -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid top -layer TopMetal1 -width 4.0 -pitch 40.0 -offset 4.0 -spacing 16.0 -extend_to_boundary
+set core_width [expr {double([[[ord::get_db_block] getCoreArea] dx]) / [[ord::get_db_tech] getDbUnitsPerMicron]}]
+set strap_offset 4.0
+set strap_pairs [expr {int(($core_width - $strap_offset - $strap_pitch / 2 - $strap_width) / $strap_pitch) + 1}]
+puts "pdn: $strap_pairs TopMetal1 strap pairs from $strap_offset um off the core's west edge, $strap_pitch um apart"
+add_pdn_stripe -grid top -layer TopMetal1 -width $strap_width -pitch $strap_pitch -offset $strap_offset -spacing [expr {$strap_pitch / 2 - $strap_width}] \
+    -number_of_straps $strap_pairs -extend_to_boundary
 add_pdn_connect -grid top -layers {Metal1 TopMetal1}
 
 # Partitions: their Metal5 supply pins join the TopMetal1 straps that cross them
@@ -33,5 +46,58 @@ add_pdn_stripe -grid sram -layer Metal5 -width 3.0 -pitch 20.0 -offset 6.0 -spac
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 pdngen
+
+# Draw the horizontal Metal5 straps outside the macros once the grid is built, and join them to
+# TopMetal1 in a second pass over the existing shapes. Drawn first, or as core-grid straps, they
+# block the rails' via stacks to TopMetal1, and pdngen stops on the channels (PDN-0178, PDN-0179).
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set metal5 [[ord::get_db_tech] findLayer Metal5]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set clearance [expr {round($metal5_clearance * $dbu)}]
+    lappend macro_boxes [list [expr {[$box xMin] - $clearance}] [expr {[$box yMin] - $clearance}] \
+        [expr {[$box xMax] + $clearance}] [expr {[$box yMax] + $clearance}]]
+}
+set drawn 0
+foreach {net_name offset} [list VDD $metal5_offset VSS [expr {$metal5_offset + $metal5_pitch / 2}]] {
+    set net [$block findNet $net_name]
+    set wire [odb::dbSWire_create $net ROUTED]
+    set first_strap [expr {[$core xMin] / double($dbu) + $strap_offset + ($net_name eq "VDD" ? 0.0 : $strap_pitch / 2)}]
+    for {set y $offset} {$y + $metal5_width < [$core yMax] / $dbu} {set y [expr {$y + $metal5_pitch}]} {
+        set y0 [expr {round($y * $dbu)}]
+        set y1 [expr {round(($y + $metal5_width) * $dbu)}]
+        set free [list [list [$core xMin] [$core xMax]]]
+        foreach box $macro_boxes {
+            lassign $box bx0 by0 bx1 by1
+            if {$by1 <= $y0 || $by0 >= $y1} continue
+            set cut {}
+            foreach span $free {
+                lassign $span x0 x1
+                if {$bx1 <= $x0 || $bx0 >= $x1} { lappend cut $span; continue }
+                if {$bx0 > $x0} { lappend cut [list $x0 $bx0] }
+                if {$bx1 < $x1} { lappend cut [list $bx1 $x1] }
+            }
+            set free $cut
+        }
+        foreach span $free {
+            lassign $span x0 x1
+            # Keep a piece only if it crosses a TopMetal1 strap of its own net
+            set first [expr {ceil(($x0 / double($dbu) - $first_strap) / $strap_pitch) * $strap_pitch + $first_strap}]
+            if {$first + $strap_width > $x1 / double($dbu)} continue
+            odb::dbSBox_create $wire $metal5 $x0 $y0 $x1 $y1 STRIPE
+            incr drawn
+        }
+    }
+}
+puts "pdn: $drawn Metal5 straps outside the macros"
+pdngen -reset
+define_pdn_grid -name metal5 -existing
+add_pdn_connect -grid metal5 -layers {Metal5 TopMetal1}
+pdngen
+
 
 save_stage $build_dir/3_pdn.odb

@@ -11,8 +11,11 @@ $(BANK)/1_synth.v: $(BANK)/1_synth.stamp
 	mv $(BANK)/synth.v $@
 	$(PYTHON) flow/lib/audit_cells.py $@ --removed $(LIB)/removed_cells.txt
 
-$(BANK)/2_floorplan.stamp: $(BANK)/1_synth.v $(IF)/dbbc_if.lef FORCE
-	@$(STAMP) $@ $(BANK)/1_synth.v $(IF)/dbbc_if.lef $(IF)/dbbc_if_slow.lib $(IF)/dbbc_if_fast.lib $(IF)/dbbc_if_typ.lib $(FLOW_LIB) \
+$(BANK)/dbbc_if.lef: $(IF)/dbbc_if.lef flow/dbbc_bank/pin_access.py
+	$(PYTHON) flow/dbbc_bank/pin_access.py $< $@
+
+$(BANK)/2_floorplan.stamp: $(BANK)/1_synth.v $(BANK)/dbbc_if.lef FORCE
+	@$(STAMP) $@ $(BANK)/1_synth.v $(BANK)/dbbc_if.lef $(IF)/dbbc_if_slow.lib $(IF)/dbbc_if_fast.lib $(IF)/dbbc_if_typ.lib $(FLOW_LIB) \
 	flow/dbbc_bank/setup.tcl flow/dbbc_bank/floorplan.tcl $(BANK_SDC)
 
 $(BANK)/2_floorplan.odb: $(BANK)/2_floorplan.stamp
@@ -25,10 +28,11 @@ $(BANK)/3_pdn.odb: $(BANK)/3_pdn.stamp
 	$(OPENROAD) -log $(BANK)/pdn.log flow/dbbc_bank/pdn.tcl
 
 $(BANK)/4_place.stamp: $(BANK)/3_pdn.odb FORCE
-	@$(STAMP) $@ $< $(FLOW_LIB) flow/dbbc_bank/setup.tcl flow/lib/place.tcl $(BANK_SDC)
+	@$(STAMP) $@ $< $(FLOW_LIB) flow/dbbc_bank/setup.tcl flow/dbbc_bank/place.tcl flow/lib/scan_chains.tcl $(BANK_SDC) \
+	$(wildcard $(IF)/scan_chains.txt)
 
 $(BANK)/4_place.odb: $(BANK)/4_place.stamp
-	LEVEL=dbbc_bank $(OPENROAD) -log $(BANK)/place.log flow/lib/place.tcl
+	$(OPENROAD) -log $(BANK)/place.log flow/dbbc_bank/place.tcl
 
 $(BANK)/5_cts.stamp: $(BANK)/4_place.odb FORCE
 	@$(STAMP) $@ $< $(FLOW_LIB) flow/dbbc_bank/setup.tcl flow/dbbc_bank/cts.tcl $(BANK_SDC)
@@ -42,8 +46,35 @@ $(BANK)/6_eco.stamp: $(BANK)/5_cts.odb FORCE
 $(BANK)/6_eco.odb: $(BANK)/6_eco.stamp
 	$(OPENROAD) -log $(BANK)/eco.log flow/dbbc_bank/eco.tcl
 
+$(BANK)/6_final.stamp: $(BANK)/5_cts.odb $(BANK)/dbbc_if.lef FORCE
+	@$(STAMP) $@ $< $(BANK)/dbbc_if.lef $(FLOW_LIB) flow/dbbc_bank/setup.tcl flow/dbbc_bank/route.tcl $(BANK_SDC)
+
+$(BANK)/6_final.odb: $(BANK)/6_final.stamp
+	$(OPENROAD) -log $(BANK)/route.log flow/dbbc_bank/route.tcl
+
+# Layout: the kit's cells and SRAMs and the partition's GDS. Until the partition is routed, its
+# place is left empty, so that the rest can be checked; drc and lvs can't pass on that layout.
+BANK_GDS_IN := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_sram/gds/RM_IHPSG13_1P_512x32_c2_bm_bist.gds
+KLAYOUT_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+
+$(BANK)/klayout.lyt: $(KLAYOUT_PLATFORM)/sg13g2.lyt $(BANK)/dbbc_if.lef
+	sed -e 's|<map-file>sg13g2.map</map-file>|<map-file>$(KLAYOUT_PLATFORM)/sg13g2.map</map-file>|' \
+	-e 's|<lef-files></lef-files>|$(foreach lef,$(CELL_LEFS) $(abspath $(BANK)/dbbc_if.lef),<lef-files>$(lef)</lef-files>)|' $< > $@
+
+ifneq ($(wildcard $(IF)/6_final.gds),)
+$(BANK)/6_final.gds: $(BANK)/6_final.odb flow/lib/stream_gds.py $(IF)/6_final.gds
+	$(PYTHON_EXE) flow/lib/stream_gds.py $(BANK)/6_final.def $@ --lef $(CELL_LEFS) $(BANK)/dbbc_if.lef \
+		--gds $(BANK_GDS_IN) $(IF)/6_final.gds --map $(KLAYOUT_PLATFORM)/sg13g2.map
+else
+$(BANK)/6_final.gds: $(BANK)/6_final.odb $(BANK)/klayout.lyt
+	GDS_ALLOW_EMPTY=dbbc_if klayout -zz -rd design_name=dbbc_bank \
+	-rd in_def=$(BANK)/6_final.def -rd in_files="$(BANK_GDS_IN)" -rd seal_file="" -rd out_file=$@ \
+	-rd tech_file=$(BANK)/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py >$(BANK)/gds.log 2>&1 \
+	|| { tail $(BANK)/gds.log; exit 1; }
+endif
+
 $(BANK)/place.png: $(BANK)/4_place.odb
-	$(PYTHON_EXE) flow/lib/picture.py $(BANK)/4_place.def $@ --lef $(CELL_LEFS) $(IF)/dbbc_if.lef
+	$(PYTHON_EXE) flow/lib/picture.py $(BANK)/4_place.def $@ --lef $(CELL_LEFS) $(BANK)/dbbc_if.lef
 
 bank-synth: $(BANK)/1_synth.v
 bank-floorplan: $(BANK)/2_floorplan.odb
@@ -51,6 +82,8 @@ bank-pdn: $(BANK)/3_pdn.odb
 bank-place: $(BANK)/4_place.odb
 bank-cts: $(BANK)/5_cts.odb
 bank-eco: $(BANK)/6_eco.odb
+bank-route: $(BANK)/6_final.odb
+bank-gds: $(BANK)/6_final.gds
 bank-picture: $(BANK)/place.png
 
 bank-check: $(BANK)/4_place.odb
@@ -60,5 +93,5 @@ bank-check: $(BANK)/4_place.odb
 bank-early: $(BANK)/1_synth.v
 	signoff run signoff/dbbc_bank.toml --early $(BANK)/1_synth.v
 
-dbbc_bank: bank-place bank-picture
+dbbc_bank: bank-gds bank-picture
 

@@ -6,9 +6,13 @@ set design dbbc_bank
 set build_dir $root_dir/build/dbbc_bank
 set partition_dir $root_dir/build/dbbc_if
 
-# The partition's abstract, written from its placed database
-set blocks [list dbbc_if $partition_dir/dbbc_if.lef \
+# The partition's abstract, with its edge pins opened, and its timing views
+set partition_lef $build_dir/dbbc_if.lef
+set blocks [list dbbc_if $partition_lef \
     [dict create slow $partition_dir/dbbc_if_slow.lib fast $partition_dir/dbbc_if_fast.lib]]
+
+# The partition's scan chains, one line per element
+set partition_chain_file $partition_dir/scan_chains.txt
 
 # Constraints by mode
 set sdc_func {flow/constraints/dbbc_bank_func.sdc flow/constraints/dbbc_bank_common.sdc}
@@ -22,7 +26,7 @@ set spine_strip 100.0
 set north_strip 40.0
 set min_east_strip 300.0
 set south_margin 7.56
-set band_pitch 500.0
+set partition_channel 30.0
 set sram_gap 30.0
 set sram_back_gap 1.0
 set sram_pin_keepout 40.0

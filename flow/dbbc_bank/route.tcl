@@ -1,0 +1,111 @@
+# dbbc_bank routing and final views
+
+source [file join [file dirname [info script]] setup.tcl]
+
+read_kit $blocks
+read_db $build_dir/5_cts.odb
+set ::clock_tree_built 1
+read_constraints $sdc_func
+set_propagated_clock [all_clocks]
+set_approved_cells
+set_wire_estimates
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signal_layer-$max_signal_layer
+
+set block [ord::get_db_block]
+
+# Take the partition's Metal2 obstruction from the top's copy of its abstract, which opens the
+# 0.22 um beyond its north and south edges in front of the scan pins there; the abstract's own
+# obstruction covers them and leaves them without access (DRT-0073)
+set partition_master [[ord::get_db] findMaster dbbc_if]
+set metal2 [[ord::get_db_tech] findLayer Metal2]
+set handle [open $partition_lef]
+regexp {\n    LAYER Metal2 ;\n((?:     RECT[^;]*;\n)+)} [read $handle] -> rects
+close $handle
+set boxes {}
+foreach box [$partition_master getObstructions] {
+    if {[$box getTechLayer] eq $metal2} { lappend boxes $box }
+}
+if {[llength $boxes] == 1} {
+    odb::dbBox_destroy [lindex $boxes 0]
+    foreach {x0 y0 x1 y1} [regsub -all {RECT|;} $rects " "] {
+        odb::dbBox_create $partition_master $metal2 {*}[lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * 1000)}}]
+    }
+    puts "route: partition Metal2 obstruction taken from $partition_lef"
+}
+
+set antenna_master [[ord::get_db] findMaster sg13g2_antennanp]
+
+# Add an antenna diode beside a pin, on the pin's net
+proc add_diode {iterm} {
+    set box [$iterm getBBox]
+    set name "partition_antenna_$::diodes"
+    set inst [odb::dbInst_create $::block $::antenna_master $name]
+    $inst setLocation [$box xCenter] [$box yCenter]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect [$iterm getNet]
+    incr ::diodes
+}
+
+# The partition's abstract carries no antenna figures, so its nets can break the rule in the
+# layout while check_antennas passes. Protect each partition input at its pin, and each gate
+# that a partition output drives at that gate.
+set diodes 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "dbbc_if"} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        if {[$iterm isInputSignal]} {
+            add_diode $iterm
+        } elseif {[$iterm isOutputSignal]} {
+            foreach load [$net getITerms] {
+                if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} { add_diode $load }
+            }
+        }
+    }
+}
+puts "route: $diodes antenna diodes beside the partitions' pins"
+global_connect
+detailed_placement
+check_placement -verbose
+
+# Global route, with less room on the crowded lower layers
+set_global_routing_layer_adjustment Metal2 0.3
+set_global_routing_layer_adjustment Metal3 0.2
+set_global_routing_layer_adjustment Metal4 0.1
+set_global_routing_layer_adjustment Metal5 0.1
+global_route -congestion_report_file $build_dir/reports/congestion.rpt -congestion_iterations 10 -allow_congestion -verbose
+estimate_parasitics -global_routing
+report_timing_summary $build_dir/reports/global_route.rpt "global route"
+
+# Repair on the routed wires, which detour round the SRAM field, and route again. A full route
+# is used because the incremental one stalled for over 15 minutes in the congested field.
+unset_case_analysis [get_ports {test_mode scan_en}]
+repair_design
+repair_timing -setup -repair_tns 100
+set_case_analysis 0 [get_ports {test_mode scan_en}]
+detailed_placement
+check_placement -verbose
+global_connect
+global_route -congestion_report_file $build_dir/reports/congestion_repaired.rpt -congestion_iterations 10 -allow_congestion
+estimate_parasitics -global_routing
+report_timing_summary $build_dir/reports/global_route_repaired.rpt "global route, repaired"
+
+# Fill the rows with plain filler cells before detailed routing
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+
+# Detailed route
+detailed_route -output_drc $build_dir/reports/route_drc.rpt -verbose 1
+check_antennas -report_file $build_dir/reports/antenna.rpt
+
+# Save the final views before extraction
+save_stage $build_dir/6_final.odb
+write_def $build_dir/6_final.def
+write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $build_dir/6_final.v
+write_sdc $build_dir/6_final.sdc
+
+# Report routed timing in both modes' main corner
+estimate_parasitics -global_routing
+report_timing_summary $build_dir/reports/route.rpt "routed"
+report_worst_slack -min
