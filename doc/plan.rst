@@ -416,6 +416,10 @@ The first estimate was 3,300 x 2,060 um, for partitions of 18,000 cells.
 The measured partition holds about 28,900 cells, two thirds of its area in
 flip-flops.
 
+The RTL is frozen at commit 62a9b44. The top outline above, 3,756.00 x
+2,347.38 um, follows from the partition synthesised from that RTL, and is
+fixed with it.
+
 Partitions route signals on Metal1 to Metal4 and carry their supply pins on
 Metal5. The top routes signals on Metal1 to Metal5, and its grid is on
 Metal5 and TopMetal1. Nothing of the bank is drawn on TopMetal2.

@@ -90,6 +90,48 @@ means the stage does not give the figure.
      - -
      - :doc:`place_first`
 
+   * - R1
+     - ``dbbc_if``
+     - routed, GDS, whole sign-off
+     - +0.238
+     - 0
+     - +0.069
+     - 0
+     - 0
+     - 874,243
+     - :doc:`partition_route`
+   * - P4
+     - ``dbbc_bank``
+     - placement, 144-row partition
+     - +0.92
+     - 0
+     - -
+     - -
+     - -
+     - -
+     - :doc:`top_route`
+   * - C4
+     - ``dbbc_bank``
+     - own clock tree
+     - +0.75
+     - 0
+     - +0.05
+     - -
+     - -
+     - -
+     - :doc:`top_route`
+   * - R2
+     - ``dbbc_bank``
+     - global route; detailed route stops (DRT-0073)
+     - +0.09
+     - 0
+     - -
+     - 292
+     - -
+     - -
+     - :doc:`top_route`
+
 Areas of synthesis runs are cell areas from Yosys, those of placement are
 the placed cell area with macros (the top counts its partitions and
-SRAMs).
+SRAMs), and that of R1 is sign-off's cell area. R1's slack and DRC figures
+are sign-off's, at the slow corner for setup and the fast corner for hold.

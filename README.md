@@ -19,7 +19,51 @@ and the review findings in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-STATUS_TABLE
+The partition `dbbc_if` is routed, streamed and through a whole sign-off
+run. The top `dbbc_bank` is placed with its own clock tree, but detailed
+routing stops in pin access at the partitions' north and south scan pins
+(DRT-0073), so it has no GDS and no whole sign-off run yet. Neither level
+is signed off in this commit: the open items stand in
+[signoff/pending](signoff/pending), and `make signoff` runs them.
+
+Figures are from the flow and sign-off runs at commit 41b3cc4, on the RTL
+frozen at 62a9b44. The partition's sign-off figures come from its whole run
+(`build/signoff_full_if`), the top's from the flow with placement
+parasitics, so they are estimates.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| setup, `smp_clk` 120 MHz, slow corner, 5% OCV, 250 ps | slack >= 0 | partition +0.238 ns (sign-off); top +0.75 ns after the tree (estimate) | R1, C4 |
+| hold, slow and fast, 50 ps | slack >= 0 | partition +0.069 ns (sign-off); top +0.05 ns (estimate); flat shift-mode hold -2.89 ns (open) | R1, C4 |
+| insertion delay to every flop and SRAM clock pin | <= 5.1 ns | 4.39 ns flat (routed partition, top estimate) | own check |
+| skew across both levels | <= 0.7 ns | 0.876 ns flat (open); partition alone 0.326 ns | own check |
+| IF input delay / stream in and out / link in and out | 3.3 / 3.75 / 8.0 ns | in the SDC; `sdc` and `constrained` pass at both levels | early runs |
+| partition utilisation | 58% | 58.0% at floorplan, 65.9% routed | R1 |
+| channels between partitions | <= 30 um | 29.82 um | own check |
+| top outline | 1.6:1 | 3,756.00 x 2,347.38 um (1.600) | P4 |
+| static IR drop per rail | 3% (partition 1.0%, top 2.0%) | partition 0.089%; top not measured | R1 |
+| removed cells in final netlists | 0 | 0 in the partition's final netlist and both synthesised netlists | own check |
+| DRC, LVS, antennas | clean | partition clean; top not routed | R1 |
+| throughput, `TUNERS` = 4 | <= 8.0 cycles per payload word | 8.0 | bench workload |
+| latency, input register to requantized sample | <= 64 cycles, equal in all channels | 44 cycles | partition bench |
+| mutants caught | 85% of 30, 70% of 20 | partition 26 and 16; top 27 and 17 | CI |
+| coverage, lines and branches | 90% | partition 98.3% and 96.2%; top 98.8% and 97.2% | CI |
+| cells | about 83,000 | 132,500 synthesised (4 x 28,902 + 16,908); partition 35,121 placed | S3, R1 |
+
+The cell count is well over the estimate, mostly in flip-flops; the run
+record [runs/tuners.rst](runs/tuners.rst) explains why `TUNERS` stays at 4.
+The partition's whole sign-off run passed every check but `record` before
+`runs/signoff.csv` existed, and a later run with `--record` lost one
+mutant to an equivalence proof that timed out on a loaded machine (see
+[runs/partition_route.rst](runs/partition_route.rst)).
+
+Closed: the specification, the bit-exact model, the RTL of both levels, the
+two self-checking benches with coverage and mutants, the cell-list script
+and audit, constraints in both modes, the floorplans, both levels placed,
+scan chains stitched and simulated through, the partition routed to GDS
+with its views. Open: routing and sign-off of the top, the flat skew and
+shift-mode hold across the levels, and the signed-off state of both levels.
+The run table is [runs/README.rst](runs/README.rst).
 
 ## Layout
 
