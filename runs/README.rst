@@ -92,7 +92,7 @@ means the stage does not give the figure.
 
    * - R1
      - ``dbbc_if``
-     - routed, GDS, whole sign-off
+     - routed, GDS, SIGNOFF PASS
      - +0.238
      - 0
      - +0.069

@@ -108,3 +108,10 @@ butterfly select stuck at 1) ran out of time and was counted as a
 survivor. The four other survivors are registers without reset that load
 a reset register in the first clock edge of any reset, so no bench can see
 them. The mutation check of CI now runs alone before the other checks.
+
+A last whole run on a quiet machine, against the recorded figures, gave::
+
+   PASS  mutants      2 of 2 items passed, 203 s
+   PASS  drc          3 of 3 items passed, 1097 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS dbbc_if: 28 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults

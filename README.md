@@ -19,14 +19,15 @@ and the review findings in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-The partition `dbbc_if` is routed, streamed and through a whole sign-off
-run. The top `dbbc_bank` is placed with its own clock tree, but detailed
-routing stops in pin access at the partitions' north and south scan pins
-(DRT-0073), so it has no GDS and no whole sign-off run yet. Neither level
-is signed off in this commit: the open items stand in
-[signoff/pending](signoff/pending), and `make signoff` runs them.
+The partition `dbbc_if` is signed off: its whole run gave `SIGNOFF PASS`
+with 28 checks passed ([runs/signoff_dbbc_if.txt](runs/signoff_dbbc_if.txt)).
+The top `dbbc_bank` is placed with its own clock tree, but detailed routing
+stops in pin access at the partitions' north and south scan pins
+(DRT-0073), so it has no GDS and no whole sign-off run yet, and the bank is
+not signed off. The open items stand in [signoff/pending](signoff/pending),
+and `make signoff` runs them.
 
-Figures are from the flow and sign-off runs at commit 41b3cc4, on the RTL
+Figures are from the flow and sign-off runs at commit e30e121, on the RTL
 frozen at 62a9b44. The partition's sign-off figures come from its whole run
 (`build/signoff_full_if`), the top's from the flow with placement
 parasitics, so they are estimates.
@@ -52,17 +53,21 @@ parasitics, so they are estimates.
 
 The cell count is well over the estimate, mostly in flip-flops; the run
 record [runs/tuners.rst](runs/tuners.rst) explains why `TUNERS` stays at 4.
-The partition's whole sign-off run passed every check but `record` before
-`runs/signoff.csv` existed, and a later run with `--record` lost one
-mutant to an equivalence proof that timed out on a loaded machine (see
-[runs/partition_route.rst](runs/partition_route.rst)).
+Of the partition's whole sign-off runs, the first passed every check but
+`record`, before `runs/signoff.csv` existed; the one with `--record` lost
+one mutant to an equivalence proof that timed out on a loaded machine; the
+last, on a quiet machine, passed (see
+[runs/partition_route.rst](runs/partition_route.rst)). The partition's
+mutants sit at the bar (26 of 30), since four survivors cannot be seen by
+any bench, so a loaded machine can fail that check.
 
 Closed: the specification, the bit-exact model, the RTL of both levels, the
 two self-checking benches with coverage and mutants, the cell-list script
 and audit, constraints in both modes, the floorplans, both levels placed,
 scan chains stitched and simulated through, the partition routed to GDS
-with its views. Open: routing and sign-off of the top, the flat skew and
-shift-mode hold across the levels, and the signed-off state of both levels.
+with its views and signed off. Open: routing and sign-off of the top, the
+flat skew and shift-mode hold across the levels, and so the signed-off
+state of the bank.
 The run table is [runs/README.rst](runs/README.rst).
 
 ## Layout
