@@ -123,6 +123,7 @@ def check_scan(check, figures):
                 f"{figures['scan_flops_on_scan_en']} of {figures['scan_flops']} scan flops take SCE from scan_en")
     check.judge(figures["clock_gates"] == figures["clock_gates_on_scan_en"],
                 f"{figures['clock_gates_on_scan_en']} of {figures['clock_gates']} clock gates take SCE from scan_en")
+    print(f"check_floorplan: note: {figures.get('latches', 0)} latches, counted apart from the flops (the chains' lockup latches)")
     if figures["unstitched_scan_flops"]:
         print(f"check_floorplan: note: {figures['unstitched_scan_flops']} scan flops still hold their own state (chains not stitched)")
     else:

@@ -50,6 +50,7 @@ set cell_area 0.0
 set macro_area 0.0
 set flops 0
 set scan_flops 0
+set latches 0
 set unstitched 0
 set gates 0
 set gates_on_scan_en 0
@@ -77,8 +78,11 @@ foreach inst [$block getInsts] {
         set q [[$inst findITerm Q] getNet]
         if {$scd ne "NULL" && $q ne "NULL" && [$scd getName] eq [$q getName]} { incr unstitched }
         if {[source_port [[$inst findITerm SCE] getNet]] eq "scan_en"} { incr flops_on_scan_en }
-    } elseif {[string match sg13g2_df* $name] || [string match sg13g2_dl* $name]} {
+    } elseif {[string match sg13g2_df* $name]} {
         incr flops
+    } elseif {[string match sg13g2_dl* $name]} {
+        # Latches: the lockup latches that scan puts where a chain changes clock
+        incr latches
     }
     if {$name eq "sg13g2_slgcp_1"} {
         incr gates
@@ -125,6 +129,7 @@ puts $handle "  \"floorplan_utilization\": [format %.4f $floorplan_utilization],
 puts $handle "  \"placed_utilization\": [format %.4f [expr {$cell_area / ([$core dx] * [$core dy] / $dbu / $dbu - $macro_area)}]],"
 puts $handle "  \"flops\": $flops,"
 puts $handle "  \"scan_flops\": $scan_flops,"
+puts $handle "  \"latches\": $latches,"
 puts $handle "  \"unstitched_scan_flops\": $unstitched,"
 puts $handle "  \"scan_flops_on_scan_en\": $flops_on_scan_en,"
 puts $handle "  \"clock_gates\": $gates,"

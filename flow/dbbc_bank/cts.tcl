@@ -187,22 +187,25 @@ set_propagated_clock [all_clocks]
 repair_clock_nets
 estimate_parasitics -placement
 
-# The partitions' own insertion delay, from the clock-tree arcs of their slow view
-proc view_latency {path} {
+# The partitions' own insertion delay from their clock pin, measured on the routed partition
+# with extracted wires and the late derate (flow/dbbc_if/latency.tcl)
+proc read_latency {path} {
     set handle [open $path]
-    set text [read $handle]
+    set latency {}
+    foreach line [split [read $handle] \n] {
+        if {[regexp {^(min|mean|max) ([0-9.]+)$} $line -> kind value]} { dict set latency $kind $value }
+    }
     close $handle
-    foreach kind {min max} {
-        regexp "timing_type : ${kind}_clock_tree_path;\[^\}\]*values\\(\"(\[0-9.\]+)\"\\)" $text -> value
-        dict set latency $kind $value
+    foreach kind {min mean max} {
+        if {![dict exists $latency $kind]} { utl::error FLOW 61 "cts: no $kind insertion in $path" }
     }
     return $latency
 }
-set partition_latency [view_latency [dict get [lindex $blocks 2] slow]]
+set partition_latency [read_latency $partition_dir/clock_latency.txt]
 set latency_min [dict get $partition_latency min]
 set latency_max [dict get $partition_latency max]
-set latency_middle [expr {($latency_min + $latency_max) / 2}]
-puts [format "cts: partition insertion %.3f to %.3f ns from its slow view" $latency_min $latency_max]
+set latency_middle [dict get $partition_latency mean]
+puts [format "cts: partition insertion %.3f to %.3f ns, mean %.3f, measured on the routed partition" $latency_min $latency_max $latency_middle]
 
 # Register clock pins below a net, through buffers
 proc sinks_below {net} {
@@ -277,7 +280,10 @@ for {set round 0} {$round < 6} {incr round} {
         set mean [dict get $means $name]
         if {$name eq "east" && [dict size $last_counts]} continue
         if {![dict exists $steps $name]} { dict set steps $name [expr {$name eq "partition" ? 0.35 : 0.12}] }
-        set count [expr {int(($target - $mean) / [dict get $steps $name] + 0.5)}]
+        # A branch without a learned step takes 85% of its estimate first, since a pad can't
+        # be taken back: the first round overshot the west branch by 0.18 ns at a guessed step
+        set share [expr {$round == 0 ? 0.85 : 1.0}]
+        set count [expr {int($share * ($target - $mean) / [dict get $steps $name] + 0.5)}]
         if {$count < 1} continue
         dict set last_counts $name $count
         set loads [expr {$name eq "partition" ? $branch_loads : [lindex [dict get $groups $name] 0]}]
@@ -361,10 +367,11 @@ read_constraints $sdc_func
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Repair setup, then hold at both corners, with the test controls free so that shift paths get
-# their hold repair too
-unset_case_analysis [get_ports {test_mode scan_en}]
+# Repair setup in the functional mode, then hold at both corners with the test controls free,
+# so that shift paths get their hold repair too. Scan paths shift at 40 ns, so their setup at
+# the sample period is no target.
 repair_timing -setup -repair_tns 100
+unset_case_analysis [get_ports {test_mode scan_en}]
 if {[catch {repair_timing -hold -hold_margin 0.05 -max_buffer_percent 20} message]} {
     puts "cts: hold repair stopped: $message"
 }

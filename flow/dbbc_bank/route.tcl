@@ -13,25 +13,11 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signa
 
 set block [ord::get_db_block]
 
-# Take the partition's Metal2 obstruction from the top's copy of its abstract, which opens the
-# 0.22 um beyond its north and south edges in front of the scan pins there; the abstract's own
-# obstruction covers them and leaves them without access (DRT-0073)
-set partition_master [[ord::get_db] findMaster dbbc_if]
-set metal2 [[ord::get_db_tech] findLayer Metal2]
-set handle [open $partition_lef]
-regexp {\n    LAYER Metal2 ;\n((?:     RECT[^;]*;\n)+)} [read $handle] -> rects
-close $handle
-set boxes {}
-foreach box [$partition_master getObstructions] {
-    if {[$box getTechLayer] eq $metal2} { lappend boxes $box }
-}
-if {[llength $boxes] == 1} {
-    odb::dbBox_destroy [lindex $boxes 0]
-    foreach {x0 y0 x1 y1} [regsub -all {RECT|;} $rects " "] {
-        odb::dbBox_create $partition_master $metal2 {*}[lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * 1000)}}]
-    }
-    puts "route: partition Metal2 obstruction taken from $partition_lef"
-}
+# The partition's abstract comes from the top's copy of it (pin_access.py), whose Metal2
+# obstruction leaves the 0.22 um beyond the north and south edges open in front of the scan pins.
+# The abstract's own obstruction covers them, and the router then finds no access point
+# (DRT-0073). An edit of the obstruction in the database is not enough: the copy has to be read
+# from the start, at the floorplan.
 
 set antenna_master [[ord::get_db] findMaster sg13g2_antennanp]
 
@@ -80,9 +66,19 @@ report_timing_summary $build_dir/reports/global_route.rpt "global route"
 
 # Repair on the routed wires, which detour round the SRAM field, and route again. A full route
 # is used because the incremental one stalled for over 15 minutes in the congested field.
-unset_case_analysis [get_ports {test_mode scan_en}]
+# Hold is repaired here too, on the routed wires and at both corners: the tree's repair used
+# placement estimates, and flat timing over the clock-tree database read hold misses at the
+# SRAM inputs, whose hold time is 0.84 ns at the slow corner.
+# Setup is repaired in the functional mode only: with scan_en free, the scan paths were timed at
+# the sample period, and repair_timing spent over 15 minutes on them at -0.42 ns although they
+# shift at 40 ns. Hold holds in both modes on the same tree, so it is repaired with the test
+# controls free.
 repair_design
 repair_timing -setup -repair_tns 100
+unset_case_analysis [get_ports {test_mode scan_en}]
+if {[catch {repair_timing -hold -hold_margin 0.1 -max_buffer_percent 20} message]} {
+    puts "route: hold repair stopped: $message"
+}
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 detailed_placement
 check_placement -verbose

@@ -1,5 +1,8 @@
 # Top dbbc_bank stages
 
+# The partition's timing views, read by every stage from the floorplan on
+BANK_VIEWS := $(IF)/dbbc_if_slow.lib $(IF)/dbbc_if_fast.lib $(IF)/dbbc_if_typ.lib
+
 $(BANK)/1_synth.stamp: $(IF)/1_synth.v FORCE
 	@$(STAMP) $@ $(BANK_RTL) $(IF)/1_synth.v $(SYNTH_FILES) $(LIB)/dont_use.txt $(LIB_SLOW) ABC_DELAY_PS=$(ABC_DELAY_PS)
 
@@ -15,7 +18,7 @@ $(BANK)/dbbc_if.lef: $(IF)/dbbc_if.lef flow/dbbc_bank/pin_access.py
 	$(PYTHON) flow/dbbc_bank/pin_access.py $< $@
 
 $(BANK)/2_floorplan.stamp: $(BANK)/1_synth.v $(BANK)/dbbc_if.lef FORCE
-	@$(STAMP) $@ $(BANK)/1_synth.v $(BANK)/dbbc_if.lef $(IF)/dbbc_if_slow.lib $(IF)/dbbc_if_fast.lib $(IF)/dbbc_if_typ.lib $(FLOW_LIB) \
+	@$(STAMP) $@ $(BANK)/1_synth.v $(BANK)/dbbc_if.lef $(BANK_VIEWS) $(FLOW_LIB) \
 	flow/dbbc_bank/setup.tcl flow/dbbc_bank/floorplan.tcl $(BANK_SDC)
 
 $(BANK)/2_floorplan.odb: $(BANK)/2_floorplan.stamp
@@ -28,14 +31,14 @@ $(BANK)/3_pdn.odb: $(BANK)/3_pdn.stamp
 	$(OPENROAD) -log $(BANK)/pdn.log flow/dbbc_bank/pdn.tcl
 
 $(BANK)/4_place.stamp: $(BANK)/3_pdn.odb FORCE
-	@$(STAMP) $@ $< $(FLOW_LIB) flow/dbbc_bank/setup.tcl flow/dbbc_bank/place.tcl flow/lib/scan_chains.tcl $(BANK_SDC) \
+	@$(STAMP) $@ $< $(BANK_VIEWS) $(FLOW_LIB) flow/dbbc_bank/setup.tcl flow/dbbc_bank/place.tcl flow/lib/scan_chains.tcl $(BANK_SDC) \
 	$(wildcard $(IF)/scan_chains.txt)
 
 $(BANK)/4_place.odb: $(BANK)/4_place.stamp
 	$(OPENROAD) -log $(BANK)/place.log flow/dbbc_bank/place.tcl
 
-$(BANK)/5_cts.stamp: $(BANK)/4_place.odb FORCE
-	@$(STAMP) $@ $< $(FLOW_LIB) flow/dbbc_bank/setup.tcl flow/dbbc_bank/cts.tcl $(BANK_SDC)
+$(BANK)/5_cts.stamp: $(BANK)/4_place.odb $(IF)/clock_latency.txt FORCE
+	@$(STAMP) $@ $< $(IF)/clock_latency.txt $(BANK_VIEWS) $(FLOW_LIB) flow/dbbc_bank/setup.tcl flow/dbbc_bank/cts.tcl $(BANK_SDC)
 
 $(BANK)/5_cts.odb: $(BANK)/5_cts.stamp
 	$(OPENROAD) -log $(BANK)/cts.log flow/dbbc_bank/cts.tcl
@@ -47,7 +50,7 @@ $(BANK)/6_eco.odb: $(BANK)/6_eco.stamp
 	$(OPENROAD) -log $(BANK)/eco.log flow/dbbc_bank/eco.tcl
 
 $(BANK)/6_final.stamp: $(BANK)/5_cts.odb $(BANK)/dbbc_if.lef FORCE
-	@$(STAMP) $@ $< $(BANK)/dbbc_if.lef $(FLOW_LIB) flow/dbbc_bank/setup.tcl flow/dbbc_bank/route.tcl $(BANK_SDC)
+	@$(STAMP) $@ $< $(BANK)/dbbc_if.lef $(BANK_VIEWS) $(FLOW_LIB) flow/dbbc_bank/setup.tcl flow/dbbc_bank/route.tcl $(BANK_SDC)
 
 $(BANK)/6_final.odb: $(BANK)/6_final.stamp
 	$(OPENROAD) -log $(BANK)/route.log flow/dbbc_bank/route.tcl

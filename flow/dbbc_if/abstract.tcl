@@ -1,6 +1,7 @@
 # dbbc_if abstract for the top, written from the routed database so that its arcs carry the insertion
 
 source [file join [file dirname [info script]] setup.tcl]
+source [file join $flow_dir lib parasitics.tcl]
 
 # Load one corner only, so that the view gets that corner's delays
 set corner $::env(CORNER)
@@ -18,7 +19,15 @@ unset_case_analysis [get_ports {test_mode scan_en}]
 # view carries no check on it; the top bounds the port itself
 set_false_path -from [get_ports smp_rst_n]
 set_propagated_clock [all_clocks]
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+
+# Extract with the kit's deck and read the result back, since extract_parasitics alone leaves the
+# timer's nets bare: the first views were written so, and their clock-tree arcs read 1.16 to
+# 1.45 ns where flat timing over both levels read 1.7 to 2.1 ns
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $kit_rcx_rules
+write_spef $build_dir/abstract_$corner.spef
+read_spef $build_dir/abstract_$corner.spef
+require_parasitics
 
 write_timing_model -library_name dbbc_if_$corner -cell_name dbbc_if $build_dir/dbbc_if_$corner.lib
 if {$corner eq "slow"} {

@@ -54,12 +54,19 @@ $(IF)/6_final.gds: $(IF)/6_final.odb flow/lib/stream_gds.py
 		--gds $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds --map $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
 
 $(IF)/abstract.stamp: $(IF)/6_final.odb FORCE
-	@$(STAMP) $@ $< $(FLOW_LIB) flow/dbbc_if/setup.tcl flow/dbbc_if/abstract.tcl $(IF_SDC)
+	@$(STAMP) $@ $< $(FLOW_LIB) flow/dbbc_if/setup.tcl flow/lib/parasitics.tcl flow/dbbc_if/abstract.tcl $(IF_SDC)
 
 $(IF)/dbbc_if.lef: $(IF)/abstract.stamp
 	CORNER=slow $(OPENROAD) -log $(IF)/abstract_slow.log flow/dbbc_if/abstract.tcl
 	CORNER=fast $(OPENROAD) -log $(IF)/abstract_fast.log flow/dbbc_if/abstract.tcl
 	CORNER=typ $(OPENROAD) -log $(IF)/abstract_typ.log flow/dbbc_if/abstract.tcl
+
+# Clock insertion from the pin to the registers, measured on the routed partition for the top's tree
+$(IF)/latency.stamp: $(IF)/6_final.odb FORCE
+	@$(STAMP) $@ $< $(FLOW_LIB) flow/dbbc_if/setup.tcl flow/lib/parasitics.tcl flow/dbbc_if/latency.tcl $(IF_SDC)
+
+$(IF)/clock_latency.txt: $(IF)/latency.stamp
+	$(OPENROAD) -log $(IF)/latency.log flow/dbbc_if/latency.tcl
 
 $(IF)/place.png: $(IF)/4_place.odb
 	$(PYTHON_EXE) flow/lib/picture.py $(IF)/4_place.def $@ --lef $(CELL_LEFS)
@@ -73,6 +80,7 @@ if-eco: $(IF)/6_eco.odb
 if-route: $(IF)/6_final.odb
 if-gds: $(IF)/6_final.gds
 if-abstract: $(IF)/dbbc_if.lef
+if-latency: $(IF)/clock_latency.txt
 if-picture: $(IF)/place.png
 
 if-scan: $(IF)/4_place.odb
@@ -85,5 +93,5 @@ if-check: $(IF)/4_place.odb
 if-early: $(IF)/4_place.odb
 	signoff run signoff/dbbc_if.toml --early $(IF)/4_place.odb
 
-dbbc_if: if-gds if-abstract if-picture
+dbbc_if: if-gds if-abstract if-latency if-picture
 
