@@ -10,7 +10,7 @@ SIGNOFF_FLAGS ?=
 
 # Final databases and layouts, as the sign-off configurations name them
 IF_FINAL := $(IF)/6_final.odb $(IF)/6_final.gds
-BANK_FINAL := $(BANK)/6_final.odb $(BANK)/6_final.gds
+BANK_FINAL := $(BANK)/7_eco.odb $(BANK)/7_eco.gds
 
 # Chains as the stitching wrote them
 IF_CHAINS := $(IF)/scan_chains.txt

@@ -1,6 +1,7 @@
 # dbbc_bank clock tree
 
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] detour.tcl]
 
 read_kit $blocks
 read_db $build_dir/4_place.odb
@@ -258,6 +259,7 @@ dict set groups east [list [list $east_root] $east_pins]
 # Padding the spine tap moves the gates under it too.
 set target ""
 set steps {}
+set learned {}
 set last_means {}
 set last_counts {}
 for {set round 0} {$round < 6} {incr round} {
@@ -272,7 +274,10 @@ for {set round 0} {$round < 6} {incr round} {
     puts [format "cts: round %d, target %.3f ns, %s" $round $target [join [lmap {name mean} $means {format "%s %.3f" [lindex [split $name .] end] $mean}] ", "]]
     dict for {name count} $last_counts {
         set gain [expr {([dict get $means $name] - [dict get $last_means $name]) / $count}]
-        if {$gain > 0.03} { dict set steps $name $gain }
+        if {$gain > 0.03} {
+            dict set steps $name $gain
+            dict set learned $name 1
+        }
     }
     set last_means $means
     set last_counts {}
@@ -281,8 +286,8 @@ for {set round 0} {$round < 6} {incr round} {
         if {$name eq "east" && [dict size $last_counts]} continue
         if {![dict exists $steps $name]} { dict set steps $name [expr {$name eq "partition" ? 0.35 : 0.12}] }
         # A branch without a learned step takes 85% of its estimate first, since a pad can't
-        # be taken back: the first round overshot the west branch by 0.18 ns at a guessed step
-        set share [expr {$round == 0 ? 0.85 : 1.0}]
+        # be taken back: at a guessed step the west branch overshot by 0.17 to 0.18 ns
+        set share [expr {[dict exists $learned $name] ? 1.0 : 0.85}]
         set count [expr {int($share * ($target - $mean) / [dict get $steps $name] + 0.5)}]
         if {$count < 1} continue
         dict set last_counts $name $count
@@ -375,6 +380,9 @@ unset_case_analysis [get_ports {test_mode scan_en}]
 if {[catch {repair_timing -hold -hold_margin 0.05 -max_buffer_percent 20} message]} {
     puts "cts: hold repair stopped: $message"
 }
+setup_detours
+lassign [detour_wires any_net 350.0 sg13g2_buf_4 0] connections buffers
+puts "detour: $connections connections whose paths both crossed a partition, $buffers buffers"
 detailed_placement
 check_placement -verbose
 set_case_analysis 0 [get_ports {test_mode scan_en}]

@@ -127,14 +127,20 @@ set_io_pin_constraint -pin_names [ports_matching {m_axis_*}] -region right:*
 set_io_pin_constraint -pin_names [ports_matching {cfg_* lnk_clk lnk_rst_n}] \
     -region top:[expr {$field_x}]-[expr {$field_x + 2 * $sram_width + $sram_gap}]
 
-# Scan inputs straight above u_if0's scan inputs, scan outputs straight below u_if3's scan outputs
-foreach {port index y} [list scan_in 0 $die_height scan_out 3 0] {
-    set inst [dict get $partitions $index]
-    foreach bterm [[$inst getMaster] getMTerms] {
-        if {![regexp "^${port}\\\[(\\d+)\\\]\$" [$bterm getName] -> k]} continue
-        set pin_x [expr {double([[[$inst findITerm [$bterm getName]] getBBox] xCenter]) / $dbu}]
-        place_pin -pin_name "${port}\[$k\]" -layer $pin_layer_ends -location [list $pin_x $y] -pin_size {0.20 0.72} -force_to_die_boundary
-    }
+# Scan inputs straight above u_if0's scan inputs. Scan outputs on the south edge under the SRAM
+# field, where the chains end among the top's own flops: under u_if3 they left a wire from the
+# east field to each pin that had to pass round the partition column.
+set inst [dict get $partitions 0]
+foreach bterm [[$inst getMaster] getMTerms] {
+    if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> k]} continue
+    set pin_x [expr {double([[[$inst findITerm [$bterm getName]] getBBox] xCenter]) / $dbu}]
+    place_pin -pin_name "scan_in\[$k\]" -layer $pin_layer_ends -location [list $pin_x $die_height] -pin_size {0.20 0.72} -force_to_die_boundary
+}
+set scan_outputs [llength [ports_matching {scan_out*}]]
+set out_pitch [expr {($die_width - $field_x) / $scan_outputs}]
+for {set k 0} {$k < $scan_outputs} {incr k} {
+    set pin_x [expr {round(($field_x + ($k + 0.5) * $out_pitch) / 0.48) * 0.48}]
+    place_pin -pin_name "scan_out\[$k\]" -layer $pin_layer_ends -location [list $pin_x 0] -pin_size {0.20 0.72} -force_to_die_boundary
 }
 
 place_pins -hor_layers $pin_layer_sides -ver_layers $pin_layer_ends -min_distance 2 -min_distance_in_tracks

@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/lib/scan_chains.tcl
+source [file join [file dirname [info script]] detour.tcl]
 
 read_kit $blocks
 read_db $build_dir/3_pdn.odb
@@ -25,6 +26,12 @@ report_timing_summary $build_dir/reports/place_global.rpt "global placement"
 
 # Stitch the chains through the partitions and the top's own flops
 stitch_scan_chains $build_dir/scan_chains.txt -block_chain_file $partition_chain_file
+
+# Scan wires round the partition column (detour.tcl): every scan connection longer than 350 um,
+# or whose straight paths cross a partition, runs through buffers along a clear path
+setup_detours
+lassign [detour_wires is_scan_net 350.0 sg13g2_buf_4 1] connections buffers
+puts "detour: $connections scan connections longer than 350 um or blocked by a partition, $buffers buffers"
 
 # Fan scan_en out through a buffer tree. Split the loads in halves across the longer side of
 # their box until each group has at most eight, drive each group from a buffer at its centre,
@@ -130,6 +137,11 @@ global_connect
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -repair_tns 100
+
+# Repair puts buffers on a straight line between driver and load, so a buffer can land on the
+# far side of a partition from the next one. Every such connection gets buffers along a clear path.
+lassign [detour_wires any_net 350.0 sg13g2_buf_4 0] connections buffers
+puts "detour: $connections connections whose paths both crossed a partition, $buffers buffers"
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -1,6 +1,7 @@
 # dbbc_bank routing and final views
 
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] detour.tcl]
 
 read_kit $blocks
 read_db $build_dir/5_cts.odb
@@ -80,6 +81,9 @@ if {[catch {repair_timing -hold -hold_margin 0.1 -max_buffer_percent 20} message
     puts "route: hold repair stopped: $message"
 }
 set_case_analysis 0 [get_ports {test_mode scan_en}]
+setup_detours
+lassign [detour_wires any_net 350.0 sg13g2_buf_4 0] connections buffers
+puts "detour: $connections connections whose paths both crossed a partition, $buffers buffers"
 detailed_placement
 check_placement -verbose
 global_connect
@@ -87,12 +91,29 @@ global_route -congestion_report_file $build_dir/reports/congestion_repaired.rpt 
 estimate_parasitics -global_routing
 report_timing_summary $build_dir/reports/global_route_repaired.rpt "global route, repaired"
 
+# Protect long gate nets with diodes: the first routed top had 149 nets over the antenna ratio
+repair_antennas sg13g2_antennanp -iterations 5
+check_placement -verbose
+
 # Fill the rows with plain filler cells before detailed routing
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+filler_placement $fillers
 global_connect
 
 # Detailed route
 detailed_route -output_drc $build_dir/reports/route_drc.rpt -verbose 1
+
+# Repair the antennas that the routed wires still break, clear of the fillers, and route the
+# diodes in
+set rounds 0
+while {[check_antennas] && $rounds < 3} {
+    remove_fillers
+    repair_antennas sg13g2_antennanp -iterations 5
+    filler_placement $fillers
+    global_connect
+    detailed_route -output_drc $build_dir/reports/route_drc.rpt -verbose 1
+    incr rounds
+}
 check_antennas -report_file $build_dir/reports/antenna.rpt
 
 # Save the final views before extraction

@@ -31,29 +31,31 @@ $(BANK)/3_pdn.odb: $(BANK)/3_pdn.stamp
 	$(OPENROAD) -log $(BANK)/pdn.log flow/dbbc_bank/pdn.tcl
 
 $(BANK)/4_place.stamp: $(BANK)/3_pdn.odb FORCE
-	@$(STAMP) $@ $< $(BANK_VIEWS) $(FLOW_LIB) flow/dbbc_bank/setup.tcl flow/dbbc_bank/place.tcl flow/lib/scan_chains.tcl $(BANK_SDC) \
+	@$(STAMP) $@ $< $(BANK_VIEWS) $(FLOW_LIB) flow/dbbc_bank/setup.tcl flow/dbbc_bank/detour.tcl flow/dbbc_bank/place.tcl flow/lib/scan_chains.tcl $(BANK_SDC) \
 	$(wildcard $(IF)/scan_chains.txt)
 
 $(BANK)/4_place.odb: $(BANK)/4_place.stamp
 	$(OPENROAD) -log $(BANK)/place.log flow/dbbc_bank/place.tcl
 
 $(BANK)/5_cts.stamp: $(BANK)/4_place.odb $(IF)/clock_latency.txt FORCE
-	@$(STAMP) $@ $< $(IF)/clock_latency.txt $(BANK_VIEWS) $(FLOW_LIB) flow/dbbc_bank/setup.tcl flow/dbbc_bank/cts.tcl $(BANK_SDC)
+	@$(STAMP) $@ $< $(IF)/clock_latency.txt $(BANK_VIEWS) $(FLOW_LIB) flow/dbbc_bank/setup.tcl flow/dbbc_bank/detour.tcl flow/dbbc_bank/cts.tcl $(BANK_SDC)
 
 $(BANK)/5_cts.odb: $(BANK)/5_cts.stamp
 	$(OPENROAD) -log $(BANK)/cts.log flow/dbbc_bank/cts.tcl
 
-$(BANK)/6_eco.stamp: $(BANK)/5_cts.odb FORCE
-	@$(STAMP) $@ $< $(FLOW_LIB) flow/dbbc_bank/setup.tcl flow/dbbc_bank/eco.tcl $(BANK_SDC)
-
-$(BANK)/6_eco.odb: $(BANK)/6_eco.stamp
-	$(OPENROAD) -log $(BANK)/eco.log flow/dbbc_bank/eco.tcl
-
 $(BANK)/6_final.stamp: $(BANK)/5_cts.odb $(BANK)/dbbc_if.lef FORCE
-	@$(STAMP) $@ $< $(BANK)/dbbc_if.lef $(BANK_VIEWS) $(FLOW_LIB) flow/dbbc_bank/setup.tcl flow/dbbc_bank/route.tcl $(BANK_SDC)
+	@$(STAMP) $@ $< $(BANK)/dbbc_if.lef $(BANK_VIEWS) $(FLOW_LIB) flow/dbbc_bank/setup.tcl flow/dbbc_bank/detour.tcl flow/dbbc_bank/route.tcl $(BANK_SDC)
 
 $(BANK)/6_final.odb: $(BANK)/6_final.stamp
 	$(OPENROAD) -log $(BANK)/route.log flow/dbbc_bank/route.tcl
+
+# Timing ECO on the routed database; its result is the top's final layout
+$(BANK)/7_eco.stamp: $(BANK)/6_final.odb FORCE
+	@$(STAMP) $@ $< $(BANK)/dbbc_if.lef $(BANK_VIEWS) $(FLOW_LIB) flow/lib/parasitics.tcl flow/dbbc_bank/setup.tcl flow/dbbc_bank/detour.tcl \
+	flow/dbbc_bank/eco_route.tcl $(BANK_SDC)
+
+$(BANK)/7_eco.odb: $(BANK)/7_eco.stamp
+	$(OPENROAD) -log $(BANK)/eco_route.log flow/dbbc_bank/eco_route.tcl
 
 # Layout: the kit's cells and SRAMs and the partition's GDS. Until the partition is routed, its
 # place is left empty, so that the rest can be checked; drc and lvs can't pass on that layout.
@@ -65,13 +67,13 @@ $(BANK)/klayout.lyt: $(KLAYOUT_PLATFORM)/sg13g2.lyt $(BANK)/dbbc_if.lef
 	-e 's|<lef-files></lef-files>|$(foreach lef,$(CELL_LEFS) $(abspath $(BANK)/dbbc_if.lef),<lef-files>$(lef)</lef-files>)|' $< > $@
 
 ifneq ($(wildcard $(IF)/6_final.gds),)
-$(BANK)/6_final.gds: $(BANK)/6_final.odb flow/lib/stream_gds.py $(IF)/6_final.gds
-	$(PYTHON_EXE) flow/lib/stream_gds.py $(BANK)/6_final.def $@ --lef $(CELL_LEFS) $(BANK)/dbbc_if.lef \
+$(BANK)/7_eco.gds: $(BANK)/7_eco.odb flow/lib/stream_gds.py $(IF)/6_final.gds
+	$(PYTHON_EXE) flow/lib/stream_gds.py $(BANK)/7_eco.def $@ --lef $(CELL_LEFS) $(BANK)/dbbc_if.lef \
 		--gds $(BANK_GDS_IN) $(IF)/6_final.gds --map $(KLAYOUT_PLATFORM)/sg13g2.map
 else
-$(BANK)/6_final.gds: $(BANK)/6_final.odb $(BANK)/klayout.lyt
+$(BANK)/7_eco.gds: $(BANK)/7_eco.odb $(BANK)/klayout.lyt
 	GDS_ALLOW_EMPTY=dbbc_if klayout -zz -rd design_name=dbbc_bank \
-	-rd in_def=$(BANK)/6_final.def -rd in_files="$(BANK_GDS_IN)" -rd seal_file="" -rd out_file=$@ \
+	-rd in_def=$(BANK)/7_eco.def -rd in_files="$(BANK_GDS_IN)" -rd seal_file="" -rd out_file=$@ \
 	-rd tech_file=$(BANK)/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py >$(BANK)/gds.log 2>&1 \
 	|| { tail $(BANK)/gds.log; exit 1; }
 endif
@@ -84,9 +86,9 @@ bank-floorplan: $(BANK)/2_floorplan.odb
 bank-pdn: $(BANK)/3_pdn.odb
 bank-place: $(BANK)/4_place.odb
 bank-cts: $(BANK)/5_cts.odb
-bank-eco: $(BANK)/6_eco.odb
 bank-route: $(BANK)/6_final.odb
-bank-gds: $(BANK)/6_final.gds
+bank-eco: $(BANK)/7_eco.odb
+bank-gds: $(BANK)/7_eco.gds
 bank-picture: $(BANK)/place.png
 
 bank-check: $(BANK)/4_place.odb

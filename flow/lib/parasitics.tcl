@@ -17,8 +17,14 @@ proc require_parasitics {} {
         set name [string trim $line]
         if {$name eq "" || [string match Found* $name]} continue
         set pin [get_pins -quiet $name]
-        if {![llength $pin]} { utl::error FLOW 72 "parasitics: unannotated driver $name not found" }
-        set net [get_nets -quiet -of_objects $pin]
+        if {[llength $pin]} {
+            set net [get_nets -quiet -of_objects $pin]
+        } elseif {[llength [get_ports -quiet $name]]} {
+            # An input port drives the net of its own name
+            set net [get_nets -quiet $name]
+        } else {
+            utl::error FLOW 72 "parasitics: unannotated driver $name not found"
+        }
         if {[llength $net] && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} { lappend missing $name }
     }
     if {[llength $missing]} {

@@ -1,0 +1,115 @@
+# dbbc_bank timing ECO on the routed database
+#
+# One round: time the routed layout on wires extracted with the kit's deck, repair setup in the
+# functional mode and hold with the test controls free, let only new and resized cells move,
+# take the wires off every net whose pins changed or moved, and route those nets again.
+
+source [file join [file dirname [info script]] setup.tcl]
+source [file join $flow_dir lib parasitics.tcl]
+source [file join [file dirname [info script]] detour.tcl]
+
+read_kit $blocks
+read_db $build_dir/6_final.odb
+set ::clock_tree_built 1
+read_constraints $sdc_func
+set_propagated_clock [all_clocks]
+set_approved_cells
+set_wire_estimates
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signal_layer-$max_signal_layer
+
+set block [ord::get_db_block]
+set fillers {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+
+# Extracted wires, one deck for every corner, as sign-off reads them
+proc extract_and_read {name} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::kit_rcx_rules
+    write_spef $::build_dir/$name.spef
+    read_spef $::build_dir/$name.spef
+    require_parasitics
+}
+extract_and_read eco_before
+report_timing_summary $build_dir/reports/eco_before.rpt "routed, before the ECO"
+report_worst_slack -min
+
+# Each cell's master and place before the round
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+remove_fillers
+global_route -start_incremental
+
+repair_timing -setup -repair_tns 100
+unset_case_analysis [get_ports {test_mode scan_en}]
+if {[catch {repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5} message]} {
+    puts "eco: hold repair stopped: $message"
+}
+set_case_analysis 0 [get_ports {test_mode scan_en}]
+setup_detours
+lassign [detour_wires any_net 350.0 sg13g2_buf_4 0] connections buffers
+puts "eco: $connections connections whose paths both crossed a partition, $buffers buffers"
+
+# Only new and resized cells move
+foreach inst [$block getInsts] {
+    if {[$inst isFixed]} continue
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+detailed_placement
+check_placement -verbose
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+}
+
+# Take the wires off every net that touches a new, resized or moved cell
+set touched [dict create]
+set changed 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+    incr changed
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        dict set touched [$net getName] $net
+    }
+}
+set removed 0
+foreach name [dict keys $before] {
+    if {[$block findInst $name] eq "NULL"} { incr removed }
+}
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "eco: $changed cells new, resized or moved, $removed removed, [dict size $touched] nets to route again"
+global_connect
+global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_eco.rpt
+
+filler_placement $fillers
+global_connect
+detailed_route -output_drc $build_dir/reports/eco_drc.rpt -verbose 1
+
+# Rerouted nets can break the antenna rule again
+set rounds 0
+while {[check_antennas] && $rounds < 3} {
+    remove_fillers
+    repair_antennas sg13g2_antennanp -iterations 5
+    filler_placement $fillers
+    global_connect
+    detailed_route -output_drc $build_dir/reports/eco_drc.rpt -verbose 1
+    incr rounds
+}
+check_antennas -report_file $build_dir/reports/eco_antenna.rpt
+
+save_stage $build_dir/7_eco.odb
+write_def $build_dir/7_eco.def
+write_verilog -remove_cells $fillers $build_dir/7_eco.v
+
+extract_and_read eco_after
+report_timing_summary $build_dir/reports/eco_after.rpt "routed, after the ECO"
+report_worst_slack -min
