@@ -27,8 +27,8 @@ IF_SDC := $(wildcard flow/constraints/dbbc_if_*.sdc)
 BANK_SDC := $(wildcard flow/constraints/dbbc_bank_*.sdc)
 
 .PHONY: all cell-list test \
-	if-synth if-floorplan if-pdn if-place if-cts if-eco if-abstract if-picture if-check if-early dbbc_if \
-	bank-synth bank-floorplan bank-pdn bank-place bank-cts bank-eco bank-picture bank-check bank-early dbbc_bank \
+	if-synth if-floorplan if-pdn if-place if-cts if-eco if-abstract if-latency if-picture if-check if-early dbbc_if \
+	bank-synth bank-floorplan bank-pdn bank-place bank-cts bank-route bank-eco bank-gds bank-picture bank-final-picture bank-check bank-early dbbc_bank \
 	ci-place clean-if clean-bank FORCE
 
 all: dbbc_if dbbc_bank

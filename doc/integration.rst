@@ -48,7 +48,8 @@ edge, each beside its own partition, in partition order from the north. The
 output stream leaves on the east edge. The configuration link and
 ``lnk_clk`` enter on the north edge above the SRAM field, the scan inputs on
 the north edge above the partition column, and the scan outputs on the
-south edge below it. ``smp_clk`` enters on the west edge, level with the
+south edge below the SRAM field, where the chains end among the top's own
+flip-flops. ``smp_clk`` enters on the west edge, level with the
 channel between ``u_if1`` and ``u_if2``, with ``smp_rst_n``, ``test_mode``
 and ``scan_en`` beside it.
 
@@ -93,5 +94,6 @@ Test
 In scan shift, hold ``test_mode`` and ``scan_en`` at 1 and run both clocks
 at 25 MHz in phase. Chain k runs from ``scan_in[k]`` through the four
 partitions and the top's own flip-flops to ``scan_out[k]``; chain 7 ends
-with the ``lnk_clk`` flip-flops behind a lockup latch. The chains are 4,437
+with the ``lnk_clk`` flip-flops behind a lockup latch, so ``scan_out[7]``
+is timed against ``lnk_clk`` and the other seven against ``smp_clk``. The chains are 4,437
 or 4,438 elements long.

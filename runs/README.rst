@@ -130,8 +130,22 @@ means the stage does not give the figure.
      - -
      - -
      - :doc:`top_route`
+   * - R3
+     - ``dbbc_bank``
+     - detailed route, 36 shorts on two scan wires across ``u_if3``
+     - +0.144
+     - 0
+     - -0.04
+     - 354
+     - 36
+     - -
+     - :doc:`top_pin_access`, :doc:`partition_views`, :doc:`top_detours`
 
 Areas of synthesis runs are cell areas from Yosys, those of placement are
 the placed cell area with macros (the top counts its partitions and
 SRAMs), and that of R1 is sign-off's cell area. R1's slack and DRC figures
 are sign-off's, at the slow corner for setup and the fast corner for hold.
+R3's slack is from the routed database with wires extracted by the kit's
+deck in OpenROAD (setup at the slow corner in ``func``, hold at either
+corner with the test controls free); its overflow is global route's before
+repair.

@@ -37,8 +37,14 @@ set_output_delay {*}$lnk_outside -min 0.0 [get_ports cfg_ready]
 # Scan chains from and to the tester, registered at the top
 set_input_delay {*}$smp_outside -max 3.3 [get_ports {scan_in[*]}]
 set_input_delay {*}$smp_outside -min 0.0 [get_ports {scan_in[*]}]
-set_output_delay {*}$smp_outside -max 3.75 [get_ports {scan_out[*]}]
-set_output_delay {*}$smp_outside -min 0.0 [get_ports {scan_out[*]}]
+# Each scan output leaves the last flop of its chain. Chain 7 carries the link clock's flops
+# after its lockup latch, so scan_out[7] is timed against lnk_clk; against smp_clk its hold
+# read -1.6 ns in shift, where the link tree is about 3 ns shorter.
+set smp_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_output_delay {*}$smp_outside -max 3.75 $smp_scan_outputs
+set_output_delay {*}$smp_outside -min 0.0 $smp_scan_outputs
+set_output_delay {*}$lnk_outside -max 3.75 [get_ports {scan_out[7]}]
+set_output_delay {*}$lnk_outside -min 0.0 [get_ports {scan_out[7]}]
 
 # The raw resets are asynchronous and reach only their reset_sync in functional mode. Bound
 # each to one sample period of the mode, and drop hold, which has no meaning for an unclocked input.

@@ -380,7 +380,7 @@ unset_case_analysis [get_ports {test_mode scan_en}]
 if {[catch {repair_timing -hold -hold_margin 0.05 -max_buffer_percent 20} message]} {
     puts "cts: hold repair stopped: $message"
 }
-setup_detours
+setup_detours cts_detour
 lassign [detour_wires any_net 350.0 sg13g2_buf_4 0] connections buffers
 puts "detour: $connections connections whose paths both crossed a partition, $buffers buffers"
 detailed_placement

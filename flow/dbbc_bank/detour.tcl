@@ -83,7 +83,8 @@ proc plan_path {from to} {
     return $best
 }
 
-proc setup_detours {} {
+proc setup_detours {prefix} {
+    set ::detour_prefix $prefix
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
     set ::detour_outlines [partition_boxes 0]
     set ::detour_boxes [partition_boxes [expr {round(1.5 * $dbu)}]]
@@ -97,6 +98,7 @@ proc setup_detours {} {
         lappend ::detour_channels [expr {([lindex $lower 3] + [lindex $upper 1]) / 2}]
     }
     set ::detour_count 0
+    set ::detour_shapeless 0
 }
 
 # Put a load behind buffers along a path, one at each corner and every step between
@@ -121,8 +123,9 @@ proc buffer_path {net load corners step master} {
     $load disconnect
     set current $net
     foreach point $points {
-        set name "detour_$::detour_count"
+        set name "${::detour_prefix}_$::detour_count"
         set inst [odb::dbInst_create $block $lib_master $name]
+        if {$inst eq "NULL"} { utl::error FLOW 81 "detour: could not create $name" }
         $inst setLocation {*}$point
         $inst setPlacementStatus PLACED
         [$inst findITerm A] connect $current
@@ -158,9 +161,12 @@ proc detour_wires {filter step master long} {
         }
         if {$driver eq ""} continue
         set box [$driver getBBox]
+        if {$box eq "NULL"} { incr ::detour_shapeless; continue }
         set from [list [$box xCenter] [$box yCenter]]
         foreach load $loads {
             set box [$load getBBox]
+            # A pin with no shape, such as a port not yet placed, has no place to route from
+            if {$box eq "NULL"} { incr ::detour_shapeless; continue }
             set to [list [$box xCenter] [$box yCenter]]
             set length [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
             lassign $from x0 y0

@@ -32,6 +32,25 @@ extract_and_read eco_before
 report_timing_summary $build_dir/reports/eco_before.rpt "routed, before the ECO"
 report_worst_slack -min
 
+# Write the final views of a database
+proc write_final {} {
+    save_stage $::build_dir/7_eco.odb
+    write_def $::build_dir/7_eco.def
+    write_verilog -remove_cells $::fillers $::build_dir/7_eco.v
+}
+
+# With setup met in the functional mode and hold in both, there is nothing to repair
+set setup_slack [worst_slack -max]
+unset_case_analysis [get_ports {test_mode scan_en}]
+set hold_slack [worst_slack -min]
+set_case_analysis 0 [get_ports {test_mode scan_en}]
+puts [format "eco: routed setup %.3f ns, hold %.3f ns with the test controls free" $setup_slack $hold_slack]
+if {$setup_slack >= 0 && $hold_slack >= 0} {
+    puts "eco: nothing to repair; the routed database is the final one"
+    write_final
+    exit
+}
+
 # Each cell's master and place before the round
 set before [dict create]
 foreach inst [$block getInsts] {
@@ -47,7 +66,7 @@ if {[catch {repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5} message
     puts "eco: hold repair stopped: $message"
 }
 set_case_analysis 0 [get_ports {test_mode scan_en}]
-setup_detours
+setup_detours eco_detour
 lassign [detour_wires any_net 350.0 sg13g2_buf_4 0] connections buffers
 puts "eco: $connections connections whose paths both crossed a partition, $buffers buffers"
 
@@ -106,9 +125,7 @@ while {[check_antennas] && $rounds < 3} {
 }
 check_antennas -report_file $build_dir/reports/eco_antenna.rpt
 
-save_stage $build_dir/7_eco.odb
-write_def $build_dir/7_eco.def
-write_verilog -remove_cells $fillers $build_dir/7_eco.v
+write_final
 
 extract_and_read eco_after
 report_timing_summary $build_dir/reports/eco_after.rpt "routed, after the ECO"

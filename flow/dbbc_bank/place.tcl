@@ -29,7 +29,7 @@ stitch_scan_chains $build_dir/scan_chains.txt -block_chain_file $partition_chain
 
 # Scan wires round the partition column (detour.tcl): every scan connection longer than 350 um,
 # or whose straight paths cross a partition, runs through buffers along a clear path
-setup_detours
+setup_detours place_detour
 lassign [detour_wires is_scan_net 350.0 sg13g2_buf_4 1] connections buffers
 puts "detour: $connections scan connections longer than 350 um or blocked by a partition, $buffers buffers"
 

@@ -81,7 +81,7 @@ if {[catch {repair_timing -hold -hold_margin 0.1 -max_buffer_percent 20} message
     puts "route: hold repair stopped: $message"
 }
 set_case_analysis 0 [get_ports {test_mode scan_en}]
-setup_detours
+setup_detours route_detour
 lassign [detour_wires any_net 350.0 sg13g2_buf_4 0] connections buffers
 puts "detour: $connections connections whose paths both crossed a partition, $buffers buffers"
 detailed_placement

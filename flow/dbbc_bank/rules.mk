@@ -89,7 +89,11 @@ bank-cts: $(BANK)/5_cts.odb
 bank-route: $(BANK)/6_final.odb
 bank-eco: $(BANK)/7_eco.odb
 bank-gds: $(BANK)/7_eco.gds
+$(BANK)/final.png: $(BANK)/7_eco.odb
+	$(PYTHON_EXE) flow/lib/picture.py $(BANK)/7_eco.def $@ --lef $(CELL_LEFS) $(BANK)/dbbc_if.lef
+
 bank-picture: $(BANK)/place.png
+bank-final-picture: $(BANK)/final.png
 
 bank-check: $(BANK)/4_place.odb
 	LEVEL=dbbc_bank $(OPENROAD) -log $(BANK)/check_floorplan.log flow/checks/floorplan_figures.tcl
@@ -98,5 +102,5 @@ bank-check: $(BANK)/4_place.odb
 bank-early: $(BANK)/1_synth.v
 	signoff run signoff/dbbc_bank.toml --early $(BANK)/1_synth.v
 
-dbbc_bank: bank-gds bank-picture
+dbbc_bank: bank-gds bank-picture bank-final-picture
 
