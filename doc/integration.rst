@@ -60,10 +60,13 @@ Power
 -----
 
 The bank's grid ends in vertical TopMetal1 strap pairs, 4 um wide and
-40 um apart, across the whole die. Your TopMetal2 grid must feed them: the
-IR-drop figures of the top assume horizontal TopMetal2 straps every 100 um
-that join every third TopMetal1 pair (120 um apart), 768 feed points a
-net. The top's share of the 3% static IR-drop limit is 2.0%, and each
+40 um apart, across the whole die: ``VSS`` straps centred at x = 4.96 um
+plus multiples of 40 um, ``VDD`` straps 20 um east of each. Your TopMetal2
+grid must feed them: the IR-drop figures of the top assume horizontal
+TopMetal2 straps every 100 um from y = 50 um that join every third
+TopMetal1 pair (120 um apart), 736 feed points a net
+(``flow/dbbc_bank/power_sources.py`` writes them into the sign-off
+configuration from the final DEF). The top's share of the 3% static IR-drop limit is 2.0%, and each
 partition's is 1.0%.
 
 Clocks and timing

@@ -140,6 +140,16 @@ means the stage does not give the figure.
      - 36
      - -
      - :doc:`top_pin_access`, :doc:`partition_views`, :doc:`top_detours`
+   * - R4
+     - ``dbbc_bank``
+     - routed, GDS, SIGNOFF OPEN (23 checks pass, 7 open)
+     - -0.286
+     - -
+     - +0.001
+     - 523
+     - 793
+     - 747,177
+     - :doc:`top_signoff`
 
 Areas of synthesis runs are cell areas from Yosys, those of placement are
 the placed cell area with macros (the top counts its partitions and
@@ -148,4 +158,6 @@ are sign-off's, at the slow corner for setup and the fast corner for hold.
 R3's slack is from the routed database with wires extracted by the kit's
 deck in OpenROAD (setup at the slow corner in ``func``, hold at either
 corner with the test controls free); its overflow is global route's before
-repair.
+repair. R4's slack, DRC count (NW.b1 792 and M2.b 1) and area (the top's
+own cells) are from its second whole sign-off run; its overflow is global
+route's before repair.

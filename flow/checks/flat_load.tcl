@@ -91,12 +91,26 @@ foreach partition $partitions {
 set partition_names [lsort [lmap partition $partitions { get_full_name $partition }]]
 say "linked dbbc_bank with [join $partition_names {, }] from the partition netlist"
 
-# Read the parasitics: the top's, then the partition's under each instance
-read_parasitics $top_spef
-foreach name $partition_names {
-    read_parasitics $partition_spef $name
+# Read the parasitics: the top's, then the partition's under each instance. Sign-off extracts
+# once with the kit's nominal deck and times the slow corner with the capacitance times 1.12 and
+# the fast one with it times 0.88; its SPEF files hold the nominal values, so a copy of each is
+# scaled the same way first.
+set cap_factors [dict create slow_1p08V_125C 1.12 typ_1p20V_25C 1.0 fast_1p32V_m40C 0.88]
+set cap_factor [option CAP_FACTOR [dict get $cap_factors $corner]]
+proc scaled_spef {path name} {
+    if {$::cap_factor == 1.0} { return $path }
+    set target $::report_dir/${name}_$::corner.spef
+    if {[catch {exec python3 $::root_dir/flow/checks/scale_spef.py $path $target $::cap_factor} message]} {
+        fail "scale_spef: $message"
+    }
+    return $target
 }
-say "read [file tail $top_spef] of the top and of each partition"
+read_parasitics [scaled_spef $top_spef top]
+set partition_scaled [scaled_spef $partition_spef partition]
+foreach name $partition_names {
+    read_parasitics $partition_scaled $name
+}
+say "read [file tail $top_spef] of the top and of each partition, capacitance times $cap_factor"
 
 # Constraints of the mode, with the clock tree built
 set ::clock_tree_built 1

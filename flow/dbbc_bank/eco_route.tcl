@@ -32,11 +32,21 @@ extract_and_read eco_before
 report_timing_summary $build_dir/reports/eco_before.rpt "routed, before the ECO"
 report_worst_slack -min
 
-# Write the final views of a database
+# Write the final views of a database. extract_parasitics drops the router's patches from the
+# wires, so a database written after it breaks the minimum-area rules (8,856 misses on Metal2):
+# with nothing repaired, the routed files are copied as they are.
 proc write_final {} {
     save_stage $::build_dir/7_eco.odb
     write_def $::build_dir/7_eco.def
     write_verilog -remove_cells $::fillers $::build_dir/7_eco.v
+}
+proc copy_routed {} {
+    foreach suffix {odb def v} {
+        file copy -force $::build_dir/6_final.$suffix $::build_dir/7_eco.$suffix
+        # A copy keeps the source's date; make must see it as new
+        file mtime $::build_dir/7_eco.$suffix [clock seconds]
+    }
+    puts "eco: copied 6_final to 7_eco"
 }
 
 # With setup met in the functional mode and hold in both, there is nothing to repair
@@ -44,10 +54,22 @@ set setup_slack [worst_slack -max]
 unset_case_analysis [get_ports {test_mode scan_en}]
 set hold_slack [worst_slack -min]
 set_case_analysis 0 [get_ports {test_mode scan_en}]
-puts [format "eco: routed setup %.3f ns, hold %.3f ns with the test controls free" $setup_slack $hold_slack]
-if {$setup_slack >= 0 && $hold_slack >= 0} {
+set antennas [check_antennas]
+puts [format "eco: routed setup %.3f ns, hold %.3f ns with the test controls free, antenna violations: %s" $setup_slack $hold_slack $antennas]
+if {$setup_slack >= 0 && $hold_slack >= 0 && !$antennas} {
     puts "eco: nothing to repair; the routed database is the final one"
-    write_final
+    copy_routed
+    exit
+}
+
+# The repair round below stops in detailed_route when it reads the routed wires back: 77 nets,
+# all ending on a port, a partition pin or an SRAM pin, give
+#   [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(2469.12, 299.46) end=(2476.8, 299.88) ...
+# although the DEF of the same database has no such segment. Until that is solved, the routed
+# database is the final one and what it misses stays open.
+if {![info exists ::env(ECO_REPAIR)]} {
+    puts "eco: repair round not run (DRT-1010 on reading the routed wires); the routed database is the final one"
+    copy_routed
     exit
 }
 
@@ -99,7 +121,7 @@ foreach inst [$block getInsts] {
 }
 set removed 0
 foreach name [dict keys $before] {
-    if {[$block findInst $name] eq "NULL"} { incr removed }
+    if {[$block findInst $name] eq "NULL" && ![string match sg13g2_fill_* [lindex [dict get $before $name] 0]]} { incr removed }
 }
 dict for {name net} $touched {
     set wire [$net getWire]
@@ -107,7 +129,7 @@ dict for {name net} $touched {
 }
 puts "eco: $changed cells new, resized or moved, $removed removed, [dict size $touched] nets to route again"
 global_connect
-global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_eco.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/reports/congestion_eco.rpt
 
 filler_placement $fillers
 global_connect
@@ -117,7 +139,7 @@ detailed_route -output_drc $build_dir/reports/eco_drc.rpt -verbose 1
 set rounds 0
 while {[check_antennas] && $rounds < 3} {
     remove_fillers
-    repair_antennas sg13g2_antennanp -iterations 5
+    repair_antennas sg13g2_antennanp -iterations 5 -allow_congestion
     filler_placement $fillers
     global_connect
     detailed_route -output_drc $build_dir/reports/eco_drc.rpt -verbose 1

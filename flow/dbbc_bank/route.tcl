@@ -92,7 +92,7 @@ estimate_parasitics -global_routing
 report_timing_summary $build_dir/reports/global_route_repaired.rpt "global route, repaired"
 
 # Protect long gate nets with diodes: the first routed top had 149 nets over the antenna ratio
-repair_antennas sg13g2_antennanp -iterations 5
+repair_antennas sg13g2_antennanp -iterations 5 -allow_congestion
 check_placement -verbose
 
 # Fill the rows with plain filler cells before detailed routing
@@ -108,7 +108,7 @@ detailed_route -output_drc $build_dir/reports/route_drc.rpt -verbose 1
 set rounds 0
 while {[check_antennas] && $rounds < 3} {
     remove_fillers
-    repair_antennas sg13g2_antennanp -iterations 5
+    repair_antennas sg13g2_antennanp -iterations 5 -allow_congestion
     filler_placement $fillers
     global_connect
     detailed_route -output_drc $build_dir/reports/route_drc.rpt -verbose 1
