@@ -170,6 +170,17 @@ The project's own checks on this run and the partition's signed-off run:
      - passes: no removed cell
    * - clock-pin slew in the SDC
      - passes: no SDC limits it
+   * - four-state simulation of both final netlists
+     - fails: ``scan_out`` unknown in all 3,997 functional samples after
+       reset. The chains now end, near the scan outputs under the SRAM
+       field, on data flops without reset (``read_data``, ``band_data``,
+       FIFO ``storage``). ``m_axis_tvalid``, ``m_axis_tlast``,
+       ``m_axis_tdata`` with valid and ``cfg_ready`` stay known; 470 words
+       in 10 packets came out of the 4,000 cycles.
+   * - scan shift simulation
+     - the partition passes; the top's run passed, but the next placement
+       rewrote the chain file while it ran, so it is no valid run on R4's
+       netlist and stays to be repeated
 
 Flat timing read nominal parasitics at both corners until this pass; it
 now scales a copy of each SPEF by 1.12 (slow) and 0.88 (fast), as sign-off

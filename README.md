@@ -28,8 +28,9 @@ seven stay open (routing, antenna, drc, lvs, slack, clocks, electrical),
 each on [signoff/pending](signoff/pending) with its figure
 ([runs/signoff_dbbc_bank.txt](runs/signoff_dbbc_bank.txt),
 [runs/top_signoff.rst](runs/top_signoff.rst)). So the bank is not signed
-off. Two of the project's own checks fail as well: flat setup and flat
-skew across the levels.
+off. Three of the project's own checks fail as well: flat setup, flat
+skew across the levels, and the four-state check, where `scan_out` stays
+unknown after reset since the chains now end on flops without reset.
 
 Figures are from run R4, whose layout the flow files of this landing
 build (each stage's content stamp matches them), on the RTL frozen at
@@ -89,7 +90,8 @@ two self-checking benches with coverage and mutants, the cell-list script
 and audit, constraints in both modes, the floorplans, scan chains stitched
 and simulated, the partition routed to GDS with its views and signed off,
 and the top routed to GDS with a whole sign-off run recorded and every miss
-on the pending list. The run table is [runs/README.rst](runs/README.rst),
+on the pending list. `make ci` passed on a clean clone of this landing's
+flow in about 20 minutes. The run table is [runs/README.rst](runs/README.rst),
 and the worst path of each mode and level is in
 [runs/paths_worst.txt](runs/paths_worst.txt).
 
