@@ -195,3 +195,41 @@ counters' setup, the leaf clock slews, the west tap's port skew, the
 ``scan_en`` tree's slew, the 22 capacitance misses and the last antenna
 net; then the flat skew, which the tree script balanced on placement
 parasitics (0.405 ns) and which routing took to 1.133 ns.
+
+Run R5, stopped
+---------------
+
+A rerun from the floorplan tried the first fixes together: the north and
+south pins kept 2.6 um off every TopMetal1 strap centre, a 2.0 um gap
+between back-to-back SRAMs, tree clusters of at most 80 um, and repair at
+global route with a 0.3 ns setup margin, 20% slew and capacitance margins
+and an antenna ratio margin of 10.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - R4
+     - R5
+   * - placed WNS
+     - +0.894 ns
+     - +0.630 ns
+   * - WNS after the tree, estimated skew
+     - +0.805 ns, 0.433 ns
+     - +0.324 ns, 0.433 ns
+   * - global route overflow
+     - 523
+     - 2,081, again at the inner edges of the SRAM columns
+   * - WNS at global route after repair
+     - +0.074 ns
+     - -0.087 ns (the repair found no miss within the margin before the
+       second global route, which then lengthened the detours)
+   * - detailed route
+     - 0 violations
+     - 97 after 39 of 64 passes, falling by a few a pass
+
+It was stopped after 39 passes, and the flow stays as it built R4. The
+overflow grew where the SRAM pins meet the top's tracks: the wider gap moved
+every SRAM by 0.5 um, off the 0.42 um Metal3 pitch that the 1.0 um gap kept
+them on. The next pass should take a gap of 1.84 um (two tracks more) and
+add the other fixes one at a time, judged at global route.
