@@ -150,6 +150,16 @@ means the stage does not give the figure.
      - 793
      - 747,177
      - :doc:`top_signoff`
+   * - R5
+     - ``dbbc_bank``
+     - stopped in detailed route (97 violations after 39 passes)
+     - -0.087
+     - -
+     - -
+     - 2,081
+     - -
+     - -
+     - :doc:`top_signoff`
 
 Areas of synthesis runs are cell areas from Yosys, those of placement are
 the placed cell area with macros (the top counts its partitions and
@@ -160,4 +170,5 @@ deck in OpenROAD (setup at the slow corner in ``func``, hold at either
 corner with the test controls free); its overflow is global route's before
 repair. R4's slack, DRC count (NW.b1 792 and M2.b 1) and area (the top's
 own cells) are from its second whole sign-off run; its overflow is global
-route's before repair.
+route's before repair. R5's slack is OpenROAD's at global route after
+repair.
