@@ -81,6 +81,9 @@ What stays open at the top, and why (details in
   SRAMs of three bands, break NW.b1 as the deck connects the wells.
 - The flat skew: the tree is balanced on placement parasitics (0.405 ns
   flat there) and routing took it to 1.133 ns.
+- A rerun with the first layout fixes together (R5) was stopped in
+  detailed route: the wider SRAM gap moved the SRAMs off the track pitch
+  and global-route overflow rose from 523 to 2,081.
 - `make signoff` runs every step, but was not run from a clean checkout in
   this pass: the partition's whole run is from the previous landing, and
   the top's steps were run one by one on the build folder.
@@ -88,7 +91,8 @@ What stays open at the top, and why (details in
 Closed: the specification, the bit-exact model, the RTL of both levels, the
 two self-checking benches with coverage and mutants, the cell-list script
 and audit, constraints in both modes, the floorplans, scan chains stitched
-and simulated, the partition routed to GDS with its views and signed off,
+and simulated through at the partition (the top's run is to be repeated,
+as its chain file changed under it), the partition routed to GDS with its views and signed off,
 and the top routed to GDS with a whole sign-off run recorded and every miss
 on the pending list. `make ci` passed on a clean clone of this landing's
 flow in about 20 minutes. The run table is [runs/README.rst](runs/README.rst),
