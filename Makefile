@@ -28,7 +28,7 @@ BANK_SDC := $(wildcard flow/constraints/dbbc_bank_*.sdc)
 
 .PHONY: all cell-list test \
 	if-synth if-floorplan if-pdn if-place if-cts if-eco if-abstract if-latency if-picture if-check if-early dbbc_if \
-	bank-synth bank-floorplan bank-pdn bank-place bank-cts bank-route bank-eco bank-gds bank-picture bank-final-picture bank-check bank-early dbbc_bank \
+	bank-synth bank-floorplan bank-pdn bank-place bank-cts bank-balance bank-route bank-eco bank-gds bank-picture bank-final-picture bank-check bank-early dbbc_bank \
 	ci-place clean-if clean-bank FORCE
 
 all: dbbc_if dbbc_bank
@@ -51,6 +51,39 @@ test: cell-list
 include flow/dbbc_if/rules.mk
 include flow/dbbc_bank/rules.mk
 include flow/signoff.mk
+
+# Hand-off views of both levels: the levels' targets and bank-views build them, and this target
+# copies them as they are into one folder per level. The top also hands over its functional constraints as the routed
+# database wrote them, with each port budget referred to a named register clock pin, for tools
+# without the sign-off SDC helpers.
+HANDOFF := build/handoff
+HANDOFF_CORNERS := slow fast typ
+IF_HANDOFF := $(IF)/6_final.gds $(IF)/6_final.v $(IF)/dbbc_if.lef \
+	$(foreach corner,$(HANDOFF_CORNERS),$(IF)/dbbc_if_$(corner).lib $(IF)/abstract_$(corner).spef) \
+	$(foreach mode,func shift common,flow/constraints/dbbc_if_$(mode).sdc)
+BANK_HANDOFF := $(BANK)/7_eco.gds $(BANK)/7_eco.v $(BANK)/dbbc_bank.lef $(BANK)/6_final.sdc \
+	$(foreach corner,$(HANDOFF_CORNERS),$(BANK)/dbbc_bank_$(corner).lib $(BANK)/dbbc_bank_$(corner).spef) \
+	$(foreach mode,func shift common,flow/constraints/dbbc_bank_$(mode).sdc)
+
+.PHONY: handoff
+
+handoff: dbbc_if bank-gds bank-views
+	@missing=0; \
+	for file in $(IF_HANDOFF) $(BANK_HANDOFF); do \
+		if [ ! -s $$file ]; then echo "handoff: missing $$file"; missing=1; fi; \
+	done; \
+	if [ $$missing -ne 0 ]; then echo "handoff: FAIL: build the missing views first (make dbbc_if dbbc_bank bank-views)"; exit 1; fi
+	rm -rf $(HANDOFF)/dbbc_if $(HANDOFF)/dbbc_bank
+	mkdir -p $(HANDOFF)/dbbc_if $(HANDOFF)/dbbc_bank
+	cp $(IF)/6_final.gds $(HANDOFF)/dbbc_if/dbbc_if.gds
+	cp $(IF)/6_final.v $(HANDOFF)/dbbc_if/dbbc_if.v
+	for corner in $(HANDOFF_CORNERS); do cp $(IF)/abstract_$$corner.spef $(HANDOFF)/dbbc_if/dbbc_if_$$corner.spef; done
+	cp $(filter %.lef %.lib flow/%,$(IF_HANDOFF)) $(HANDOFF)/dbbc_if/
+	cp $(BANK)/7_eco.gds $(HANDOFF)/dbbc_bank/dbbc_bank.gds
+	cp $(BANK)/7_eco.v $(HANDOFF)/dbbc_bank/dbbc_bank.v
+	cp $(BANK)/6_final.sdc $(HANDOFF)/dbbc_bank/dbbc_bank_func_routed.sdc
+	cp $(filter %.lef %.lib %.spef flow/%,$(BANK_HANDOFF)) $(HANDOFF)/dbbc_bank/
+	@echo "handoff: views of dbbc_if and dbbc_bank in $(HANDOFF)"
 
 # Continuous integration: synthesis and global placement of the partition
 

@@ -170,9 +170,43 @@ foreach iterm [loads_of $spine] {
     if {[string match partition_trunk* [[$iterm getInst] getName]]} { lappend branch_loads $iterm }
 }
 
-# Build the leaves on the taps, under every clock gate, and the link clock's tree, within the
-# cells' fanout limit of 8
-set clock_nets [list [$west_tap getName] [$east_tap getName] lnk_clk]
+# The west strip's registers lie in a line along the die's whole height. The tree builder made
+# nets of 700 to 1,100 um for them (266 ps of slew at the typical corner on the routed top) and
+# spread their arrivals by 0.6 ns. They get a binary tree in one dimension instead: a buffer at
+# the middle of the span drives one at the middle of each half, down to spans of at most
+# leaf_span, so that every register is the same number of buffers and about the same wire from
+# the tap.
+proc line_node {parent sinks y0 y1 x leaf_span master prefix} {
+    set middle [expr {($y0 + $y1) / 2.0}]
+    set output [add_buffer $master $parent [list $x $middle] $prefix]
+    if {$y1 - $y0 <= $leaf_span} {
+        foreach sink $sinks { [lindex $sink 0] connect $output }
+        return 1
+    }
+    set lower {}
+    set upper {}
+    foreach sink $sinks {
+        if {[lindex $sink 1] < $middle} { lappend lower $sink } else { lappend upper $sink }
+    }
+    set count 1
+    if {[llength $lower]} { incr count [line_node $output $lower $y0 $middle $x $leaf_span $master $prefix] }
+    if {[llength $upper]} { incr count [line_node $output $upper $middle $y1 $x $leaf_span $master $prefix] }
+    return $count
+}
+set line_sinks {}
+foreach iterm $west_sinks {
+    $iterm disconnect
+    lappend line_sinks [list $iterm [lindex [centre $iterm] 1]]
+}
+set line_ys [lmap sink $line_sinks {lindex $sink 1}]
+set line_x [expr {[tcl::mathop::+ {*}[lmap iterm $west_sinks {lindex [centre $iterm] 0}]] / [llength $west_sinks]}]
+set line_buffers [line_node $west_tap $line_sinks [expr {[tcl::mathfunc::min {*}$line_ys] - 1.0}] \
+    [expr {[tcl::mathfunc::max {*}$line_ys] + 1.0}] $line_x 150.0 sg13g2_buf_8 west_tree]
+puts "cts: [llength $west_sinks] west strip registers on a line tree of $line_buffers buffers"
+
+# Build the leaves on the spine tap, under every clock gate, and the link clock's tree, within
+# the cells' fanout limit of 8
+set clock_nets [list [$east_tap getName] lnk_clk]
 # Name the gated nets plainly, since the builder finds no escaped name
 set gate_count 0
 foreach inst [$block getInsts] {
@@ -185,7 +219,16 @@ foreach inst [$block getInsts] {
 clock_tree_synthesis -clk_nets $clock_nets -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
     -sink_clustering_enable -sink_clustering_size 8 -distance_between_buffers 150
 set_propagated_clock [all_clocks]
-repair_clock_nets
+# The builder left nets of 640 to 820 um across the SRAM field, whose pins read up to 266 ps of
+# slew at the typical corner on the routed top against sign-off's 150 ps. Buffer every clock
+# wire longer than the trunk's step; the library's own slew limit let the repair leave them. The repair may also
+# buffer the spine, which fans out 350 um north and south, so the taps and the partition
+# branches are found below by their own buffers, not by the net that they hang on.
+set clock_wire_limit 360
+proc repair_leaf_nets {} {
+    repair_clock_nets -max_wire_length $::clock_wire_limit
+}
+repair_leaf_nets
 estimate_parasitics -placement
 
 # The partitions' own insertion delay from their clock pin, measured on the routed partition
@@ -247,8 +290,14 @@ foreach pin [all_registers -clock smp_clk -clock_pins] {
     set x [lindex [centre [sta::sta_to_db_pin $pin]] 0]
     if {$x < $column_middle} { lappend west_pins $pin } else { lappend east_pins $pin }
 }
-set west_root [lindex [loads_of $clock_net] [lsearch -glob [lmap iterm [loads_of $clock_net] {[$iterm getInst] getName}] register_tap*]]
-set east_root [lindex [loads_of $spine] [lsearch -glob [lmap iterm [loads_of $spine] {[$iterm getInst] getName}] register_tap*]]
+proc driver_input {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [[$iterm getInst] findITerm A] }
+    }
+    utl::error FLOW 62 "cts: no driver on [$net getName]"
+}
+set west_root [driver_input $west_tap]
+set east_root [driver_input $east_tap]
 dict set groups west [list [list $west_root] $west_pins]
 dict set groups east [list [list $east_root] $east_pins]
 
@@ -292,8 +341,13 @@ for {set round 0} {$round < 6} {incr round} {
         if {$count < 1} continue
         dict set last_counts $name $count
         set loads [expr {$name eq "partition" ? $branch_loads : [lindex [dict get $groups $name] 0]}]
-        set point [centre [lindex $loads 0]]
-        pad_net [[lindex $loads 0] getNet] $loads $count sg13g2_buf_4 [list [expr {[lindex $point 0] - 10.0}] [lindex $point 1]] clock_delay
+        # Pad each net that the loads hang on: a repair buffer may stand before one branch
+        set by_net {}
+        foreach iterm $loads { dict lappend by_net [[$iterm getNet] getId] $iterm }
+        dict for {id net_loads} $by_net {
+            set point [centre [lindex $net_loads 0]]
+            pad_net [[lindex $net_loads 0] getNet] $net_loads $count sg13g2_buf_4 [list [expr {[lindex $point 0] - 10.0}] [lindex $point 1]] clock_delay
+        }
         if {$name eq "east"} break
     }
     if {![dict size $last_counts]} break
@@ -342,7 +396,7 @@ proc hang_srams {pins target} {
 set sram_early 0.15
 hang_srams $sram_pins [expr {$east_mean - $sram_early}]
 estimate_parasitics -placement
-repair_clock_nets
+repair_leaf_nets
 detailed_placement
 check_placement -verbose
 global_connect

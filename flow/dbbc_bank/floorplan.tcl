@@ -127,22 +127,47 @@ set_io_pin_constraint -pin_names [ports_matching {m_axis_*}] -region right:*
 set_io_pin_constraint -pin_names [ports_matching {cfg_* lnk_clk lnk_rst_n}] \
     -region top:[expr {$field_x}]-[expr {$field_x + 2 * $sram_width + $sram_gap}]
 
-# Scan inputs straight above u_if0's scan inputs. Scan outputs on the south edge under the SRAM
+# The TopMetal1 straps, 4 um wide, are centred 4 um off the core's west edge and every 20 um
+# after it, and each meets the top and bottom rows' rails in a via stack whose Metal2 pad reaches
+# 1.945 um either side of the strap's centre (ten cuts and their enclosure). A pin on the north or
+# south edge less than 2.26 um from a strap's centre (the pad, the pin's half width and the
+# 0.21 um Metal2 space) touches or crowds that stack: in the first routed top four configuration
+# pins shorted to it.
+set strap_first [expr {$core_margin_x + 4.0}]
+set strap_step 20.0
+set strap_keepout 2.26
+proc off_strap {x} {
+    set k [expr {round(($x - $::strap_first) / $::strap_step)}]
+    set centre [expr {$::strap_first + $k * $::strap_step}]
+    if {abs($x - $centre) >= $::strap_keepout} { return $x }
+    if {$x >= $centre} { return [expr {ceil(($centre + $::strap_keepout) / 0.48) * 0.48}] }
+    return [expr {floor(($centre - $::strap_keepout) / 0.48) * 0.48}]
+}
+set strap_exclusions {}
+for {set centre $strap_first} {$centre < $die_width} {set centre [expr {$centre + $strap_step}]} {
+    foreach edge {top bottom} {
+        lappend strap_exclusions -exclude $edge:[format %.2f [expr {max(0.0, $centre - $strap_keepout)}]]-[format %.2f [expr {min($die_width, $centre + $strap_keepout)}]]
+    }
+}
+
+# Scan inputs above u_if0's scan inputs. Scan outputs on the south edge under the SRAM
 # field, where the chains end among the top's own flops: under u_if3 they left a wire from the
 # east field to each pin that had to pass round the partition column.
 set inst [dict get $partitions 0]
 foreach bterm [[$inst getMaster] getMTerms] {
     if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> k]} continue
     set pin_x [expr {double([[[$inst findITerm [$bterm getName]] getBBox] xCenter]) / $dbu}]
+    # A pin that would crowd a strap's via stack moves one track aside
+    set pin_x [off_strap $pin_x]
     place_pin -pin_name "scan_in\[$k\]" -layer $pin_layer_ends -location [list $pin_x $die_height] -pin_size {0.20 0.72} -force_to_die_boundary
 }
 set scan_outputs [llength [ports_matching {scan_out*}]]
 set out_pitch [expr {($die_width - $field_x) / $scan_outputs}]
 for {set k 0} {$k < $scan_outputs} {incr k} {
-    set pin_x [expr {round(($field_x + ($k + 0.5) * $out_pitch) / 0.48) * 0.48}]
+    set pin_x [off_strap [expr {round(($field_x + ($k + 0.5) * $out_pitch) / 0.48) * 0.48}]]
     place_pin -pin_name "scan_out\[$k\]" -layer $pin_layer_ends -location [list $pin_x 0] -pin_size {0.20 0.72} -force_to_die_boundary
 }
 
-place_pins -hor_layers $pin_layer_sides -ver_layers $pin_layer_ends -min_distance 2 -min_distance_in_tracks
+place_pins -hor_layers $pin_layer_sides -ver_layers $pin_layer_ends -min_distance 2 -min_distance_in_tracks {*}$strap_exclusions
 
 save_stage $build_dir/2_floorplan.odb

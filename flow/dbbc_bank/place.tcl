@@ -3,6 +3,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/lib/scan_chains.tcl
 source [file join [file dirname [info script]] detour.tcl]
+source [file join [file dirname [info script]] scan_tail.tcl]
 
 read_kit $blocks
 read_db $build_dir/3_pdn.odb
@@ -26,6 +27,8 @@ report_timing_summary $build_dir/reports/place_global.rpt "global placement"
 
 # Stitch the chains through the partitions and the top's own flops
 stitch_scan_chains $build_dir/scan_chains.txt -block_chain_file $partition_chain_file
+# End each chain on a flop whose value follows from its reset (scan_tail.tcl)
+end_chains_on_reset $build_dir/scan_chains.txt
 
 # Scan wires round the partition column (detour.tcl): every scan connection longer than 350 um,
 # or whose straight paths cross a partition, runs through buffers along a clear path

@@ -2,9 +2,10 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] detour.tcl]
+source [file join [file dirname [info script]] rebalance.tcl]
 
 read_kit $blocks
-read_db $build_dir/5_cts.odb
+read_db $build_dir/5_balance.odb
 set ::clock_tree_built 1
 read_constraints $sdc_func
 set_propagated_clock [all_clocks]
@@ -13,48 +14,6 @@ set_wire_estimates
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signal_layer-$max_signal_layer
 
 set block [ord::get_db_block]
-
-# The partition's abstract comes from the top's copy of it (pin_access.py), whose Metal2
-# obstruction leaves the 0.22 um beyond the north and south edges open in front of the scan pins.
-# The abstract's own obstruction covers them, and the router then finds no access point
-# (DRT-0073). An edit of the obstruction in the database is not enough: the copy has to be read
-# from the start, at the floorplan.
-
-set antenna_master [[ord::get_db] findMaster sg13g2_antennanp]
-
-# Add an antenna diode beside a pin, on the pin's net
-proc add_diode {iterm} {
-    set box [$iterm getBBox]
-    set name "partition_antenna_$::diodes"
-    set inst [odb::dbInst_create $::block $::antenna_master $name]
-    $inst setLocation [$box xCenter] [$box yCenter]
-    $inst setPlacementStatus PLACED
-    [$inst findITerm A] connect [$iterm getNet]
-    incr ::diodes
-}
-
-# The partition's abstract carries no antenna figures, so its nets can break the rule in the
-# layout while check_antennas passes. Protect each partition input at its pin, and each gate
-# that a partition output drives at that gate.
-set diodes 0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "dbbc_if"} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-        if {[$iterm isInputSignal]} {
-            add_diode $iterm
-        } elseif {[$iterm isOutputSignal]} {
-            foreach load [$net getITerms] {
-                if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} { add_diode $load }
-            }
-        }
-    }
-}
-puts "route: $diodes antenna diodes beside the partitions' pins"
-global_connect
-detailed_placement
-check_placement -verbose
 
 # Global route, with less room on the crowded lower layers
 set_global_routing_layer_adjustment Metal2 0.3
@@ -65,6 +24,11 @@ global_route -congestion_report_file $build_dir/reports/congestion.rpt -congesti
 estimate_parasitics -global_routing
 report_timing_summary $build_dir/reports/global_route.rpt "global route"
 
+# The branches' balance on the routed wires, measured only (rebalance.tcl; the balance stage
+# padded them on its own global route). Padding here, between two global routes, left the
+# repairs below with an inconsistent parasitics state (EST-0104).
+rebalance_clock_branches [read_latency_mean $partition_dir/clock_latency.txt] $build_dir/reports/rebalance_route.rpt 0
+
 # Repair on the routed wires, which detour round the SRAM field, and route again. A full route
 # is used because the incremental one stalled for over 15 minutes in the congested field.
 # Hold is repaired here too, on the routed wires and at both corners: the tree's repair used
@@ -74,7 +38,9 @@ report_timing_summary $build_dir/reports/global_route.rpt "global route"
 # the sample period, and repair_timing spent over 15 minutes on them at -0.42 ns although they
 # shift at 40 ns. Hold holds in both modes on the same tree, so it is repaired with the test
 # controls free.
-repair_design
+# Slew and capacitance keep a margin of 10% beyond the estimate at sign-off's scale: the first
+# routed top read 22 drivers over 300 fF and four scan_en tree inputs over their slew limit.
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -repair_tns 100
 unset_case_analysis [get_ports {test_mode scan_en}]
 if {[catch {repair_timing -hold -hold_margin 0.1 -max_buffer_percent 20} message]} {
@@ -90,6 +56,29 @@ global_connect
 global_route -congestion_report_file $build_dir/reports/congestion_repaired.rpt -congestion_iterations 10 -allow_congestion
 estimate_parasitics -global_routing
 report_timing_summary $build_dir/reports/global_route_repaired.rpt "global route, repaired"
+
+# Repair once more on the second route, and route a third time. The second route moves wires
+# round the new cells: in the run that first balanced the tree on a global route, setup went
+# from +0.005 ns after the repair to -0.473 ns on the second route, through drivers whose wires
+# it lengthened (a buf_4 on 478 fF). In a trial on the balanced database, a repair on the second
+# route's parasitics took setup from -0.175 ns to +0.166 ns on those parasitics; the third route
+# then gives the new cells their wires.
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -repair_tns 100
+unset_case_analysis [get_ports {test_mode scan_en}]
+if {[catch {repair_timing -hold -hold_margin 0.1 -max_buffer_percent 5} message]} {
+    puts "route: hold repair stopped: $message"
+}
+set_case_analysis 0 [get_ports {test_mode scan_en}]
+lassign [detour_wires any_net 350.0 sg13g2_buf_4 0] connections buffers
+puts "detour: $connections connections whose paths both crossed a partition, $buffers buffers"
+detailed_placement
+check_placement -verbose
+global_connect
+global_route -congestion_report_file $build_dir/reports/congestion_repaired_twice.rpt -congestion_iterations 10 -allow_congestion
+estimate_parasitics -global_routing
+report_timing_summary $build_dir/reports/global_route_repaired_twice.rpt "global route, repaired twice"
+rebalance_clock_branches [read_latency_mean $partition_dir/clock_latency.txt] $build_dir/reports/rebalance_final.rpt 0
 
 # Protect long gate nets with diodes: the first routed top had 149 nets over the antenna ratio
 repair_antennas sg13g2_antennanp -iterations 5 -allow_congestion
@@ -108,7 +97,8 @@ detailed_route -output_drc $build_dir/reports/route_drc.rpt -verbose 1
 set rounds 0
 while {[check_antennas] && $rounds < 3} {
     remove_fillers
-    repair_antennas sg13g2_antennanp -iterations 5 -allow_congestion
+    # A margin of 10% on the ratio: one net stayed at 219 against 200 after three rounds
+    repair_antennas sg13g2_antennanp -iterations 5 -allow_congestion -ratio_margin 10
     filler_placement $fillers
     global_connect
     detailed_route -output_drc $build_dir/reports/route_drc.rpt -verbose 1

@@ -31,7 +31,7 @@ $(BANK)/3_pdn.odb: $(BANK)/3_pdn.stamp
 	$(OPENROAD) -log $(BANK)/pdn.log flow/dbbc_bank/pdn.tcl
 
 $(BANK)/4_place.stamp: $(BANK)/3_pdn.odb FORCE
-	@$(STAMP) $@ $< $(BANK_VIEWS) $(FLOW_LIB) flow/dbbc_bank/setup.tcl flow/dbbc_bank/detour.tcl flow/dbbc_bank/place.tcl flow/lib/scan_chains.tcl $(BANK_SDC) \
+	@$(STAMP) $@ $< $(BANK_VIEWS) $(FLOW_LIB) flow/dbbc_bank/setup.tcl flow/dbbc_bank/detour.tcl flow/dbbc_bank/scan_tail.tcl flow/dbbc_bank/place.tcl flow/lib/scan_chains.tcl $(BANK_SDC) \
 	$(wildcard $(IF)/scan_chains.txt)
 
 $(BANK)/4_place.odb: $(BANK)/4_place.stamp
@@ -43,8 +43,15 @@ $(BANK)/5_cts.stamp: $(BANK)/4_place.odb $(IF)/clock_latency.txt FORCE
 $(BANK)/5_cts.odb: $(BANK)/5_cts.stamp
 	$(OPENROAD) -log $(BANK)/cts.log flow/dbbc_bank/cts.tcl
 
-$(BANK)/6_final.stamp: $(BANK)/5_cts.odb $(BANK)/dbbc_if.lef FORCE
-	@$(STAMP) $@ $< $(BANK)/dbbc_if.lef $(BANK_VIEWS) $(FLOW_LIB) flow/dbbc_bank/setup.tcl flow/dbbc_bank/detour.tcl flow/dbbc_bank/route.tcl $(BANK_SDC)
+$(BANK)/5_balance.stamp: $(BANK)/5_cts.odb $(IF)/clock_latency.txt $(BANK)/dbbc_if.lef FORCE
+	@$(STAMP) $@ $< $(IF)/clock_latency.txt $(BANK)/dbbc_if.lef $(BANK_VIEWS) $(FLOW_LIB) flow/dbbc_bank/setup.tcl flow/dbbc_bank/rebalance.tcl \
+	flow/dbbc_bank/balance.tcl $(BANK_SDC)
+
+$(BANK)/5_balance.odb: $(BANK)/5_balance.stamp
+	$(OPENROAD) -log $(BANK)/balance.log flow/dbbc_bank/balance.tcl
+
+$(BANK)/6_final.stamp: $(BANK)/5_balance.odb $(BANK)/dbbc_if.lef FORCE
+	@$(STAMP) $@ $< $(BANK)/dbbc_if.lef $(BANK_VIEWS) $(FLOW_LIB) flow/dbbc_bank/setup.tcl flow/dbbc_bank/detour.tcl flow/dbbc_bank/rebalance.tcl flow/dbbc_bank/route.tcl $(BANK_SDC)
 
 $(BANK)/6_final.odb: $(BANK)/6_final.stamp
 	$(OPENROAD) -log $(BANK)/route.log flow/dbbc_bank/route.tcl
@@ -86,6 +93,7 @@ bank-floorplan: $(BANK)/2_floorplan.odb
 bank-pdn: $(BANK)/3_pdn.odb
 bank-place: $(BANK)/4_place.odb
 bank-cts: $(BANK)/5_cts.odb
+bank-balance: $(BANK)/5_balance.odb
 bank-route: $(BANK)/6_final.odb
 bank-eco: $(BANK)/7_eco.odb
 bank-gds: $(BANK)/7_eco.gds
@@ -104,3 +112,22 @@ bank-early: $(BANK)/1_synth.v
 
 dbbc_bank: bank-gds bank-picture bank-final-picture
 
+# Views for chip integration, from the final database: one session per corner writes that
+# corner's extracted wires and timing view, and the slow one also the abstract
+.PHONY: bank-views
+
+$(BANK)/abstract.stamp: $(BANK)/7_eco.odb $(BANK)/dbbc_if.lef FORCE
+	@$(STAMP) $@ $< $(BANK)/dbbc_if.lef $(BANK_VIEWS) $(FLOW_LIB) flow/dbbc_bank/setup.tcl flow/lib/parasitics.tcl \
+	flow/dbbc_bank/abstract.tcl $(BANK_SDC)
+
+$(BANK)/dbbc_bank_slow.lib $(BANK)/dbbc_bank_slow.spef $(BANK)/dbbc_bank.lef &: $(BANK)/abstract.stamp
+	CORNER=slow $(OPENROAD) -log $(BANK)/abstract_slow.log flow/dbbc_bank/abstract.tcl
+
+# Run the corners one at a time, as the partition's views are
+$(BANK)/dbbc_bank_fast.lib $(BANK)/dbbc_bank_fast.spef &: $(BANK)/abstract.stamp | $(BANK)/dbbc_bank_slow.lib
+	CORNER=fast $(OPENROAD) -log $(BANK)/abstract_fast.log flow/dbbc_bank/abstract.tcl
+
+$(BANK)/dbbc_bank_typ.lib $(BANK)/dbbc_bank_typ.spef &: $(BANK)/abstract.stamp | $(BANK)/dbbc_bank_fast.lib
+	CORNER=typ $(OPENROAD) -log $(BANK)/abstract_typ.log flow/dbbc_bank/abstract.tcl
+
+bank-views: $(BANK)/dbbc_bank.lef $(foreach corner,slow fast typ,$(BANK)/dbbc_bank_$(corner).lib $(BANK)/dbbc_bank_$(corner).spef)

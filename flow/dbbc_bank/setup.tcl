@@ -28,7 +28,11 @@ set min_east_strip 300.0
 set south_margin 7.56
 set partition_channel 30.0
 set sram_gap 30.0
-set sram_back_gap 1.0
+# Back-to-back SRAMs: their NWells reach their outlines, and NW.b1 asks 1.8 um of PWell between
+# NWells that the deck takes for different nets (792 markers at 1.0 um). 1.84 um keeps each SRAM
+# 0.92 um off the band edge, one 0.42 um track further than at 1.0 um, so that their pins stay on
+# the horizontal track grid: at 2.0 um global route overflow rose from 523 to 2,081.
+set sram_back_gap 1.84
 set sram_pin_keepout 40.0
 set sram_halo 2.0
 set partition_halo 1.0
@@ -41,3 +45,39 @@ set pin_layer_ends Metal2
 
 # Placement
 set place_density 0.60
+
+# Wire estimates at sign-off's scale. Sign-off multiplies the extracted capacitance by 1.12 at the
+# slow corner and by 0.88 at the fast one; the flow's repairs estimated nominal capacitance, and
+# the first routed top read setup +0.068 ns in the flow and -0.286 ns at sign-off. The top's
+# stages therefore estimate each layer's capacitance at the same scale per corner. The
+# partition, signed off on nominal estimates, keeps the shared procedure.
+set wire_scale {slow 1.12 fast 0.88 typ 1.0}
+rename set_wire_estimates set_nominal_wire_estimates
+rename read_kit read_kit_views
+proc read_kit {{blocks {}} {corners {slow fast}}} {
+    set ::kit_corners $corners
+    read_kit_views $blocks $corners
+}
+proc set_wire_estimates {} {
+    set_nominal_wire_estimates
+    # The platform's layer values, read from the file that the shared procedure sources
+    set handle [open $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl]
+    set layers {}
+    foreach line [split [read $handle] \n] {
+        if {[regexp {^set_layer_rc -layer (Metal[2-5]) -resistance (\S+) -capacitance (\S+)} $line -> layer resistance capacitance]} {
+            dict set layers $layer [list $resistance $capacitance]
+        }
+    }
+    close $handle
+    if {[dict size $layers] != 4} { utl::error FLOW 14 "read [dict size $layers] of 4 signal layers' values from setRC.tcl" }
+    foreach name $::kit_corners {
+        if {![dict exists $::wire_scale $name]} { utl::error FLOW 13 "no wire scale for corner $name" }
+        set scale [dict get $::wire_scale $name]
+        dict for {layer rc} $layers {
+            lassign $rc resistance capacitance
+            set_layer_rc -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $scale}] -corner $name
+        }
+        set_wire_rc -signal -layers {Metal2 Metal3 Metal4} -corner $name
+        set_wire_rc -clock -layers {Metal4 Metal5} -corner $name
+    }
+}
