@@ -149,6 +149,16 @@ proc rebalance_clock_branches {latency_mean report {apply 1}} {
     foreach name [dict keys $means] {
         if {$name ni $order} { lappend order $name }
     }
+    # The latest gate below each tap: a tap's pads move its gates too, so they stop where that
+    # gate would pass the target. In the first balanced run the spine tap's pad took the latest
+    # gates 0.2 ns past the target.
+    set latest_gate {}
+    dict for {name mean} $means {
+        if {[string match register_tap_* $name] || $name eq "partition"} continue
+        set tap [rebalance::tap_above [lindex [dict get $groups $name] 0 0]]
+        if {$tap eq ""} continue
+        if {![dict exists $latest_gate $tap] || $mean > [dict get $latest_gate $tap]} { dict set latest_gate $tap $mean }
+    }
     set shifts {}
     set added 0
     foreach name $order {
@@ -159,8 +169,12 @@ proc rebalance_clock_branches {latency_mean report {apply 1}} {
             set tap [rebalance::tap_above [lindex $roots 0]]
             if {[dict exists $shifts $tap]} { set shift [dict get $shifts $tap] }
         }
-        # 85% of the estimate, since a pad can't be taken back
-        set count [expr {int(0.85 * ($target - $mean - $shift) / $step + 0.5)}]
+        # Rounded down unless within 0.3 of a step, since a pad can't be taken back: the step
+        # held at 0.145 to 0.147 ns in the first balanced runs
+        set count [expr {int(($target - $mean - $shift) / $step + 0.3)}]
+        if {[dict exists $latest_gate $name]} {
+            set count [expr {min($count, int(($target - [dict get $latest_gate $name]) / $step + 0.3))}]
+        }
         if {$count < 0} { set count 0 }
         dict set shifts $name [expr {$count * $step}]
         puts $handle [format "%s %.3f %d" $name $mean $count]
