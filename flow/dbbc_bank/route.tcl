@@ -80,8 +80,11 @@ estimate_parasitics -global_routing
 report_timing_summary $build_dir/reports/global_route_repaired_twice.rpt "global route, repaired twice"
 rebalance_clock_branches [read_latency_mean $partition_dir/clock_latency.txt] $build_dir/reports/rebalance_final.rpt 0
 
-# Protect long gate nets with diodes: the first routed top had 149 nets over the antenna ratio
-repair_antennas sg13g2_antennanp -iterations 5 -allow_congestion
+# Protect long gate nets with diodes: the first routed top had 149 nets over the antenna ratio.
+# A margin of 10% on the ratio here, before detailed route: with the routed wires one net stayed
+# at 219 against 200 after three rounds. The same margin in the rounds after detailed route
+# diode'd so many nets that the next detailed route began again from 18,707 violations.
+repair_antennas sg13g2_antennanp -iterations 5 -allow_congestion -ratio_margin 10
 check_placement -verbose
 
 # Fill the rows with plain filler cells before detailed routing
@@ -97,8 +100,7 @@ detailed_route -output_drc $build_dir/reports/route_drc.rpt -verbose 1
 set rounds 0
 while {[check_antennas] && $rounds < 3} {
     remove_fillers
-    # A margin of 10% on the ratio: one net stayed at 219 against 200 after three rounds
-    repair_antennas sg13g2_antennanp -iterations 5 -allow_congestion -ratio_margin 10
+    repair_antennas sg13g2_antennanp -iterations 5 -allow_congestion
     filler_placement $fillers
     global_connect
     detailed_route -output_drc $build_dir/reports/route_drc.rpt -verbose 1
