@@ -1,12 +1,31 @@
 # dbbc_bank timing ECO on the routed database
 #
-# One round: time the routed layout on wires extracted with the kit's deck, repair setup in the
-# functional mode and hold with the test controls free, let only new and resized cells move,
-# take the wires off every net whose pins changed or moved, and route those nets again.
+# One round: time the routed layout on wires extracted with the kit's deck, at sign-off's scale
+# per corner, repair slew, capacitance and setup in the functional mode and hold with the test
+# controls free, let only new and resized cells move, and route the changed nets again.
+#
+# Extraction runs in a process of its own (this script with ECO_EXTRACT set). extract_parasitics
+# alters the routed wires in memory: a database written after it broke the minimum-area rule
+# 8,856 times, and a detailed route after it in the same session stopped with
+#   [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(2469.12, 299.46) end=(2476.8, 299.88)
+# on 77 nets at ports, partition pins and SRAM pins. On the same routed database with the
+# extraction in another process, the repair, the incremental global route and the detailed
+# route ran through with no violation.
 
 source [file join [file dirname [info script]] setup.tcl]
 source [file join $flow_dir lib parasitics.tcl]
 source [file join [file dirname [info script]] detour.tcl]
+
+# Extraction only: read a database, extract, write the SPEF, and stop
+if {[info exists ::env(ECO_EXTRACT)]} {
+    read_kit $blocks
+    read_db $::env(ECO_DB)
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $kit_rcx_rules
+    write_spef $::env(ECO_EXTRACT)
+    puts "eco: extracted $::env(ECO_DB) into $::env(ECO_EXTRACT)"
+    exit
+}
 
 read_kit $blocks
 read_db $build_dir/6_final.odb
@@ -20,15 +39,21 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signa
 set block [ord::get_db_block]
 set fillers {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 
-# Extracted wires, one deck for every corner, as sign-off reads them
-proc extract_and_read {name} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::kit_rcx_rules
-    write_spef $::build_dir/$name.spef
-    read_spef $::build_dir/$name.spef
+# Extracted wires of a database, in a process of its own, read at sign-off's scale: the
+# capacitance times 1.12 at the slow corner and 0.88 at the fast one
+proc extract_and_read {database name} {
+    set spef $::build_dir/$name.spef
+    file delete -force $spef
+    exec env ECO_EXTRACT=$spef ECO_DB=$database openroad -exit -no_init -threads 4 \
+        -log $::build_dir/${name}_extract.log [info script] >@ stdout 2>@ stderr
+    if {![file exists $spef]} { utl::error FLOW 75 "eco: no SPEF from the extraction of $database" }
+    foreach {corner factor} {slow 1.12 fast 0.88} {
+        exec python3 $::root_dir/flow/checks/scale_spef.py $spef $::build_dir/${name}_$corner.spef $factor
+        read_spef -corner $corner $::build_dir/${name}_$corner.spef
+    }
     require_parasitics
 }
-extract_and_read eco_before
+extract_and_read $build_dir/6_final.odb eco_before
 report_timing_summary $build_dir/reports/eco_before.rpt "routed, before the ECO"
 report_worst_slack -min
 
@@ -55,20 +80,14 @@ unset_case_analysis [get_ports {test_mode scan_en}]
 set hold_slack [worst_slack -min]
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 set antennas [check_antennas]
-puts [format "eco: routed setup %.3f ns, hold %.3f ns with the test controls free, antenna violations: %s" $setup_slack $hold_slack $antennas]
-if {$setup_slack >= 0 && $hold_slack >= 0 && !$antennas} {
+# Slew and capacitance violators (sta::max_fanout_violation_count crashes this OpenROAD)
+utl::teeStringBegin
+report_check_types -max_slew -max_capacitance -violators
+set electrical [regexp -all {VIOLATED} [utl::teeStringEnd]]
+puts [format "eco: routed setup %.3f ns, hold %.3f ns with the test controls free, %d slew or capacitance violations, antenna violations: %s" \
+    $setup_slack $hold_slack $electrical $antennas]
+if {$setup_slack >= 0 && $hold_slack >= 0 && !$electrical && !$antennas} {
     puts "eco: nothing to repair; the routed database is the final one"
-    copy_routed
-    exit
-}
-
-# The repair round below stops in detailed_route when it reads the routed wires back: 77 nets,
-# all ending on a port, a partition pin or an SRAM pin, give
-#   [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(2469.12, 299.46) end=(2476.8, 299.88) ...
-# although the DEF of the same database has no such segment. Until that is solved, the routed
-# database is the final one and what it misses stays open.
-if {![info exists ::env(ECO_REPAIR)]} {
-    puts "eco: repair round not run (DRT-1010 on reading the routed wires); the routed database is the final one"
     copy_routed
     exit
 }
@@ -82,6 +101,7 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
+repair_design
 repair_timing -setup -repair_tns 100
 unset_case_analysis [get_ports {test_mode scan_en}]
 if {[catch {repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5} message]} {
@@ -106,28 +126,21 @@ foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
 }
 
-# Take the wires off every net that touches a new, resized or moved cell
-set touched [dict create]
+# Count the cells that are new, resized or moved. Their nets keep their wires: the incremental
+# global route gives the changed nets new guides and detailed route reroutes them. With the
+# wires of those 80 nets taken off first, a trial on R4's database left one net shorted to the
+# SRAMs' Metal5 straps 7 times; with the wires kept, a trial with two resized cells routed clean.
 set changed 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
     incr changed
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-        dict set touched [$net getName] $net
-    }
 }
 set removed 0
 foreach name [dict keys $before] {
     if {[$block findInst $name] eq "NULL" && ![string match sg13g2_fill_* [lindex [dict get $before $name] 0]]} { incr removed }
 }
-dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-puts "eco: $changed cells new, resized or moved, $removed removed, [dict size $touched] nets to route again"
+puts "eco: $changed cells new, resized or moved, $removed removed"
 global_connect
 global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/reports/congestion_eco.rpt
 
@@ -149,6 +162,7 @@ check_antennas -report_file $build_dir/reports/eco_antenna.rpt
 
 write_final
 
-extract_and_read eco_after
+# The database is written; extraction for the report may follow
+extract_and_read $build_dir/7_eco.odb eco_after
 report_timing_summary $build_dir/reports/eco_after.rpt "routed, after the ECO"
 report_worst_slack -min

@@ -92,8 +92,9 @@ set fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 filler_placement $fillers
 global_connect
 
-# Detailed route
-detailed_route -output_drc $build_dir/reports/route_drc.rpt -verbose 1
+# Detailed route, at most 45 passes: in R8 the count fell to about 50 shorts by the 35th pass
+# and stayed there, with a single pass of stubborn tiles taking 8 minutes or more
+detailed_route -output_drc $build_dir/reports/route_drc.rpt -verbose 1 -droute_end_iter 45
 
 # Repair the antennas that the routed wires still break, clear of the fillers, and route the
 # diodes in
@@ -103,7 +104,7 @@ while {[check_antennas] && $rounds < 3} {
     repair_antennas sg13g2_antennanp -iterations 5 -allow_congestion
     filler_placement $fillers
     global_connect
-    detailed_route -output_drc $build_dir/reports/route_drc.rpt -verbose 1
+    detailed_route -output_drc $build_dir/reports/route_drc.rpt -verbose 1 -droute_end_iter 10
     incr rounds
 }
 check_antennas -report_file $build_dir/reports/antenna.rpt
