@@ -146,7 +146,8 @@ global_route -end_incremental -allow_congestion -congestion_report_file $build_d
 
 filler_placement $fillers
 global_connect
-detailed_route -output_drc $build_dir/reports/eco_drc.rpt -verbose 1
+# At most 10 passes: the routed database may carry shorts that the routing stage's passes left
+detailed_route -output_drc $build_dir/reports/eco_drc.rpt -verbose 1 -droute_end_iter 10
 
 # Rerouted nets can break the antenna rule again
 set rounds 0
@@ -155,7 +156,7 @@ while {[check_antennas] && $rounds < 3} {
     repair_antennas sg13g2_antennanp -iterations 5 -allow_congestion
     filler_placement $fillers
     global_connect
-    detailed_route -output_drc $build_dir/reports/eco_drc.rpt -verbose 1
+    detailed_route -output_drc $build_dir/reports/eco_drc.rpt -verbose 1 -droute_end_iter 10
     incr rounds
 }
 check_antennas -report_file $build_dir/reports/eco_antenna.rpt
