@@ -473,9 +473,14 @@ north-south spine between the partition column and the SRAM field, and
 feeds the partition pins, the SRAM bands and the east strip from there. The
 branches to the partitions are shorter by the partitions' own latency, and
 the SRAM clock pins take the early side of the skew window, which helps the
-6.4 ns read path of the SRAMs. Across both levels the insertion delay is at
-most 5.1 ns to every flip-flop and SRAM clock pin and the skew at most
-0.7 ns, at the slow corner.
+6.4 ns read path of the SRAMs. The west strip's registers, in a line along
+the die's height, hang on a one-dimensional binary tree from a tap beside
+the clock pin. The branches (the west tap, the spine tap, each clock gate
+and the partitions' trunk) are balanced on placement estimates in the
+clock tree stage and once more on a global route's parasitics before
+routing, where the latest leaves also move to earlier nets nearby. Across
+both levels the insertion delay is at most 5.1 ns to every flip-flop and
+SRAM clock pin and the skew at most 0.7 ns, at the slow corner.
 
 The only crossings are the configuration FIFO's Gray pointers and its
 words, and the resets. Each crossing path is bounded by one ``smp_clk``

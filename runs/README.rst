@@ -160,6 +160,37 @@ means the stage does not give the figure.
      - -
      - -
      - :doc:`top_signoff`
+   * - R6
+     - ``dbbc_bank``
+     - global route; stopped with ``EST-0104`` after padding the clock
+       branches between two global routes
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`top_closure`
+   * - R7
+     - ``dbbc_bank``
+     - stopped in detailed route
+     - -0.473
+     - -2.608
+     - -
+     - 1,868
+     - -
+     - -
+     - :doc:`top_closure`
+   * - R8
+     - ``dbbc_bank``
+     - R8_STAGE
+     - R8_WNS
+     - R8_TNS
+     - R8_HOLD
+     - 1,688
+     - R8_DRC
+     - -
+     - :doc:`top_closure`
 
 Areas of synthesis runs are cell areas from Yosys, those of placement are
 the placed cell area with macros (the top counts its partitions and

@@ -1,0 +1,153 @@
+Top closure runs R6 to R8
+=========================
+
+These runs took the fixes that run R4 and its sign-off called for
+(:doc:`top_signoff`) into the top's flow, one stage at a time, each judged
+at placement or global route before detailed routing. Figures of the
+flow's own timing are at the slow corner in ``func`` with the wire
+capacitance at sign-off's scale (below), unless a line says otherwise.
+
+Changes
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Finding in R4
+     - Change
+   * - four shorts, one LVS short and one M2.b where ``place_pins`` put
+       configuration pins on the via stack from the top row's rail to a
+       TopMetal1 strap
+     - ``floorplan.tcl`` keeps every north and south pin 2.26 um off each
+       strap's centre: the stack's Metal2 pad reaches 1.945 um either side
+       (ten cuts and their enclosure), plus the pin's half width and the
+       0.21 um Metal2 space. The scan inputs above ``u_if0``'s pins move one
+       track where they would crowd a stack. After the floorplan the
+       nearest pin lies 2.40 um from a strap's centre.
+   * - NW.b1, 792 markers at the 1.0 um gaps between back-to-back SRAMs
+     - ``sram_back_gap`` 1.84 um: the SRAMs' NWells reach their outlines,
+       and 1.84 um keeps them on the horizontal track grid (R5's 2.0 um did
+       not)
+   * - setup -0.286 ns at sign-off where the flow read +0.068 ns; 22
+       capacitance and four slew misses
+     - the top's stages estimate wire capacitance at sign-off's scale
+       (1.12 at the slow corner, 0.88 at the fast one, ``setup.tcl``);
+       ``repair_design`` at global route keeps 10% slew and capacitance
+       margins
+   * - ``scan_out[0]`` unknown after reset in the four-state check
+     - a probe of the four-state run showed only bit 0 unknown: chain 0
+       ended on an SRAM read register, which loads the SRAM's output every
+       cycle. ``scan_tail.tcl`` swaps each last flop whose value does not
+       follow from its reset with the nearest flop on the same clock whose
+       does (a reset flop whose data cone, through logic and two flop
+       stages, holds no SRAM or partition output and no flop without a
+       reset). In R8's placement chains 0 and 5 were changed.
+   * - clock-pin slew 262 ps against 150 at 29 pins; skew 1.133 ns across
+       both levels
+     - leaf nets of 640 to 1,130 um: the west strip's 68 registers along
+       the die's height, and nets across the SRAM field. The west strip
+       gets a one-dimensional binary tree (12 buffers), clock wires over
+       360 um are buffered, and a new balance stage (below) measures the
+       branches on a global route.
+   * - one antenna net at 219 against 200
+     - a 10% ratio margin in the antenna repair before detailed route
+   * - the routed ECO stopped with DRT-1010
+     - see "Routed ECO" below
+
+The clock balance stage
+-----------------------
+
+The clock tree stage balances the branches (west tap, spine tap, each
+clock gate, the partitions' trunk) on placement estimates. On global-route
+parasitics they come apart again. ``balance.tcl`` adds the partition pins'
+antenna diodes, routes globally as the routing stage does, pads each early
+branch at its root with ``sg13g2_buf_4`` cells (0.145 ns each) and moves
+the latest leaf buffers, those more than 0.2 ns after the median register,
+to earlier clock nets within 250 um (``rebalance.tcl``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Branch means at the routing stage's first global route (ns): west
+       tap / spine tap / partitions / clock gates
+     - What happened
+   * - R6
+     - 3.880 / 4.463 / 3.920 / 4.435 to 4.588
+     - the padding ran inside the routing stage, between two global
+       routes; the repair after the second stopped with ``[ERROR EST-0104]
+       inconsistent parasitics state``
+   * - R7
+     - 4.314 / 4.629 / 4.375 / up to 4.778
+     - padding at the end of the clock tree stage, before its hold
+       repair, which read the branches 0.2 to 0.35 ns earlier than the
+       routing stage did. After the first repair and the second global
+       route setup read -0.473 ns: a path launched at 4.662 ns in the field
+       and captured at 3.813 ns, through a ``buf_4`` on 478 fF. Stopped in
+       detailed route.
+   * - R8, first try
+     - 4.280 / 4.540 / 4.370 / 4.55 to 4.70
+     - the balance stage of its own; its pad on the spine tap moved the
+       gates under it 0.2 ns past the target. Stopped.
+   * - R8
+     - 4.418 / 4.433 / 4.486 / 4.49 to 4.53
+     - a tap's pads now stop where its latest gate would pass the target;
+       17 pads and 54 leaves moved. Global route WNS +0.018 ns.
+
+R7 was stopped during detailed route. A line of the routing log read
+18,707 violations, which was taken for an antenna round after detailed
+route, and the antenna ratio margin was moved before detailed route. The
+log was shared by two runs at that moment (R8's first try had started in
+the same build folder), and R8's own first detailed-route iteration later
+ended on the same count, so the line was most likely R8's and the reason
+given for that change is not shown. The margin before detailed route
+stands on its own reason.
+
+In R8 the routing stage repairs twice: after the first repair the second
+global route read -0.219 ns; a second repair and a third global route
+took it to -0.054 ns. Global route overflow was 1,688 (R4: 523), at the
+inner edges of the two SRAM columns (x = 2,800 to 3,200 um) as in R4; why
+it tripled is not found (the floorplan changed only the back-to-back SRAM
+gap and the edge pins; more repair and hold buffers are the other
+candidates).
+
+Detailed route did not converge as R4's did. R8 as the make started it
+ran without a pass limit; it fell to about 50 violations, nearly all
+Metal5 shorts, by its 35th pass and stayed there, with passes of stubborn
+tiles taking 8 minutes and more. It was stopped at the 61st pass, and the
+routing stage now stops after 45 passes (10 in each antenna round). The
+same stage with that limit, run on R8's balanced database at the same
+thread count in a folder of its own and copied into the build folder with
+its content stamp (its inputs and script are the committed ones), ended
+with 50 violations after 45 passes; the one antenna round (35 nets, 67
+diodes) then left 197 after its 10 passes: 188 shorts and 9 spacing
+violations, on Metal5 for the most part, all within x = 2,700 to 3,100 um,
+y = 1,200 to 1,400 um, where band 1's lower SRAMs have their pins towards
+the column gap. Its routed WNS on global-route parasitics was +0.093 ns.
+
+The ECO stage then read the routed database on extracted wires at
+sign-off's scale: setup +0.114 ns, hold -0.064 ns with the test controls
+free, 13 slew or capacitance violators, no antenna violation. It changed
+112 cells and routed the changed nets in 10 passes.
+
+Routed ECO
+----------
+
+DRT-1010 came from the extraction in the same session: ``extract_parasitics``
+alters the routed wires in memory (sign-off notes that it drops the
+router's patches). On R4's routed database, with the extraction in another
+process and its SPEF read back, a setup repair resized two cells and the
+incremental global route and detailed route ran through with 0 violations
+in 3 minutes. ``eco_route.tcl`` now runs the extraction as a process of
+its own, reads the SPEF at sign-off's scale per corner, and repairs slew,
+capacitance, setup and hold before routing the changed nets again. A
+trial of that stage on R4's routed database took setup from -0.390 ns to
++0.098 ns and hold to +0.05 ns, at sign-off's scale, with 43 cells new,
+resized or moved. It still took the wires off the 80 changed nets before
+routing, and detailed route left 7 shorts of one net with the SRAMs'
+Metal5 straps. The stage now keeps those wires and lets the incremental
+global route and detailed route reroute the changed nets, as in the first
+trial.
+``sta::max_fanout_violation_count`` crashed OpenROAD (signal 11) in that
+stage, so the stage counts slew and capacitance violators from
+``report_check_types``.
