@@ -100,3 +100,18 @@ partitions and the top's own flip-flops to ``scan_out[k]``; chain 7 ends
 with the ``lnk_clk`` flip-flops behind a lockup latch, so ``scan_out[7]``
 is timed against ``lnk_clk`` and the other seven against ``smp_clk``. The chains are 4,437
 or 4,438 elements long.
+
+Hand-off views
+--------------
+
+``make handoff`` builds both levels and copies their views into
+``build/handoff/dbbc_if`` and ``build/handoff/dbbc_bank``: GDS, netlist,
+abstract LEF, Liberty at the slow, typical and fast corners, SPEF and the
+mode SDCs, and for the top also its functional SDC as the routed database
+wrote it. The Liberty views carry the functional mode's clocks with the
+test controls free (so the scan arcs are there) and no arc on the raw
+resets. The kit's extraction deck has one nominal model, so the SPEF of
+each corner holds the same nominal values; sign-off times the slow corner
+with the capacitance times 1.12 and the fast one times 0.88. The top's
+TopMetal1 straps end 0.63 um beyond its north edge, so its LEF reaches
+that far past the outline.

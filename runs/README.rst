@@ -183,12 +183,12 @@ means the stage does not give the figure.
      - :doc:`top_closure`
    * - R8
      - ``dbbc_bank``
-     - R8_STAGE
-     - R8_WNS
-     - R8_TNS
-     - R8_HOLD
+     - routed, ECO, GDS; SIGNOFF OPEN (routing, lvs, drc, electrical)
+     - +0.287
+     - 0
+     - +0.043
      - 1,688
-     - R8_DRC
+     - 2
      - -
      - :doc:`top_closure`
 
@@ -202,4 +202,7 @@ corner with the test controls free); its overflow is global route's before
 repair. R4's slack, DRC count (NW.b1 792 and M2.b 1) and area (the top's
 own cells) are from its second whole sign-off run; its overflow is global
 route's before repair. R5's slack is OpenROAD's at global route after
-repair.
+repair. R7's slack is OpenROAD's at the second global route after
+repair, its overflow the first global route's. R8's slack and DRC count
+are from its whole sign-off run, its overflow the routing stage's first
+global route's.

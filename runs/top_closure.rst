@@ -151,3 +151,84 @@ trial.
 ``sta::max_fanout_violation_count`` crashed OpenROAD (signal 11) in that
 stage, so the stage counts slew and capacitance violators from
 ``report_check_types``.
+
+Sign-off of R8
+--------------
+
+Two whole runs read R8's final layout (``build/dbbc_bank/7_eco.*``). The
+first still carried R4's pending rows, so antenna, slack and clocks failed
+only on stale rows (``nothing fails under the pending row``); with the rows
+replaced by R8's misses, the second run, recorded with ``--record``, is the
+one in :download:`signoff_dbbc_bank.txt`.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R4
+     - R8
+   * - setup, ``func``, slow
+     - -0.286 ns
+     - +0.287 ns
+   * - hold, fast
+     - +0.001 ns
+     - +0.043 ns
+   * - clock latency, skew (sign-off's measure)
+     - 3.932 ns, 0.930 ns
+     - 3.804 ns, 0.644 ns
+   * - port-register skew (limit 0.5 ns)
+     - 0.502 ns
+     - 0.272 ns
+   * - clock-pin slew, typical (limit 150 ps)
+     - 262 ps
+     - 77 ps
+   * - antenna
+     - one net
+     - clean
+   * - DRC
+     - 793 (NW.b1 792, M2.b 1)
+     - 2 (M2.b 1, M4.b 1)
+   * - router violations, LVS shorts
+     - 4 shorts, 1 LVS short at north-edge pins
+     - 62 (32 shorts by sign-off's count) and 1 LVS short, at band 1's
+       lower SRAMs
+   * - electrical (slow corner)
+     - slew 4, capacitance 22
+     - slew 6, capacitance 10, fanout 4 (west strip's line tree)
+   * - static IR drop (limit 2.0%)
+     - 0.547%
+     - 0.601%
+   * - power, workload
+     - 302 mW
+     - 303 mW
+
+The project's own checks on R8 and the partition's signed-off run
+(``build/checks``, on a copy of the first run's outputs, which read the
+same layout):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - R8
+   * - flat timing
+     - fails: ``func`` setup -0.210 ns at the slow corner (R4: -0.903 ns),
+       on ``gen_part[3].u_timebase.sample_offset`` and, by 0.19 ns, the
+       partitions' ``u_requant`` count paths; hold -0.006 ns at the fast
+       corner in both modes at the partitions' ``reg_wdata_pin``
+       registers; ``shift`` setup met
+   * - clock targets
+     - fails: skew 0.961 ns (R4: 1.133 ns), 3.829 to 4.790 ns; insertion
+       4.790 ns within 5.1. The partitions' flops sit late (mean 4.58 ns)
+       and the field's registers early (mean 4.14 ns): the balance stage
+       took the partitions' insertion from their nominal-capacitance view
+       and the top's branches from global-route parasitics, and both moved
+       differently under extraction at sign-off's scale.
+   * - partition targets, cell audit, clock-slew
+     - pass
+   * - scan shift simulation
+     - passes at both levels, on R8's chains
+   * - four-state simulation
+     - passes: no unknown on any checked output in 4,000 cycles after reset
+       (R4: ``scan_out`` unknown in all 3,997 samples); 470 words in 10
+       packets came out
