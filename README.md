@@ -27,11 +27,12 @@ merged in, and is not signed off: its whole run in both modes gives
 `SIGNOFF OPEN` with 26 checks passed and four open, routing, lvs, drc and electrical,
 each on [signoff/pending](signoff/pending) with its figure
 ([runs/signoff_dbbc_bank.txt](runs/signoff_dbbc_bank.txt),
-[runs/top_closure.rst](runs/top_closure.rst)). All four come from one
-place and one tree: the router left shorts where band 1's lower SRAMs
-have their pins towards the column gap, and the west strip's new clock
-tree has four leaves over the fanout limit. Setup, hold, clocks and
-antennas, open in R4, now pass at the top.
+[runs/top_closure.rst](runs/top_closure.rst)). Routing, lvs and drc come
+from one place, where the router left shorts at the pin side of band 1's
+lower SRAMs by the column gap; electrical holds six slew and ten
+capacitance misses that the routed ECO did not reach and four leaves of
+the west strip's new clock tree over the fanout limit. Setup, hold,
+clocks, antennas and NW.b1, open in R4, now pass at the top.
 
 Figures are from run R8, whose layout the flow files of this landing
 build (each stage's content stamp matches them), on the RTL frozen at
