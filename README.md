@@ -110,9 +110,9 @@ and simulated through at both levels, the four-state check on both final
 netlists, the partition routed to GDS with its views and signed off, and
 the top routed to GDS with a whole sign-off run recorded and every miss on
 the pending list. The hand-off views of both levels (GDS, LEF, Liberty at
-three corners, netlist, SPEF, SDC) come from `make handoff`. `make ci`
-passed on a clean clone of the previous landing's flow in about 20
-minutes; it was not rerun on this landing's commits. The run table is
+three corners, netlist, SPEF, SDC) come from `make handoff`. `.ci/run`
+(`make ci`) passed without a home folder on a clean clone of 7c91565 in
+about 17 minutes. The run table is
 [runs/README.rst](runs/README.rst), and the worst path of each mode and
 level is in [runs/paths_worst.txt](runs/paths_worst.txt).
 
