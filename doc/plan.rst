@@ -475,10 +475,14 @@ branches to the partitions are shorter by the partitions' own latency, and
 the SRAM clock pins take the early side of the skew window, which helps the
 6.4 ns read path of the SRAMs. The west strip's registers, in a line along
 the die's height, hang on a one-dimensional binary tree from a tap beside
-the clock pin. The branches (the west tap, the spine tap, each clock gate
-and the partitions' trunk) are balanced on placement estimates in the
-clock tree stage and once more on a global route's parasitics before
-routing, where the latest leaves also move to earlier nets nearby. Across
+the clock pin, with at most eight registers on a leaf. The branches (the
+west tap, the spine tap, each clock gate and the partitions' trunk) are
+balanced on placement estimates in the clock tree stage and once more on a
+global route's parasitics before routing, with each kind of branch
+corrected by how much later global route reads it than sign-off's
+extraction, and the partitions counted with their insertion from the
+clock pin at sign-off's capacitance scale; there the latest branches of
+the register trees also move to earlier nets nearby. Across
 both levels the insertion delay is at most 5.1 ns to every flip-flop and
 SRAM clock pin and the skew at most 0.7 ns, at the slow corner.
 

@@ -176,17 +176,30 @@ foreach iterm [loads_of $spine] {
 # the middle of the span drives one at the middle of each half, down to spans of at most
 # leaf_span, so that every register is the same number of buffers and about the same wire from
 # the tap.
+# Liberty gives every cell a fanout limit of 8, the clock tree too
+set clock_fanout_limit 8
 proc line_node {parent sinks y0 y1 x leaf_span master prefix} {
     set middle [expr {($y0 + $y1) / 2.0}]
     set output [add_buffer $master $parent [list $x $middle] $prefix]
-    if {$y1 - $y0 <= $leaf_span} {
+    if {$y1 - $y0 <= $leaf_span && [llength $sinks] <= $::clock_fanout_limit} {
         foreach sink $sinks { [lindex $sink 0] connect $output }
         return 1
     }
     set lower {}
     set upper {}
-    foreach sink $sinks {
-        if {[lindex $sink 1] < $middle} { lappend lower $sink } else { lappend upper $sink }
+    if {$y1 - $y0 <= $leaf_span} {
+        # A span short enough for a leaf with more sinks than the cells' fanout limit: split it at
+        # the median register, so that a cluster still ends on leaves of eight at most (R8's split
+        # by span alone left leaves of 20)
+        set sorted [lsort -real -index 1 $sinks]
+        set half [expr {[llength $sorted] / 2}]
+        set lower [lrange $sorted 0 $half-1]
+        set upper [lrange $sorted $half end]
+        set middle [expr {([lindex $lower end 1] + [lindex $upper 0 1]) / 2.0}]
+    } else {
+        foreach sink $sinks {
+            if {[lindex $sink 1] < $middle} { lappend lower $sink } else { lappend upper $sink }
+        }
     }
     set count 1
     if {[llength $lower]} { incr count [line_node $output $lower $y0 $middle $x $leaf_span $master $prefix] }

@@ -101,7 +101,9 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-repair_design
+# Margins as at global route: rerouting the changed nets moved six slew and ten capacitance pins
+# back over the limits in R8
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -repair_tns 100
 unset_case_analysis [get_ports {test_mode scan_en}]
 if {[catch {repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5} message]} {

@@ -105,6 +105,24 @@ foreach box $keepouts {
 # Remove the rows under the macros
 cut_rows -halo_width_x $partition_halo -halo_width_y $partition_halo
 
+# No rows in the gap between the two SRAM columns. In R8, 924 cells stood there (detour, repair
+# and hold buffers, field logic) with their pins in global-route cells that the SRAMs' edges
+# leave without horizontal capacity, and the TopMetal1 straps at 2,985 and 3,005 um met the
+# rails there in via stacks: the whole global-route overflow (1,688) lay at x = 2,900 to
+# 3,100 um, and detailed route left its shorts there. Without rows the gap is a clear vertical
+# channel for Metal2 and Metal4.
+set gap_x0 [dbu [expr {$field_x + $sram_width}]]
+set gap_x1 [dbu [expr {$field_x + $sram_width + $sram_gap}]]
+set gap_rows 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] >= $gap_x0 && [$box xMax] <= $gap_x1} {
+        odb::dbRow_destroy $row
+        incr gap_rows
+    }
+}
+puts "floorplan: removed $gap_rows row pieces from the gap between the SRAM columns"
+
 # Give each constant load its own tie cell
 repair_tie_fanout sg13g2_tielo/L_LO
 repair_tie_fanout sg13g2_tiehi/L_HI

@@ -62,7 +62,22 @@ foreach inst [$block getInsts] {
     lappend macro_boxes [list [expr {[$box xMin] - $clearance}] [expr {[$box yMin] - $clearance}] \
         [expr {[$box xMax] + $clearance}] [expr {[$box yMax] + $clearance}]]
 }
+# A strap serves the rows under it: where no row lies, as in the gap between the SRAM columns,
+# none is drawn, since nothing there would join it to the grid (PSM-0069)
+set row_boxes {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    lappend row_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+proc over_rows {x0 y0 x1 y1} {
+    foreach box $::row_boxes {
+        lassign $box rx0 ry0 rx1 ry1
+        if {$rx1 > $x0 && $rx0 < $x1 && $ry1 > $y0 && $ry0 < $y1} { return 1 }
+    }
+    return 0
+}
 set drawn 0
+set rowless 0
 foreach {net_name offset} [list VDD $metal5_offset VSS [expr {$metal5_offset + $metal5_pitch / 2}]] {
     set net [$block findNet $net_name]
     set wire [odb::dbSWire_create $net ROUTED]
@@ -88,12 +103,13 @@ foreach {net_name offset} [list VDD $metal5_offset VSS [expr {$metal5_offset + $
             # Keep a piece only if it crosses a TopMetal1 strap of its own net
             set first [expr {ceil(($x0 / double($dbu) - $first_strap) / $strap_pitch) * $strap_pitch + $first_strap}]
             if {$first + $strap_width > $x1 / double($dbu)} continue
+            if {![over_rows $x0 $y0 $x1 $y1]} { incr rowless; continue }
             odb::dbSBox_create $wire $metal5 $x0 $y0 $x1 $y1 STRIPE
             incr drawn
         }
     }
 }
-puts "pdn: $drawn Metal5 straps outside the macros"
+puts "pdn: $drawn Metal5 straps outside the macros, $rowless left out where no row lies"
 pdngen -reset
 define_pdn_grid -name metal5 -existing
 add_pdn_connect -grid metal5 -layers {Metal5 TopMetal1}

@@ -13,6 +13,11 @@ namespace eval rebalance {
     # A buffer_4 pad at a branch's root added 0.145 to 0.147 ns on global-route parasitics at
     # the slow corner, into a tap as into the partitions' trunk
     variable step 0.145
+    # How much later global route reads each kind of branch than sign-off's extraction (below)
+    variable bias_field 0.30
+    variable bias_gate 0.35
+    variable bias_west 0.10
+    variable bias_partition 0.09
 }
 
 proc rebalance::loads_of {net} {
@@ -97,6 +102,19 @@ proc rebalance::tap_above {iterm} {
     return ""
 }
 
+# Whether a tap drives the west strip's line tree (cts.tcl)
+proc rebalance::feeds_line_tree {name} {
+    if {![string match register_tap_* $name]} { return 0 }
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} { return 0 }
+    set output [$inst findITerm X]
+    if {$output eq "NULL"} { return 0 }
+    foreach iterm [rebalance::loads_of [$output getNet]] {
+        if {[string match west_tree* [[$iterm getInst] getName]]} { return 1 }
+    }
+    return 0
+}
+
 # Measure the branches, pad the early ones (unless apply is 0), and report the means before; the
 # caller places, routes and measures again. Returns the number of pads.
 proc rebalance_clock_branches {latency_mean report {apply 1}} {
@@ -141,9 +159,30 @@ proc rebalance_clock_branches {latency_mean report {apply 1}} {
     }
     dict set means partition [expr {[rebalance::mean_arrival $partition_pins] + $latency_mean}]
     dict set groups partition [list $branch_tops {} $::rebalance::step]
+    # Global route reads the branches later than sign-off's extraction does, and by different
+    # amounts: on R8's tree, the same cells and nets, the field's registers arrived 0.30 ns
+    # earlier on the extracted wires at 1.12 times their capacitance than on this stage's global
+    # route, the clock gates' registers 0.35 ns, the west strip's line tree 0.10 ns and the
+    # partitions' clock pins 0.09 ns. Balanced on global route alone, the partitions' flops came
+    # 0.44 ns after the field's registers in flat timing. The means are taken as extraction
+    # would read them.
+    set corrected {}
+    dict for {name mean} $means {
+        if {$name eq "partition"} {
+            set bias $::rebalance::bias_partition
+        } elseif {[rebalance::feeds_line_tree $name]} {
+            set bias $::rebalance::bias_west
+        } elseif {[string match register_tap_* $name]} {
+            set bias $::rebalance::bias_field
+        } else {
+            set bias $::rebalance::bias_gate
+        }
+        dict set corrected $name [expr {$mean - $bias}]
+    }
+    set means $corrected
     set target [tcl::mathfunc::max {*}[dict values $means]]
     set handle [open $report w]
-    puts $handle [format "# branch mean_ns pads, slow corner, global-route parasitics; target %.3f ns" $target]
+    puts $handle [format "# branch mean_ns pads, slow corner, global-route parasitics less each kind's bias; target %.3f ns" $target]
     # Taps and the partitions first: a gate below a padded tap moves with it
     set order [concat [lsearch -all -inline -glob [dict keys $means] register_tap_*] partition]
     foreach name [dict keys $means] {
@@ -201,12 +240,15 @@ proc read_latency_mean {path} {
     return $mean
 }
 
-# Hang the latest leaves of the register trees on earlier nets nearby. Within the field's tree
+# Hang the latest branches of the register trees on earlier nets nearby. Within the field's tree
 # the branches that reach round the SRAMs came 0.3 to 0.4 ns after the median register. Each
-# leaf buffer whose registers' mean arrival is more than `late` after the median of all the
-# top's registers moves to the clock net within `reach` um, with room under the fanout limit,
-# whose arrival brings that mean nearest the median, if that gains at least 0.1 ns. Returns the
-# number of leaves moved.
+# buffer of the tree whose registers' mean arrival (through buffers, down to the registers) is
+# more than `late` after the median of all the top's registers moves to the clock net within
+# `reach` um, outside its own subtree and with room under the fanout limit, whose arrival brings
+# that mean nearest the median, if that gains at least 0.1 ns. The buffers are taken from the
+# root down, and one below a moved buffer is left alone, since its arrival is no longer known.
+# R8 moved leaf buffers only: 33 of 87 late leaves found no earlier net nearby, since whole
+# subtrees behind a wire buffer were late. Returns the number of buffers moved.
 proc rehang_late_leaves {late reach report} {
     set block [ord::get_db_block]
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -219,8 +261,8 @@ proc rehang_late_leaves {late reach report} {
     }
     set values [lsort -real $values]
     set median [lindex $values [expr {[llength $values] / 2}]]
-    # Clock nets driven by a buffer, with their driver, loads and place
-    set leaves {}
+    # Clock nets driven by a buffer, with their driver, registers below and place
+    set nodes {}
     set candidates {}
     foreach net [$block getNets] {
         if {[$net getSigType] ne "CLOCK"} continue
@@ -233,31 +275,73 @@ proc rehang_late_leaves {late reach report} {
         set name [$driver getName]
         set box [$driver getBBox]
         set point [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-        set registers {}
+        set structural [expr {[string match clock_trunk* $name] || [string match partition_trunk* $name] \
+            || [string match clock_delay* $name] || [string match clock_rebalance* $name] || [string match register_tap* $name]}]
+        set direct 0
         foreach iterm $loads {
             set master [[$iterm getInst] getMaster]
             if {[[$iterm getMTerm] getName] eq "CLK" && [$master findMTerm GCLK] eq "NULL" && [string match sg13g2_* [$master getName]]} {
-                lappend registers [get_pins [$iterm getName]]
+                set direct 1
             }
         }
-        if {[llength $registers]} { lappend leaves [list $driver $registers $point] }
-        if {[llength $loads] < 8 && ![string match clock_trunk* $name] && ![string match partition_trunk* $name] \
-            && ![string match clock_delay* $name] && ![string match clock_rebalance* $name] && ![string match register_tap* $name]} {
+        # A leaf buffer, or a buffer of the tree above registers (not of the trunks and taps)
+        if {$direct || !$structural} {
+            set registers {}
+            foreach pin [rebalance::sinks_below $net] {
+                if {[string match sg13g2_* [get_property [get_cells -of_objects $pin] ref_name]]} { lappend registers $pin }
+            }
+            if {[llength $registers]} {
+                set input_arrival [get_property [get_pins [string map {\\ {}} $name]/A] arrival_max_rise]
+                if {$input_arrival ne ""} { lappend nodes [list $driver $registers $point $input_arrival [$driver getId]] }
+            }
+        }
+        if {[llength $loads] < 8 && !$structural} {
             lappend candidates [list [$net getId] $net $driver $point [llength $loads]]
         }
     }
+    set nodes [lsort -real -index 3 $nodes]
     set handle [open $report w]
-    puts $handle [format "# leaf before_ns after_estimate_ns new_net; median %.3f ns, late beyond %.3f ns" $median [expr {$median + $late}]]
+    puts $handle [format "# buffer registers before_ns after_estimate_ns new_net; median %.3f ns, late beyond %.3f ns" $median [expr {$median + $late}]]
     set moved 0
     set added {}
     # Nets and buffers removed on the way, by id, so that no stale handle is used
     set gone {}
-    foreach leaf $leaves {
-        lassign $leaf driver registers point
+    set gone_insts {}
+    # Buffers moved, by id, to leave their subtrees alone
+    set moved_ids {}
+    foreach node $nodes {
+        lassign $node driver registers point input_arrival driver_id
+        # A buffer removed on the way, by its id, so that no stale handle is used
+        if {[dict exists $gone_insts $driver_id]} continue
         set mean [rebalance::mean_arrival $registers]
         if {$mean eq "" || $mean <= $median + $late} continue
+        # Skip a buffer below one already moved
+        set above 0
+        set net [[$driver findITerm A] getNet]
+        while {$net ne "NULL"} {
+            set source ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} { set source [$iterm getInst] }
+            }
+            if {$source eq "" || [[$source getMaster] findMTerm A] eq "NULL"} break
+            if {[dict exists $moved_ids [$source getId]]} { set above 1; break }
+            set net [[$source findITerm A] getNet]
+        }
+        if {$above} continue
+        # The nets of its own subtree
+        set own_nets {}
+        set pending [list [[$driver findITerm X] getNet]]
+        while {[llength $pending]} {
+            set current [lindex $pending 0]
+            set pending [lrange $pending 1 end]
+            if {$current eq "NULL"} continue
+            dict set own_nets [$current getId] 1
+            foreach iterm [rebalance::loads_of $current] {
+                set inst [$iterm getInst]
+                if {[string match sg13g2_buf* [[$inst getMaster] getName]]} { lappend pending [[$inst findITerm X] getNet] }
+            }
+        }
         set input [$driver findITerm A]
-        set input_arrival [get_property [get_pins [string map {\\ {}} [$driver getName]]/A] arrival_max_rise]
         set own [expr {$mean - $input_arrival}]
         set current_net [$input getNet]
         set best ""
@@ -265,9 +349,11 @@ proc rehang_late_leaves {late reach report} {
         set best_estimate $mean
         foreach candidate $candidates {
             lassign $candidate id net candidate_driver candidate_point loads
-            if {[dict exists $gone $id]} continue
+            if {[dict exists $gone $id] || [dict exists $own_nets $id]} continue
             if {$net eq $current_net || $candidate_driver eq $driver} continue
-            if {$loads + ([dict exists $added [$net getId]] ? [dict get $added [$net getId]] : 0) >= 8} continue
+            # A net whose driver moved has no known arrival
+            if {[dict exists $moved_ids [$candidate_driver getId]]} continue
+            if {$loads + ([dict exists $added $id] ? [dict get $added $id] : 0) >= 8} continue
             set distance [expr {(abs([lindex $candidate_point 0] - [lindex $point 0]) + abs([lindex $candidate_point 1] - [lindex $point 1])) / double($dbu)}]
             if {$distance > $reach} continue
             set arrival [get_property [get_pins [string map {\\ {}} [$candidate_driver getName]]/X] arrival_max_rise]
@@ -282,14 +368,15 @@ proc rehang_late_leaves {late reach report} {
             }
         }
         if {$best eq ""} {
-            puts $handle [format "%s %.3f - none" [$driver getName] $mean]
+            puts $handle [format "%s %d %.3f - none" [$driver getName] [llength $registers] $mean]
             continue
         }
         $input disconnect
         $input connect $best
         dict incr added [$best getId]
+        dict set moved_ids [$driver getId] 1
         incr moved
-        puts $handle [format "%s %.3f %.3f %s" [$driver getName] $mean $best_estimate [$best getName]]
+        puts $handle [format "%s %d %.3f %.3f %s" [$driver getName] [llength $registers] $mean $best_estimate [$best getName]]
         # Remove any buffer left driving nothing on the old path
         set net $current_net
         while {$net ne "NULL" && ![llength [rebalance::loads_of $net]]} {
@@ -300,12 +387,13 @@ proc rehang_late_leaves {late reach report} {
             if {$source eq "" || ![string match sg13g2_buf* [[$source getMaster] getName]]} break
             set upstream [[$source findITerm A] getNet]
             dict set gone [$net getId] 1
+            dict set gone_insts [$source getId] 1
             odb::dbInst_destroy $source
             odb::dbNet_destroy $net
             set net $upstream
         }
     }
     close $handle
-    puts [format "rebalance: median register arrival %.3f ns, %d late leaves moved to earlier nets" $median $moved]
+    puts [format "rebalance: median register arrival %.3f ns, %d late branches moved to earlier nets" $median $moved]
     return $moved
 }

@@ -54,7 +54,7 @@ $(IF)/6_final.gds: $(IF)/6_final.odb flow/lib/stream_gds.py
 		--gds $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds --map $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
 
 $(IF)/abstract.stamp: $(IF)/6_final.odb FORCE
-	@$(STAMP) $@ $< $(FLOW_LIB) flow/dbbc_if/setup.tcl flow/lib/parasitics.tcl flow/dbbc_if/abstract.tcl $(IF_SDC)
+	@$(STAMP) $@ $< $(FLOW_LIB) flow/dbbc_if/setup.tcl flow/lib/parasitics.tcl flow/dbbc_if/abstract.tcl flow/checks/scale_spef.py $(IF_SDC)
 
 $(IF)/dbbc_if.lef: $(IF)/abstract.stamp
 	CORNER=slow $(OPENROAD) -log $(IF)/abstract_slow.log flow/dbbc_if/abstract.tcl
@@ -63,7 +63,7 @@ $(IF)/dbbc_if.lef: $(IF)/abstract.stamp
 
 # Clock insertion from the pin to the registers, measured on the routed partition for the top's tree
 $(IF)/latency.stamp: $(IF)/6_final.odb FORCE
-	@$(STAMP) $@ $< $(FLOW_LIB) flow/dbbc_if/setup.tcl flow/lib/parasitics.tcl flow/dbbc_if/latency.tcl $(IF_SDC)
+	@$(STAMP) $@ $< $(FLOW_LIB) flow/dbbc_if/setup.tcl flow/lib/parasitics.tcl flow/dbbc_if/latency.tcl flow/checks/scale_spef.py $(IF_SDC)
 
 $(IF)/clock_latency.txt: $(IF)/latency.stamp
 	$(OPENROAD) -log $(IF)/latency.log flow/dbbc_if/latency.tcl
