@@ -3,19 +3,19 @@ dbbc_bank,bench_cycles,105525
 dbbc_bank,bench_cycles_per_payload_word,8
 dbbc_bank,bench_window_end_ns,826587
 dbbc_bank,bench_window_start_ns,280410
-dbbc_bank,cell_area_um2,747718
+dbbc_bank,cell_area_um2,745004
 dbbc_bank,core_area_um2,8.81225e+06
 dbbc_bank,die_area_um2,8.81676e+06
-dbbc_bank,excepted_endpoints,12941
+dbbc_bank,excepted_endpoints,12933
 dbbc_bank,exceptions,11
-dbbc_bank,hold_slack_ns,0.042916
+dbbc_bank,hold_slack_ns,0.057867
 dbbc_bank,max_delays_ns,48.333
 dbbc_bank,period_ns,8.333
-dbbc_bank,power_mw,303.099
-dbbc_bank,setup_slack_ns,0.286809
+dbbc_bank,power_mw,303.966
+dbbc_bank,setup_slack_ns,0.783143
 dbbc_bank,synth_cells,16908
-dbbc_bank,timed_endpoints,40326
-dbbc_bank,wire_length_um,2.61864e+06
+dbbc_bank,timed_endpoints,40322
+dbbc_bank,wire_length_um,2.46042e+06
 dbbc_if,bench_latency_cycles,44
 dbbc_if,cell_area_um2,874243
 dbbc_if,core_area_um2,1.32649e+06
