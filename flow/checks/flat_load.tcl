@@ -93,12 +93,27 @@ say "linked dbbc_bank with [join $partition_names {, }] from the partition netli
 
 # Read the parasitics: the top's, then the partition's under each instance. Sign-off extracts
 # once with the kit's nominal deck and times the slow corner with the capacitance times 1.12 and
-# the fast one with it times 0.88; its SPEF files hold the nominal values, so a copy of each is
-# scaled the same way first.
+# the fast one with it times 0.88, as the *C_UNIT line of each corner's SPEF file says.
 set cap_factors [dict create slow_1p08V_125C 1.12 typ_1p20V_25C 1.0 fast_1p32V_m40C 0.88]
 set cap_factor [option CAP_FACTOR [dict get $cap_factors $corner]]
+# The capacitance unit of a SPEF file, from its header
+proc spef_cap_unit {path} {
+    set handle [open $path]
+    set unit ""
+    while {[gets $handle line] >= 0 && ![string match {\*NAME_MAP*} $line] && ![string match {\*D_NET*} $line]} {
+        regexp {^\*C_UNIT\s+(\S+)\s+PF\s*$} $line -> unit
+    }
+    close $handle
+    if {$unit eq ""} { fail "no *C_UNIT in PF in $path" }
+    return $unit
+}
+# Sign-off's corner files carry the corner's factor in their unit; a nominal file (unit 1 PF) is
+# scaled first. Until R9 this scaled sign-off's slow and fast files again, by 1.12 and 0.88 on
+# top of their own unit.
 proc scaled_spef {path name} {
-    if {$::cap_factor == 1.0} { return $path }
+    set unit [spef_cap_unit $path]
+    if {abs($unit - $::cap_factor) < 1e-9} { return $path }
+    if {abs($unit - 1.0) > 1e-9} { fail "$path has a capacitance unit of $unit pF, expected 1 or $::cap_factor" }
     set target $::report_dir/${name}_$::corner.spef
     if {[catch {exec python3 $::root_dir/flow/checks/scale_spef.py $path $target $::cap_factor} message]} {
         fail "scale_spef: $message"

@@ -160,12 +160,13 @@ proc rebalance_clock_branches {latency_mean report {apply 1}} {
     dict set means partition [expr {[rebalance::mean_arrival $partition_pins] + $latency_mean}]
     dict set groups partition [list $branch_tops {} $::rebalance::step]
     # Global route reads the branches later than sign-off's extraction does, and by different
-    # amounts: on R8's tree, the same cells and nets, the field's registers arrived 0.30 ns
-    # earlier on the extracted wires at 1.12 times their capacitance than on this stage's global
-    # route, the clock gates' registers 0.35 ns, the west strip's line tree 0.10 ns and the
-    # partitions' clock pins 0.09 ns. Balanced on global route alone, the partitions' flops came
-    # 0.44 ns after the field's registers in flat timing. The means are taken as extraction
-    # would read them.
+    # amounts. On R8's tree, the same cells and nets, the field's registers arrived 0.30 ns
+    # earlier in flat timing than on this stage's global route, the clock gates' registers
+    # 0.35 ns, the west strip's line tree 0.10 ns and the partitions' clock pins 0.09 ns; that
+    # flat timing scaled the slow corner's capacitance twice (1.25 times). On R9's tree, with
+    # sign-off's 1.12 applied once, the field read 0.33 ns earlier, the clock gates' registers
+    # 0.31 ns and the west strip 0.11 ns, and the branches' flat means came within 0.04 ns of
+    # each other. The means are taken as extraction would read them.
     set corrected {}
     dict for {name mean} $means {
         if {$name eq "partition"} {
