@@ -191,6 +191,16 @@ means the stage does not give the figure.
      - 2
      - -
      - :doc:`top_closure`
+   * - R9
+     - ``dbbc_bank``
+     - routed, GDS; SIGNOFF PASS
+     - +0.783
+     - 0
+     - +0.058
+     - 0
+     - 0
+     - -
+     - :doc:`top_closure`
 
 Areas of synthesis runs are cell areas from Yosys, those of placement are
 the placed cell area with macros (the top counts its partitions and
@@ -203,6 +213,6 @@ repair. R4's slack, DRC count (NW.b1 792 and M2.b 1) and area (the top's
 own cells) are from its second whole sign-off run; its overflow is global
 route's before repair. R5's slack is OpenROAD's at global route after
 repair. R7's slack is OpenROAD's at the second global route after
-repair, its overflow the first global route's. R8's slack and DRC count
-are from its whole sign-off run, its overflow the routing stage's first
-global route's.
+repair, its overflow the first global route's. R8's and R9's slack and DRC
+count are from their whole sign-off runs, their overflow the routing
+stage's first global route's.

@@ -1,4 +1,4 @@
-Top closure runs R6 to R8
+Top closure runs R6 to R9
 =========================
 
 These runs took the fixes that run R4 and its sign-off called for
@@ -232,3 +232,161 @@ same layout):
      - passes: no unknown on any checked output in 4,000 cycles after reset
        (R4: ``scan_out`` unknown in all 3,997 samples); 470 words in 10
        packets came out
+
+The R8 figures of flat timing and clock targets above were read with the
+slow corner's capacitance scaled twice (see R9 below); they overstate the
+misses.
+
+Run R9
+------
+
+R9 took R8's findings into the flow (commit b6ba469) and was built from
+the floorplan to GDS by ``make bank-gds`` at eight threads in 25 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Finding in R8
+     - Change
+   * - all 1,688 of global route's overflow, the router's 62 violations,
+       the LVS short and both DRC markers at x = 2,780 to 3,010 um, in and
+       beside the 30 um gap between the two SRAM columns
+     - the gap held 924 cells (detour, repair and hold buffers, field
+       logic) on 415 row pieces. Their pins sat in global-route cells that
+       the SRAMs' edges leave without horizontal capacity, and the
+       TopMetal1 straps at 2,985 and 3,005 um met the gap's rails there in
+       via stacks. ``floorplan.tcl`` removes the rows in the gap, and
+       ``pdn.tcl`` draws no Metal5 strap where no row lies, which nothing
+       would join to the grid (``PSM-0069`` in the first try).
+   * - fanout 20 on two leaves of the west strip's line tree
+     - ``cts.tcl`` splits a span short enough for a leaf at its median
+       register while it holds more than eight; the line tree now has 27
+       buffers (12 before)
+   * - the partitions' flops 0.44 ns after the field's registers in flat
+       timing
+     - three causes, each measured: the partition's insertion was counted
+       from the far end of its clock pin's wire (1.753 ns; from the pin,
+       1.901 ns, where flat timing read 1.94 ns from the trunk's last
+       buffer), its views and latency were at nominal capacitance, and
+       global route reads the top's branches later than extraction does,
+       by different amounts per kind (field 0.30 ns, clock gates 0.35 ns,
+       west line 0.10 ns, partition pins 0.09 ns on R8's tree). The views
+       and ``clock_latency.txt`` now read the partition's SPEF at
+       sign-off's scale, the latency counts from the pin, and
+       ``rebalance.tcl`` takes each branch's mean less its kind's bias.
+   * - 33 of 87 late leaves found no earlier net nearby
+     - ``rehang_late_leaves`` also moves buffers higher in the tree, from
+       the root down, leaving the subtree of a moved buffer alone; in R9
+       it moved five, three of them with 275 to 282 registers each
+   * - six slew and ten capacitance misses after the ECO
+     - the ECO's ``repair_design`` keeps 10% margins, as at global route
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - R8
+     - R9
+   * - balance stage, branch means as extraction would read them
+     - (uncorrected) 3.74 to 4.49 ns, partition 3.93 ns
+     - spine tap 4.139, clock gates 4.060 to 4.128, partition 3.942
+       (one pad), west 3.773 (two pads) ns
+   * - first global route of the routing stage
+     - overflow 1,688, WNS +0.018 ns
+     - overflow 0, WNS +0.494 ns
+   * - detailed route
+     - 50 violations after 45 passes, 197 after the antenna round
+     - 0 violations, antenna clean
+   * - routed, extracted at sign-off's scale (ECO stage)
+     - setup +0.114 ns, hold -0.064 ns, 13 slew or capacitance misses
+     - setup +0.759 ns, hold +0.039 ns, none; the ECO had nothing to
+       repair and the routed database is the final one
+
+Sign-off of R9
+~~~~~~~~~~~~~~
+
+One whole run of ``signoff run signoff/dbbc_bank.toml --record`` with the
+four dbbc_bank rows taken off the pending list gave ``SIGNOFF PASS``, 30
+checks passed (:download:`signoff_dbbc_bank.txt`).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R8
+     - R9
+   * - setup, ``func``, slow
+     - +0.287 ns
+     - +0.783 ns
+   * - hold, fast
+     - +0.043 ns
+     - +0.058 ns
+   * - clock latency, skew (sign-off's measure)
+     - 3.804 ns, 0.644 ns
+     - 3.868 ns, 0.572 ns
+   * - port-register skew (limit 0.5 ns)
+     - 0.272 ns
+     - 0.203 ns
+   * - clock-pin slew, typical (limit 150 ps)
+     - 77 ps
+     - 71 ps
+   * - router violations, DRC, LVS
+     - 62, 2, one short
+     - 0, 0, clean
+   * - electrical
+     - 20 misses
+     - clean
+   * - static IR drop (limit 2.0%)
+     - 0.601%
+     - 0.202% (VSS), 0.168% (VDD)
+   * - power, workload
+     - 303 mW
+     - 304 mW
+   * - wire length
+     - 2.62 m
+     - 2.46 m
+
+The project's own checks
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first run of the own checks on R9 failed flat setup by -0.192 ns on
+the partitions' ``u_requant`` count paths, which the partition's own
+sign-off times at +0.239 ns. The same path read 0.385 ns slower in flat
+timing, with every net's capacitance 12% higher. Sign-off writes its corner
+SPEF files with the corner's factor in their ``*C_UNIT`` line (1.12 PF at
+the slow corner, 0.88 PF at the fast one), and ``flat_load.tcl`` scaled
+those files again: flat timing and the clock targets had read 1.25 times
+the slow corner's capacitance since they were written, R8's figures
+included. ``flat_load.tcl`` now takes a file whose unit is the corner's
+factor as it is, and ``scale_spef.py`` refuses a file whose unit is not
+1 PF (seen to fail on sign-off's slow file). The flow's own scaling
+(``eco_route.tcl``, the views, the latency) reads OpenROAD's SPEF files,
+whose unit is 1 PF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - R9
+   * - flat timing
+     - passes: ``func`` setup +0.070 ns at the slow corner, hold +0.058 ns
+       (slow) and +0.039 ns (fast); ``shift`` setup +15.3 ns, hold as
+       ``func``
+   * - clock targets
+     - passes: insertion 4.362 ns (limit 5.1), skew 0.627 ns (limit 0.7),
+       3.735 to 4.362 ns. Means: partitions 4.050 ns (3.873 to 4.252), the
+       top's registers 4.092 ns (3.759 to 4.362), SRAM clock pins 3.947 ns
+       (3.735 to 4.157)
+   * - partition targets, cell audit, clock-slew
+     - pass
+   * - scan shift simulation
+     - passes at both levels, on R9's chains
+   * - four-state simulation
+     - passes: no unknown on any checked output in 4,000 cycles after
+       reset; 470 words in 10 packets
+
+On R9's tree, with the scale applied once, global route read the field's
+registers 0.33 ns later than flat timing, the clock gates' registers
+0.31 ns and the west strip 0.11 ns: the biases taken from R8 stand, and the
+branches' flat means came within 0.04 ns of each other (partitions
+4.050 ns, top 4.092 ns).
