@@ -19,26 +19,24 @@ under ``build/``. None of them is committed.
      - Top ``dbbc_bank``
    * - GDS
      - ``build/dbbc_if/6_final.gds``
-     - ``build/dbbc_bank/6_final.gds``
+     - ``build/dbbc_bank/7_eco.gds``
    * - LEF
      - ``build/dbbc_if/dbbc_if.lef``
-     - written from the final database
+     - ``build/dbbc_bank/dbbc_bank.lef``
    * - Liberty
      - ``build/dbbc_if/dbbc_if_{slow,typ,fast}.lib``, each written in a
        session with one corner
-     - written from the final database
+     - ``build/dbbc_bank/dbbc_bank_{slow,typ,fast}.lib``, each written in
+       a session with one corner
    * - netlist
      - ``build/dbbc_if/6_final.v``
-     - ``build/dbbc_bank/6_final.v``
+     - ``build/dbbc_bank/7_eco.v``
    * - SPEF
-     - ``build/signoff_full_if/parasitics/``
-     - ``build/signoff_full_bank/parasitics/``
+     - ``build/dbbc_if/abstract_{slow,typ,fast}.spef``
+     - ``build/dbbc_bank/dbbc_bank_{slow,typ,fast}.spef``
    * - SDC
      - ``flow/constraints/dbbc_if_{func,shift,common}.sdc``
      - ``flow/constraints/dbbc_bank_{func,shift,common}.sdc``
-
-The top is not routed yet, so its final views do not exist; the README
-says what is open.
 
 Placement and pins
 ------------------
@@ -112,6 +110,7 @@ wrote it. The Liberty views carry the functional mode's clocks with the
 test controls free (so the scan arcs are there) and no arc on the raw
 resets. The kit's extraction deck has one nominal model, so the SPEF of
 each corner holds the same nominal values; sign-off times the slow corner
-with the capacitance times 1.12 and the fast one times 0.88. The top's
+with the capacitance times 1.12 and the fast one times 0.88, and the
+Liberty views of both levels take their delays at that scale. The top's
 TopMetal1 straps end 0.63 um beyond its north edge, so its LEF reaches
 that far past the outline.

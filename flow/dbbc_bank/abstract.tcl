@@ -35,7 +35,11 @@ set_false_path -from [get_ports {smp_rst_n lnk_rst_n}]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $kit_rcx_rules
 write_spef $build_dir/dbbc_bank_$corner.spef
-read_spef $build_dir/dbbc_bank_$corner.spef
+# The view takes its delays at sign-off's capacitance scale for the corner, as the partition's
+# views do; the hand-off SPEF stays nominal
+set cap_factor [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
+exec python3 $root_dir/flow/checks/scale_spef.py $build_dir/dbbc_bank_$corner.spef $build_dir/dbbc_bank_${corner}_scaled.spef $cap_factor
+read_spef $build_dir/dbbc_bank_${corner}_scaled.spef
 require_parasitics
 
 write_timing_model -library_name dbbc_bank_$corner -cell_name dbbc_bank $build_dir/dbbc_bank_$corner.lib

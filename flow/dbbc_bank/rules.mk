@@ -118,7 +118,7 @@ dbbc_bank: bank-gds bank-picture bank-final-picture
 
 $(BANK)/abstract.stamp: $(BANK)/7_eco.odb $(BANK)/dbbc_if.lef FORCE
 	@$(STAMP) $@ $< $(BANK)/dbbc_if.lef $(BANK_VIEWS) $(FLOW_LIB) flow/dbbc_bank/setup.tcl flow/lib/parasitics.tcl \
-	flow/dbbc_bank/abstract.tcl $(BANK_SDC)
+	flow/dbbc_bank/abstract.tcl flow/checks/scale_spef.py $(BANK_SDC)
 
 $(BANK)/dbbc_bank_slow.lib $(BANK)/dbbc_bank_slow.spef $(BANK)/dbbc_bank.lef &: $(BANK)/abstract.stamp
 	CORNER=slow $(OPENROAD) -log $(BANK)/abstract_slow.log flow/dbbc_bank/abstract.tcl
