@@ -96,7 +96,7 @@ and simulated through at both levels, the four-state check on both final
 netlists, both levels routed to GDS with their views and signed off. The
 hand-off views of both levels (GDS, LEF, Liberty at three corners, netlist,
 SPEF, SDC) come from `make handoff`. `.ci/run` (`make ci`) passed without a
-home folder on a clean clone of 7c91565 in about 17 minutes. The run table
+home folder on a clean clone of 9ac11fb in about 14 minutes. The run table
 is [runs/README.rst](runs/README.rst), and the worst path of each mode and
 level is in [runs/paths_worst.txt](runs/paths_worst.txt).
 
