@@ -30,9 +30,11 @@ $(BANK)/3_pdn.stamp: $(BANK)/2_floorplan.odb FORCE
 $(BANK)/3_pdn.odb: $(BANK)/3_pdn.stamp
 	$(OPENROAD) -log $(BANK)/pdn.log flow/dbbc_bank/pdn.tcl
 
-$(BANK)/4_place.stamp: $(BANK)/3_pdn.odb FORCE
+# The partition's chains come from its placement; named as a file, not found by a wildcard when
+# make reads this file, which on a clean checkout left them out of the stamp
+$(BANK)/4_place.stamp: $(BANK)/3_pdn.odb $(IF)/4_place.odb FORCE
 	@$(STAMP) $@ $< $(BANK_VIEWS) $(FLOW_LIB) flow/dbbc_bank/setup.tcl flow/dbbc_bank/detour.tcl flow/dbbc_bank/scan_tail.tcl flow/dbbc_bank/place.tcl flow/lib/scan_chains.tcl $(BANK_SDC) \
-	$(wildcard $(IF)/scan_chains.txt)
+	$(IF)/scan_chains.txt
 
 $(BANK)/4_place.odb: $(BANK)/4_place.stamp
 	$(OPENROAD) -log $(BANK)/place.log flow/dbbc_bank/place.tcl
@@ -64,26 +66,17 @@ $(BANK)/7_eco.stamp: $(BANK)/6_final.odb FORCE
 $(BANK)/7_eco.odb: $(BANK)/7_eco.stamp
 	$(OPENROAD) -log $(BANK)/eco_route.log flow/dbbc_bank/eco_route.tcl
 
-# Layout: the kit's cells and SRAMs and the partition's GDS. Until the partition is routed, its
-# place is left empty, so that the rest can be checked; drc and lvs can't pass on that layout.
+# Layout: the kit's cells and SRAMs and the partition's GDS, merged by stream_gds.py. The rule
+# names the partition's GDS as a prerequisite, so that make builds it first. It was chosen by
+# whether that file existed when make read this file, so that a clean checkout took a stream
+# without the partition, which stopped on the SRAM's kit cells (the first clean run of
+# make signoff).
 BANK_GDS_IN := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_sram/gds/RM_IHPSG13_1P_512x32_c2_bm_bist.gds
 KLAYOUT_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 
-$(BANK)/klayout.lyt: $(KLAYOUT_PLATFORM)/sg13g2.lyt $(BANK)/dbbc_if.lef
-	sed -e 's|<map-file>sg13g2.map</map-file>|<map-file>$(KLAYOUT_PLATFORM)/sg13g2.map</map-file>|' \
-	-e 's|<lef-files></lef-files>|$(foreach lef,$(CELL_LEFS) $(abspath $(BANK)/dbbc_if.lef),<lef-files>$(lef)</lef-files>)|' $< > $@
-
-ifneq ($(wildcard $(IF)/6_final.gds),)
 $(BANK)/7_eco.gds: $(BANK)/7_eco.odb flow/lib/stream_gds.py $(IF)/6_final.gds
 	$(PYTHON_EXE) flow/lib/stream_gds.py $(BANK)/7_eco.def $@ --lef $(CELL_LEFS) $(BANK)/dbbc_if.lef \
 		--gds $(BANK_GDS_IN) $(IF)/6_final.gds --map $(KLAYOUT_PLATFORM)/sg13g2.map
-else
-$(BANK)/7_eco.gds: $(BANK)/7_eco.odb $(BANK)/klayout.lyt
-	GDS_ALLOW_EMPTY=dbbc_if klayout -zz -rd design_name=dbbc_bank \
-	-rd in_def=$(BANK)/7_eco.def -rd in_files="$(BANK_GDS_IN)" -rd seal_file="" -rd out_file=$@ \
-	-rd tech_file=$(BANK)/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py >$(BANK)/gds.log 2>&1 \
-	|| { tail $(BANK)/gds.log; exit 1; }
-endif
 
 $(BANK)/place.png: $(BANK)/4_place.odb
 	$(PYTHON_EXE) flow/lib/picture.py $(BANK)/4_place.def $@ --lef $(CELL_LEFS) $(BANK)/dbbc_if.lef
