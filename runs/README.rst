@@ -201,6 +201,18 @@ means the stage does not give the figure.
      - 0
      - -
      - :doc:`top_closure`
+   * - M1
+     - both
+     - ``make signoff`` from a clean clone of 0c2888f: both levels
+       rebuilt to GDS, both whole sign-off runs PASS, every own check
+       passes; figures equal R1's and R9's
+     - +0.783
+     - 0
+     - +0.058
+     - 0
+     - 0
+     - -
+     - :doc:`make_signoff`
 
 Areas of synthesis runs are cell areas from Yosys, those of placement are
 the placed cell area with macros (the top counts its partitions and

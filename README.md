@@ -86,8 +86,6 @@ Open points and weaknesses:
 - The TopMetal1 straps end 0.63 um beyond the die's north edge (2,348.01
   against 2,347.38 um), so the top's LEF reaches past its outline there;
   no check flags it.
-- `make signoff` from a clean checkout has not yet run to its end on
-  this layout.
 
 Closed: the specification, the bit-exact model, the RTL of both levels, the
 two self-checking benches with coverage and mutants, the cell-list script
@@ -95,7 +93,12 @@ and audit, constraints in both modes, the floorplans, scan chains stitched
 and simulated through at both levels, the four-state check on both final
 netlists, both levels routed to GDS with their views and signed off. The
 hand-off views of both levels (GDS, LEF, Liberty at three corners, netlist,
-SPEF, SDC) come from `make handoff`. `.ci/run` (`make ci`) passed without a
+SPEF, SDC) come from `make handoff`. `make THREADS=8 signoff` on a fresh
+clone of 0c2888f rebuilt both levels to GDS, ran both whole sign-off runs
+and every own check, and ended `signoff: PASS` in 102 minutes, with the
+same figures as R1 and R9 ([runs/make_signoff.rst](runs/make_signoff.rst));
+its first run, on 1eab1a5, found a make rule that only worked in a used
+build folder. `.ci/run` (`make ci`) passed without a
 home folder on a clean clone of 9ac11fb in about 14 minutes. The run table
 is [runs/README.rst](runs/README.rst), and the worst path of each mode and
 level is in [runs/paths_worst.txt](runs/paths_worst.txt).
