@@ -33,7 +33,8 @@ utilisation and channels, the cell audit, the clock-slew step, scan shift
 simulation at both levels and the four-state check.
 
 Figures are from run R9, built by the flow of commit b6ba469 on the RTL
-frozen at 62a9b44, and its whole sign-off run (`build/signoff_full_bank`);
+frozen at 62a9b44 and rebuilt with the same figures by `make signoff` from
+a clean clone of 0c2888f, and its whole sign-off run (`build/signoff_full_bank`);
 the partition's from its whole run (`build/signoff_full_if`, run R1); the
 flat ones from the project's checks on both runs' netlists and
 parasitics, as corrected in commit 1eab1a5 (below). How R9 came about is
@@ -99,7 +100,7 @@ and every own check, and ended `signoff: PASS` in 102 minutes, with the
 same figures as R1 and R9 ([runs/make_signoff.rst](runs/make_signoff.rst));
 its first run, on 1eab1a5, found a make rule that only worked in a used
 build folder. `.ci/run` (`make ci`) passed without a
-home folder on a clean clone of 9ac11fb in about 14 minutes. The run table
+home folder on a clean clone of 1c15488 in about 12 minutes. The run table
 is [runs/README.rst](runs/README.rst), and the worst path of each mode and
 level is in [runs/paths_worst.txt](runs/paths_worst.txt).
 
