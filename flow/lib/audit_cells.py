@@ -7,48 +7,144 @@ import re
 import sys
 from pathlib import Path
 
-KEYWORDS = {
-    "module", "endmodule", "input", "output", "inout", "wire", "reg", "logic", "assign", "supply0", "supply1",
-    "tri", "parameter", "localparam", "always", "initial", "begin", "end", "function", "task", "generate",
+DECLARATIONS = {
+    "input", "output", "inout", "wire", "reg", "logic", "assign", "supply0", "supply1", "tri", "parameter",
+    "localparam", "defparam", "genvar",
 }
+BEHAVIOURAL = {"always", "initial", "begin", "end", "function", "task", "generate", "case", "if"}
 
-VERILOG_INSTANCE = re.compile(r"(?:^|;)\s*([A-Za-z_][\w$]*|\\\S+)\s+(?:#\s*\(.*?\)\s*)?([A-Za-z_][\w$\[\]\.]*|\\\S+)\s*\(", re.S)
+TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*|\d[\w']*|'[\w]+|\"(?:[^\"\\]|\\.)*\"|\S")
 
 
 def strip_comments(text):
     text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
+    text = re.sub(r"\(\*.*?\*\)", " ", text, flags=re.S)
     return re.sub(r"//[^\n]*", " ", text)
+
+
+def plain_name(name):
+    """Instance name without Verilog or DEF escapes."""
+    if name.startswith("\\"):
+        name = name[1:]
+    return re.sub(r"\\(.)", r"\1", name)
+
+
+def statements(tokens):
+    """Split tokens into statements at semicolons outside brackets; 'endmodule' stands alone."""
+    current = []
+    depth = 0
+    for token in tokens:
+        if token == "endmodule" and not current:
+            yield ["endmodule"]
+            continue
+        current.append(token)
+        if token in "([{":
+            depth += 1
+        elif token in ")]}":
+            depth -= 1
+            if depth < 0:
+                raise ValueError(f"unbalanced '{token}' in '{' '.join(current[:8])}'")
+        elif token == ";" and depth == 0:
+            yield current
+            current = []
+    if current:
+        raise ValueError(f"statement without end: '{' '.join(current[:8])}'")
+
+
+def verilog_instances(text):
+    """(instance, master) of every cell instance in every module of a structural netlist."""
+    instances = []
+    modules = 0
+    inside = False
+    for statement in statements(TOKEN.findall(strip_comments(text))):
+        first = statement[0]
+        if first == "module":
+            if inside:
+                raise ValueError(f"module {statement[1]} starts inside another module")
+            inside = True
+            modules += 1
+            continue
+        if first == "endmodule":
+            if not inside:
+                raise ValueError("endmodule without module")
+            inside = False
+            continue
+        if not inside:
+            raise ValueError(f"statement outside a module: '{' '.join(statement[:8])}'")
+        if first in DECLARATIONS:
+            continue
+        if first in BEHAVIOURAL:
+            raise ValueError(f"not a structural netlist: '{' '.join(statement[:8])}'")
+        words = list(statement)
+        master = words.pop(0)
+        # Skip a parameter list
+        if words and words[0] == "#":
+            depth = 0
+            while words:
+                token = words.pop(0)
+                if token == "(":
+                    depth += 1
+                elif token == ")":
+                    depth -= 1
+                    if depth == 0:
+                        break
+        if len(words) < 3 or not re.match(r"[A-Za-z_\\]", words[0]) or words[1] not in "([" or words[-1] != ";":
+            raise ValueError(f"cannot read statement '{' '.join(statement[:8])}'")
+        instances.append((plain_name(words[0]), plain_name(master)))
+    if inside:
+        raise ValueError("last module has no endmodule")
+    if not modules:
+        raise ValueError("no module found")
+    return instances
 
 
 def verilog_masters(text):
     """Count instances by master in every module of a structural netlist."""
-    counts = collections.Counter()
-    text = strip_comments(text)
-    modules = re.findall(r"\bmodule\b(.*?)\bendmodule\b", text, re.S)
-    if not modules:
-        raise ValueError("no module found")
-    for body in modules:
-        header_end = body.find(";")
-        statements = body[header_end + 1:]
-        for match in VERILOG_INSTANCE.finditer(statements):
-            master = match.group(1)
-            if master in KEYWORDS:
-                continue
-            counts[master.lstrip("\\")] += 1
-    return counts
+    return collections.Counter(master for name, master in verilog_instances(text))
 
 
-def def_masters(text):
-    counts = collections.Counter()
+# DEF orientations as OpenDB names them
+DEF_ORIENTS = {"N": "R0", "S": "R180", "W": "R90", "E": "R270", "FN": "MY", "FS": "MX", "FW": "MXR90", "FE": "MYR90"}
+
+
+def def_components(text):
+    """(instance, master, place) of every component; place is (x, y, orientation) or None."""
     section = re.search(r"^\s*COMPONENTS\s+(\d+)\s*;(.*?)^\s*END\s+COMPONENTS", text, re.S | re.M)
     if not section:
         raise ValueError("no COMPONENTS section")
     declared = int(section.group(1))
-    for match in re.finditer(r"^\s*-\s+(\S+)\s+(\S+)", section.group(2), re.M):
-        counts[match.group(2)] += 1
-    if sum(counts.values()) != declared:
-        raise ValueError(f"COMPONENTS declares {declared} but lists {sum(counts.values())}")
-    return counts
+    components = []
+    for statement in section.group(2).split(";"):
+        words = statement.split()
+        if not words:
+            continue
+        if words[0] != "-" or len(words) < 3:
+            raise ValueError(f"cannot read component '{' '.join(words[:8])}'")
+        place = None
+        for index, word in enumerate(words):
+            if word in ("PLACED", "FIXED", "COVER"):
+                try:
+                    x, y, orient = int(words[index + 2]), int(words[index + 3]), words[index + 5]
+                except (IndexError, ValueError):
+                    raise ValueError(f"cannot read the place of component {words[1]}") from None
+                if words[index + 1] != "(" or words[index + 4] != ")" or orient not in DEF_ORIENTS:
+                    raise ValueError(f"cannot read the place of component {words[1]}")
+                place = (x, y, DEF_ORIENTS[orient])
+        components.append((plain_name(words[1]), words[2], place))
+    if len(components) != declared:
+        raise ValueError(f"COMPONENTS declares {declared} but lists {len(components)}")
+    return components
+
+
+def def_masters(text):
+    return collections.Counter(master for name, master, place in def_components(text))
+
+
+def read_removed(path):
+    removed = {line.strip() for line in Path(path).read_text().splitlines() if line.strip()}
+    if not removed:
+        raise ValueError(f"{path} lists no cell")
+    return removed
 
 
 def main(argv=None):
@@ -58,12 +154,9 @@ def main(argv=None):
     args = parser.parse_args(argv)
 
     try:
-        removed = {line.strip() for line in Path(args.removed).read_text().splitlines() if line.strip()}
-    except OSError as error:
+        removed = read_removed(args.removed)
+    except (OSError, ValueError) as error:
         print(f"audit_cells: FAIL: {error}", file=sys.stderr)
-        return 1
-    if not removed:
-        print(f"audit_cells: FAIL: {args.removed} lists no cell", file=sys.stderr)
         return 1
 
     failed = False
