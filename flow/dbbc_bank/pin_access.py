@@ -4,10 +4,11 @@
 import argparse
 import re
 import sys
+from fractions import Fraction
 from pathlib import Path
 
-# Clearance on each side of a pin's centre, in um
-WINDOW = 0.6
+sys.path.insert(0, str(Path(__file__).resolve().parents[1] / "lib"))
+from clip_abstract import ClipError, clip  # noqa: E402
 
 
 def say(text):
@@ -16,55 +17,50 @@ def say(text):
 
 def main(argv=None):
     parser = argparse.ArgumentParser(
-        description="Copy a block's abstract LEF, opening its Metal2 obstruction beyond the north and "
-        "south edges in front of each Metal2 pin there, so that the router can reach the pins.")
+        description="Write the top's copy of a block's abstract LEF, clipped to the block's outline, so that no "
+        "obstruction lies in front of the pins on its north and south edges.")
     parser.add_argument("lef")
     parser.add_argument("out")
     parser.add_argument("--layer", default="Metal2")
     args = parser.parse_args(argv)
 
-    text = Path(args.lef).read_text()
-    size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", text)
-    width, height = float(size.group(1)), float(size.group(2))
+    # The router reaches the scan pins from beyond the north and south edges. The obstruction that
+    # covers a pin inside the edge does not stop it, but the one that write_abstract_lef
+    # -bloat_occupied_layers draws 0.22 um beyond the edges does (DRT-0073). Clipped to the outline,
+    # the copy gives the same 479 access points on the partition's pins as the earlier copy, which
+    # only opened 1.2 um in front of each pin.
+    try:
+        text = clip(Path(args.lef).read_text(), args.lef)
+    except (ClipError, OSError) as error:
+        say(f"FAIL: {error}")
+        return 1
+    if text is None:
+        say(f"FAIL: {args.lef} could not be clipped")
+        return 1
 
-    # Pin centres on the layer at each edge
+    # Find the pins on the layer at each edge
+    size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", text)
+    if not size:
+        say(f"FAIL: no SIZE in {args.lef}")
+        return 1
+    height = Fraction(size.group(2))
     edges = {"south": [], "north": []}
     for pin in re.finditer(r"PIN (\S+)\n(.*?)END \1\n", text, re.S):
         for layer, body in re.findall(r"LAYER (\w+) ;\n((?:\s+RECT[^;]*;\n)+)", pin.group(2)):
             if layer != args.layer:
                 continue
-            for x0, y0, x1, y1 in re.findall(r"RECT\s+([\d.-]+) ([\d.-]+) ([\d.-]+) ([\d.-]+)", body):
-                centre = (float(x0) + float(x1)) / 2
-                if float(y0) <= 0.0:
-                    edges["south"].append(centre)
-                if float(y1) >= height:
-                    edges["north"].append(centre)
-
-    # Split the layer's obstruction into the block's body and strips beyond the edges, with a gap
-    # in front of each pin
-    obstruction = re.search(r"(\n    LAYER %s ;\n)(     RECT\s+([\d.-]+) ([\d.-]+) ([\d.-]+) ([\d.-]+) ;\n)" % args.layer,
-                            text[text.index("\n  OBS"):])
-    if not obstruction:
-        say(f"FAIL: no {args.layer} obstruction in {args.lef}")
+            for _, y0, _, y1 in re.findall(r"RECT\s+([\d.-]+) ([\d.-]+) ([\d.-]+) ([\d.-]+)", body):
+                if Fraction(y0) == 0:
+                    edges["south"].append(pin.group(1))
+                if Fraction(y1) == height:
+                    edges["north"].append(pin.group(1))
+    if not edges["south"] and not edges["north"]:
+        say(f"FAIL: no {args.layer} pin reaches the north or south edge of {args.lef}")
         return 1
-    x0, y0, x1, y1 = (float(value) for value in obstruction.group(3, 4, 5, 6))
-    rects = [(x0, max(y0, 0.0), x1, min(y1, height))]
-    for edge, low, high in (("south", y0, 0.0), ("north", height, y1)):
-        if high <= low:
-            continue
-        start = x0
-        for centre in sorted(edges[edge]):
-            if centre - WINDOW > start:
-                rects.append((start, low, centre - WINDOW, high))
-            start = centre + WINDOW
-        if start < x1:
-            rects.append((start, low, x1, high))
-    lines = "".join(f"     RECT  {a:g} {b:g} {c:g} {d:g} ;\n" for a, b, c, d in rects)
-    start = text.index("\n  OBS") + obstruction.start(2)
-    end = text.index("\n  OBS") + obstruction.end(2)
-    Path(args.out).write_text(text[:start] + lines + text[end:])
-    say(f"{args.out}: {len(edges['south'])} south and {len(edges['north'])} north {args.layer} pins opened, "
-        f"block {width:g} x {height:g} um")
+
+    Path(args.out).write_text(text)
+    say(f"{args.out}: {len(edges['south'])} south and {len(edges['north'])} north {args.layer} pins reached "
+        f"from beyond the edge, block {size.group(1)} x {size.group(2)} um")
     return 0
 
 
