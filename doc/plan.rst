@@ -416,6 +416,19 @@ The first estimate was 3,300 x 2,060 um, for partitions of 18,000 cells.
 The measured partition holds about 28,900 cells, two thirds of its area in
 flip-flops.
 
+The requirements estimate the bank at about 83,000 placed cells. The
+corrected planned size is about 128,000 cells at ``TUNERS`` = 4: sign-off
+counts 127,753 logic cells over both levels (four partitions of 27,900 and
+the top's 16,153). The difference is the partition. Its halfband delay
+lines, state counters and snapshots make it 1.6 times the 18,000 cells of
+the estimate, and a tuner costs only about 1,200 cells, because the filter
+bank, the FFT and the shared tuner arithmetic do not scale with the count.
+No allowed ``TUNERS`` value therefore comes near 83,000. At synthesis,
+three tuners give about 122,000 cells and 12 SRAMs, and four give about
+131,000 cells and 16 SRAMs. Three would give up a quarter of the channels
+and four SRAMs to save 7% of the cells, so ``TUNERS`` stays at 4
+(run record "Choice of TUNERS at first synthesis").
+
 The RTL is frozen at commit 62a9b44. The top outline above, 3,756.00 x
 2,347.38 um, follows from the partition synthesised from that RTL, and is
 fixed with it.

@@ -24,7 +24,7 @@ FLAT_MODES := func shift
 FLAT_CORNERS := slow_1p08V_125C fast_1p32V_m40C
 
 SIGNOFF_STEPS := signoff-if signoff-bank clock-slew flat-timing clock-targets partition-targets \
-	audit-final scan-sim xprop-final
+	audit scan-sim xprop-final outline
 
 .PHONY: signoff $(SIGNOFF_STEPS)
 
@@ -67,19 +67,30 @@ clock-slew:
 		echo "clock-slew: FAIL: an SDC limits clock-path slew, and no check measures it"; exit 1; fi; \
 	echo "clock-slew: PASS: no SDC limits clock-path slew (set_max_transition -clock_path), so no clock-slew measurement is needed"
 
-# Setup and hold of the flat design, one session for each mode and corner
+# Setup and hold of the flat design, one session for each mode, corner and Liberty: the cell
+# Liberty that sign-off reads (the flow platform's) and the kit's newer one, which the flow's
+# stages read and whose pin capacitance ranges make it the slower of the two
+FLAT_LIBERTIES := signoff kit
+
 flat-timing: $(IF_SIGNED) $(BANK_SIGNED)
 	@mkdir -p $(CHECKS)/flat_timing; \
 	failed=""; \
-	for mode in $(FLAT_MODES); do \
-		for corner in $(FLAT_CORNERS); do \
-			MODE=$$mode CORNER=$$corner IF_OUT=$(SIGNOFF_IF) BANK_OUT=$(SIGNOFF_BANK) REPORT_DIR=$(CHECKS)/flat_timing \
-				$(STA) flow/checks/flat_timing.tcl 2>&1 | tee $(CHECKS)/flat_timing/$${mode}_$${corner}.log; \
-			[ $${PIPESTATUS[0]} -eq 0 ] || failed="$$failed $$mode/$$corner"; \
+	for liberty in $(FLAT_LIBERTIES); do \
+		for mode in $(FLAT_MODES); do \
+			for corner in $(FLAT_CORNERS); do \
+				run=$${liberty}_$${mode}_$${corner}; \
+				MODE=$$mode CORNER=$$corner LIBERTY=$$liberty IF_OUT=$(SIGNOFF_IF) BANK_OUT=$(SIGNOFF_BANK) \
+					REPORT_DIR=$(CHECKS)/flat_timing/$$liberty \
+					$(STA) flow/checks/flat_timing.tcl 2>&1 | tee $(CHECKS)/flat_timing/$$run.log; \
+				[ $${PIPESTATUS[0]} -eq 0 ] || failed="$$failed $$liberty/$$mode/$$corner"; \
+			done; \
 		done; \
 	done; \
-	grep -h 'WNS' $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(CHECKS)/flat_timing/$(mode)_$(corner).log)) \
-		| sed 's/^flat_timing:/flat-timing:  /'; \
+	for liberty in $(FLAT_LIBERTIES); do \
+		echo "flat-timing: with the $$liberty Liberty"; \
+		grep -h 'WNS' $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(CHECKS)/flat_timing/$${liberty}_$(mode)_$(corner).log)) \
+			| sed 's/^flat_timing:/flat-timing:  /'; \
+	done; \
 	if [ -n "$$failed" ]; then echo "flat-timing: FAIL ($${failed# })"; exit 1; fi; \
 	echo "flat-timing: PASS"
 
@@ -96,11 +107,29 @@ partition-targets: $(IF_SIGNED) $(BANK_SIGNED)
 	IF_FLOORPLAN_DB=$(IF)/2_floorplan.odb IF_DB=$(SIGNOFF_IF)/layout/final.odb BANK_DB=$(SIGNOFF_BANK)/layout/final.odb \
 		$(OPENROAD) -no_splash -log $(CHECKS)/partition_targets.log flow/checks/partition_targets.tcl
 
-# Removed cells in each level's final netlist, and in its DEF for the cells without signal pins
-audit-final: cell-list $(IF_SIGNED) $(BANK_SIGNED)
-	$(PYTHON) flow/lib/audit_cells.py --removed $(LIB)/removed_cells.txt \
-		$(SIGNOFF_IF)/layout/final.v $(SIGNOFF_IF)/layout/final.def \
-		$(SIGNOFF_BANK)/layout/final.v $(SIGNOFF_BANK)/layout/final.def
+# Removed cells in each level's final netlist and DEF, grouped by the stage that inserted each
+# cell. The stage databases are read, not made: a prerequisite on them would let make rebuild
+# a level here, so the script fails on a missing one instead.
+AUDIT := $(CHECKS)/audit
+IF_AUDIT_STAGES := synth=$(IF)/1_synth.v floorplan=$(IF)/2_floorplan.odb pdn=$(IF)/3_pdn.odb \
+	place=$(IF)/4_place.odb cts=$(IF)/5_cts.odb route=$(IF)/6_final.odb
+BANK_AUDIT_STAGES := synth=$(BANK)/1_synth.v floorplan=$(BANK)/2_floorplan.odb pdn=$(BANK)/3_pdn.odb \
+	place=$(BANK)/4_place.odb cts=$(BANK)/5_cts.odb balance=$(BANK)/5_balance.odb route=$(BANK)/6_final.odb \
+	clock_eco=$(BANK)/6_clock.odb eco=$(BANK)/7_eco.odb
+AUDIT_FLAGS = --liberty $(LIB_SLOW) --removed $(LIB)/removed_cells.txt --threads $(THREADS)
+
+audit: cell-list $(IF_SIGNED) $(BANK_SIGNED)
+	@failed=""; \
+	$(PYTHON) flow/checks/audit_stages.py --design dbbc_if $(AUDIT_FLAGS) --clock smp_clk \
+		--netlist $(SIGNOFF_IF)/layout/final.v --def $(SIGNOFF_IF)/layout/final.def \
+		$(addprefix --stage ,$(IF_AUDIT_STAGES)) --work $(AUDIT)/dbbc_if --report $(AUDIT)/dbbc_if.rpt \
+		|| failed="$$failed dbbc_if"; \
+	$(PYTHON) flow/checks/audit_stages.py --design dbbc_bank $(AUDIT_FLAGS) --clock smp_clk --clock lnk_clk \
+		--partition dbbc_if --netlist $(SIGNOFF_BANK)/layout/final.v --def $(SIGNOFF_BANK)/layout/final.def \
+		$(addprefix --stage ,$(BANK_AUDIT_STAGES)) --work $(AUDIT)/dbbc_bank --report $(AUDIT)/dbbc_bank.rpt \
+		|| failed="$$failed dbbc_bank"; \
+	if [ -n "$$failed" ]; then echo "audit: FAIL ($${failed# }), reports in $(AUDIT)"; exit 1; fi; \
+	echo "audit: PASS, reports in $(AUDIT)"
 
 # Shift through every chain of the partition alone and of the top with its partitions. A chain
 # file is rewritten at each placement, so one newer than its level's final database describes
@@ -119,3 +148,13 @@ scan-sim: $(IF_SIGNED) $(BANK_SIGNED) $(IF_CHAINS) $(BANK_CHAINS)
 xprop-final: $(IF_SIGNED) $(BANK_SIGNED)
 	$(PYTHON) tests/xprop/run_xprop.py --netlist $(SIGNOFF_BANK)/layout/final.v $(SIGNOFF_IF)/layout/final.v \
 		--build $(CHECKS)/xprop_final
+
+# Every shape of both levels' layouts and abstracts inside its die box, the top's copy of the
+# partition's abstract included
+outline: $(IF)/6_final.gds $(IF)/dbbc_if.lef $(BANK)/7_eco.gds $(BANK)/dbbc_bank.lef $(BANK)/dbbc_if.lef
+	@mkdir -p $(CHECKS)
+	$(PYTHON_EXE) flow/checks/outline_check.py --layer-names $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp \
+		--level dbbc_if $(IF)/6_final.def $(IF)/6_final.gds $(IF)/dbbc_if.lef \
+		--level dbbc_bank $(BANK)/7_eco.def $(BANK)/7_eco.gds $(BANK)/dbbc_bank.lef $(BANK)/dbbc_if.lef \
+		2>&1 | tee $(CHECKS)/outline.log; \
+	exit $${PIPESTATUS[0]}

@@ -53,18 +53,47 @@ say "mode $mode, corner $corner"
 say "partition from $partition_out"
 say "top from $top_out"
 
-# Liberty of the corner, standard cells and SRAM
+# Liberty of the corner, standard cells and SRAM. By default these are the files that the top's
+# sign-off run read for this mode and corner, as its timing script names them: sign-off reads the
+# flow platform's cell Liberty (revision 0.1.3), while the kit's own (revision 0.1.4, which the
+# flow's stages read) gives many input pins a capacitance range whose upper end is up to 10%
+# above the older single value. With LIBERTY=kit the check reads the kit's files instead.
 if {![info exists ::env(PDK_ROOT)]} { fail "PDK_ROOT is not set" }
 set kit_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set sram_name RM_IHPSG13_1P_512x32_c2_bm_bist
-set corner_libs [dict create \
-    slow_1p08V_125C [list sg13g2_stdcell_slow_1p08V_125C.lib ${sram_name}_slow_1p08V_125C.lib] \
-    typ_1p20V_25C [list sg13g2_stdcell_typ_1p20V_25C.lib ${sram_name}_typ_1p20V_25C.lib] \
-    fast_1p32V_m40C [list sg13g2_stdcell_fast_1p32V_m40C.lib ${sram_name}_fast_1p32V_m55C.lib]]
-if {![dict exists $corner_libs $corner]} { fail "unknown corner $corner, expected one of [dict keys $corner_libs]" }
-lassign [dict get $corner_libs $corner] stdcell_lib sram_lib
-set stdcell_lib [need_file $kit_dir/sg13g2_stdcell/lib/$stdcell_lib]
-set sram_lib [need_file $kit_dir/sg13g2_sram/lib/$sram_lib]
+set liberty_source [option LIBERTY signoff]
+if {$liberty_source eq "kit"} {
+    set corner_libs [dict create \
+        slow_1p08V_125C [list sg13g2_stdcell_slow_1p08V_125C.lib ${sram_name}_slow_1p08V_125C.lib] \
+        typ_1p20V_25C [list sg13g2_stdcell_typ_1p20V_25C.lib ${sram_name}_typ_1p20V_25C.lib] \
+        fast_1p32V_m40C [list sg13g2_stdcell_fast_1p32V_m40C.lib ${sram_name}_fast_1p32V_m55C.lib]]
+    if {![dict exists $corner_libs $corner]} { fail "unknown corner $corner, expected one of [dict keys $corner_libs]" }
+    lassign [dict get $corner_libs $corner] stdcell_lib sram_lib
+    set stdcell_lib [need_file $kit_dir/sg13g2_stdcell/lib/$stdcell_lib]
+    set sram_lib [need_file $kit_dir/sg13g2_sram/lib/$sram_lib]
+} elseif {$liberty_source eq "signoff"} {
+    set script [need_file $top_out/timing/$mode/$corner/sta.tcl]
+    set handle [open $script]
+    set text [read $handle]
+    close $handle
+    if {![regexp -line {^set ::so::libs \[list (.*)\]$} $text -> listed]} { fail "no Liberty list in $script" }
+    set stdcell_lib ""
+    set sram_lib ""
+    foreach path $listed {
+        set name [file tail $path]
+        if {[string match sg13g2_stdcell_* $name]} {
+            set stdcell_lib [need_file $path]
+        } elseif {[string match ${sram_name}_* $name]} {
+            set sram_lib [need_file $path]
+        } elseif {![string match dbbc_if_* $name]} {
+            fail "unexpected Liberty $path in $script"
+        }
+    }
+    if {$stdcell_lib eq "" || $sram_lib eq ""} { fail "$script names no cell or no SRAM Liberty" }
+} else {
+    fail "LIBERTY is $liberty_source, expected signoff or kit"
+}
+say "Liberty ($liberty_source): $stdcell_lib, $sram_lib"
 
 # Every input before any reading starts
 set partition_netlist [need_file $partition_out/layout/final.v]

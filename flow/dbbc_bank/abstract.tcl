@@ -44,6 +44,6 @@ require_parasitics
 
 write_timing_model -library_name dbbc_bank_$corner -cell_name dbbc_bank $build_dir/dbbc_bank_$corner.lib
 if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $build_dir/dbbc_bank.lef
+    write_abstract_lef -bloat_occupied_layers $build_dir/dbbc_bank_raw.lef
 }
 puts "flow: wrote the $corner view"

@@ -1,8 +1,8 @@
 # dbbc_bank clock balance on a global route
 #
-# The clock tree stage balances its branches on placement estimates. This stage adds the
-# partition pins' antenna diodes, routes globally as the routing stage does, measures each
-# branch's mean arrival on that route's parasitics and pads the early branches (rebalance.tcl).
+# The clock tree stage balances its branches on placement estimates. This stage routes globally
+# as the routing stage does, measures each branch's mean arrival on that route's parasitics and
+# pads the early branches (rebalance.tcl).
 # It is a stage of its own because padding between two global routes in one session left the
 # routing stage's repairs with an inconsistent parasitics state (EST-0104), and because a global
 # route at the end of the clock tree stage, before its hold repair, read the branches 0.2 to
@@ -22,44 +22,6 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signa
 
 set block [ord::get_db_block]
 
-# The partition's abstract comes from the top's copy of it (pin_access.py), whose Metal2
-# obstruction leaves the 0.22 um beyond the north and south edges open in front of the scan pins.
-# The abstract's own obstruction covers them, and the router then finds no access point
-# (DRT-0073). An edit of the obstruction in the database is not enough: the copy has to be read
-# from the start, at the floorplan.
-
-set antenna_master [[ord::get_db] findMaster sg13g2_antennanp]
-
-# Add an antenna diode beside a pin, on the pin's net
-proc add_diode {iterm} {
-    set box [$iterm getBBox]
-    set name "partition_antenna_$::diodes"
-    set inst [odb::dbInst_create $::block $::antenna_master $name]
-    $inst setLocation [$box xCenter] [$box yCenter]
-    $inst setPlacementStatus PLACED
-    [$inst findITerm A] connect [$iterm getNet]
-    incr ::diodes
-}
-
-# The partition's abstract carries no antenna figures, so its nets can break the rule in the
-# layout while check_antennas passes. Protect each partition input at its pin, and each gate
-# that a partition output drives at that gate.
-set diodes 0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "dbbc_if"} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-        if {[$iterm isInputSignal]} {
-            add_diode $iterm
-        } elseif {[$iterm isOutputSignal]} {
-            foreach load [$net getITerms] {
-                if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} { add_diode $load }
-            }
-        }
-    }
-}
-puts "route: $diodes antenna diodes beside the partitions' pins"
 global_connect
 detailed_placement
 check_placement -verbose

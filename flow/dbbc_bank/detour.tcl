@@ -194,3 +194,22 @@ proc is_scan_net {net} {
     return 0
 }
 proc any_net {net} { return 1 }
+
+# Any net but a clock port's or a clock gate's output, which the clock tree stage buffers. Before
+# the tree is built these are signal nets, and a detour buffer on the sample clock's port net
+# stayed inside the final tree (place_detour_1116).
+proc data_net {net} {
+    if {![info exists ::clock_ports]} {
+        set ::clock_ports {}
+        foreach clock [all_clocks] {
+            foreach source [get_property $clock sources] { lappend ::clock_ports [get_full_name $source] }
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getName] in $::clock_ports} { return 0 }
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [[$iterm getMTerm] getName] eq "GCLK"} { return 0 }
+    }
+    return 1
+}

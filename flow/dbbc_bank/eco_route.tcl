@@ -4,31 +4,15 @@
 # per corner, repair slew, capacitance and setup in the functional mode and hold with the test
 # controls free, let only new and resized cells move, and route the changed nets again.
 #
-# Extraction runs in a process of its own (this script with ECO_EXTRACT set). extract_parasitics
-# alters the routed wires in memory: a database written after it broke the minimum-area rule
-# 8,856 times, and a detailed route after it in the same session stopped with
-#   [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(2469.12, 299.46) end=(2476.8, 299.88)
-# on 77 nets at ports, partition pins and SRAM pins. On the same routed database with the
-# extraction in another process, the repair, the incremental global route and the detailed
-# route ran through with no violation.
+# Extraction runs in a process of its own (extract.tcl).
 
 source [file join [file dirname [info script]] setup.tcl]
 source [file join $flow_dir lib parasitics.tcl]
 source [file join [file dirname [info script]] detour.tcl]
-
-# Extraction only: read a database, extract, write the SPEF, and stop
-if {[info exists ::env(ECO_EXTRACT)]} {
-    read_kit $blocks
-    read_db $::env(ECO_DB)
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $kit_rcx_rules
-    write_spef $::env(ECO_EXTRACT)
-    puts "eco: extracted $::env(ECO_DB) into $::env(ECO_EXTRACT)"
-    exit
-}
+source [file join [file dirname [info script]] extract.tcl]
 
 read_kit $blocks
-read_db $build_dir/6_final.odb
+read_db $build_dir/6_clock.odb
 set ::clock_tree_built 1
 read_constraints $sdc_func
 set_propagated_clock [all_clocks]
@@ -39,21 +23,7 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signa
 set block [ord::get_db_block]
 set fillers {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 
-# Extracted wires of a database, in a process of its own, read at sign-off's scale: the
-# capacitance times 1.12 at the slow corner and 0.88 at the fast one
-proc extract_and_read {database name} {
-    set spef $::build_dir/$name.spef
-    file delete -force $spef
-    exec env ECO_EXTRACT=$spef ECO_DB=$database openroad -exit -no_init -threads 4 \
-        -log $::build_dir/${name}_extract.log [info script] >@ stdout 2>@ stderr
-    if {![file exists $spef]} { utl::error FLOW 75 "eco: no SPEF from the extraction of $database" }
-    foreach {corner factor} {slow 1.12 fast 0.88} {
-        exec python3 $::root_dir/flow/checks/scale_spef.py $spef $::build_dir/${name}_$corner.spef $factor
-        read_spef -corner $corner $::build_dir/${name}_$corner.spef
-    }
-    require_parasitics
-}
-extract_and_read $build_dir/6_final.odb eco_before
+extract_and_read $build_dir/6_clock.odb eco_before
 report_timing_summary $build_dir/reports/eco_before.rpt "routed, before the ECO"
 report_worst_slack -min
 
@@ -67,11 +37,11 @@ proc write_final {} {
 }
 proc copy_routed {} {
     foreach suffix {odb def v} {
-        file copy -force $::build_dir/6_final.$suffix $::build_dir/7_eco.$suffix
+        file copy -force $::build_dir/6_clock.$suffix $::build_dir/7_eco.$suffix
         # A copy keeps the source's date; make must see it as new
         file mtime $::build_dir/7_eco.$suffix [clock seconds]
     }
-    puts "eco: copied 6_final to 7_eco"
+    puts "eco: copied 6_clock to 7_eco"
 }
 
 # With setup met in the functional mode and hold in both, there is nothing to repair

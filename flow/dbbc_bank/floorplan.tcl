@@ -54,9 +54,12 @@ set die_height [expr {ceil(max($band_height, $needed_width / $aspect) / $row_hei
 set die_width [expr {ceil($aspect * $die_height / $site_width) * $site_width}]
 set east_strip [expr {$die_width - $field_x - 2 * $sram_width - $sram_gap}]
 puts "floorplan: die [format %.2f $die_width] x [format %.2f $die_height] um, partition [format %.2f $partition_width] x [format %.2f $partition_height] um, east strip [format %.1f $east_strip] um, north strip [format %.1f [expr {$die_height - $band_height + $north_strip}]] um"
-# Keep the rails 0.96 um off the east and west edges, so that only the TopMetal1 straps are supply pins
+# Keep the rails 0.96 um off the east and west edges, so that only the TopMetal1 straps are supply
+# pins, and one row off the north and south edges, so that the edge rails' via stacks keep the
+# straps inside the outline: with rows up to the edges the straps ended 0.63 um past both
+set core_inset $row_height
 initialize_floorplan -site CoreSite -die_area [list 0 0 $die_width $die_height] \
-    -core_area [list $core_margin_x 0 [expr {$die_width - $core_margin_x}] $die_height]
+    -core_area [list $core_margin_x $core_inset [expr {$die_width - $core_margin_x}] [expr {$die_height - $core_inset}]]
 make_cell_tracks {Metal1 Metal2 Metal3 Metal4 Metal5}
 make_tracks TopMetal1
 

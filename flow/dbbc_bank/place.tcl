@@ -143,7 +143,7 @@ repair_timing -setup -repair_tns 100
 
 # Repair puts buffers on a straight line between driver and load, so a buffer can land on the
 # far side of a partition from the next one. Every such connection gets buffers along a clear path.
-lassign [detour_wires any_net 350.0 sg13g2_buf_4 0] connections buffers
+lassign [detour_wires data_net 350.0 sg13g2_buf_4 0] connections buffers
 puts "detour: $connections connections whose paths both crossed a partition, $buffers buffers"
 detailed_placement
 optimize_mirroring

@@ -13,11 +13,6 @@ namespace eval rebalance {
     # A buffer_4 pad at a branch's root added 0.145 to 0.147 ns on global-route parasitics at
     # the slow corner, into a tap as into the partitions' trunk
     variable step 0.145
-    # How much later global route reads each kind of branch than sign-off's extraction (below)
-    variable bias_field 0.30
-    variable bias_gate 0.35
-    variable bias_west 0.10
-    variable bias_partition 0.09
 }
 
 proc rebalance::loads_of {net} {
@@ -102,19 +97,6 @@ proc rebalance::tap_above {iterm} {
     return ""
 }
 
-# Whether a tap drives the west strip's line tree (cts.tcl)
-proc rebalance::feeds_line_tree {name} {
-    if {![string match register_tap_* $name]} { return 0 }
-    set inst [[ord::get_db_block] findInst $name]
-    if {$inst eq "NULL"} { return 0 }
-    set output [$inst findITerm X]
-    if {$output eq "NULL"} { return 0 }
-    foreach iterm [rebalance::loads_of [$output getNet]] {
-        if {[string match west_tree* [[$iterm getInst] getName]]} { return 1 }
-    }
-    return 0
-}
-
 # Measure the branches, pad the early ones (unless apply is 0), and report the means before; the
 # caller places, routes and measures again. Returns the number of pads.
 proc rebalance_clock_branches {latency_mean report {apply 1}} {
@@ -159,31 +141,12 @@ proc rebalance_clock_branches {latency_mean report {apply 1}} {
     }
     dict set means partition [expr {[rebalance::mean_arrival $partition_pins] + $latency_mean}]
     dict set groups partition [list $branch_tops {} $::rebalance::step]
-    # Global route reads the branches later than sign-off's extraction does, and by different
-    # amounts. On R8's tree, the same cells and nets, the field's registers arrived 0.30 ns
-    # earlier in flat timing than on this stage's global route, the clock gates' registers
-    # 0.35 ns, the west strip's line tree 0.10 ns and the partitions' clock pins 0.09 ns; that
-    # flat timing scaled the slow corner's capacitance twice (1.25 times). On R9's tree, with
-    # sign-off's 1.12 applied once, the field read 0.33 ns earlier, the clock gates' registers
-    # 0.31 ns and the west strip 0.11 ns, and the branches' flat means came within 0.04 ns of
-    # each other. The means are taken as extraction would read them.
-    set corrected {}
-    dict for {name mean} $means {
-        if {$name eq "partition"} {
-            set bias $::rebalance::bias_partition
-        } elseif {[rebalance::feeds_line_tree $name]} {
-            set bias $::rebalance::bias_west
-        } elseif {[string match register_tap_* $name]} {
-            set bias $::rebalance::bias_field
-        } else {
-            set bias $::rebalance::bias_gate
-        }
-        dict set corrected $name [expr {$mean - $bias}]
-    }
-    set means $corrected
+    # Global route reads every branch later than extraction, by about 5 to 15 ps per level of the
+    # tree (clock_eco.tcl), so these means balance the branches only roughly: the routed stage
+    # measures them again on the extracted wires.
     set target [tcl::mathfunc::max {*}[dict values $means]]
     set handle [open $report w]
-    puts $handle [format "# branch mean_ns pads, slow corner, global-route parasitics less each kind's bias; target %.3f ns" $target]
+    puts $handle [format "# branch mean_ns pads, slow corner, global-route parasitics; target %.3f ns" $target]
     # Taps and the partitions first: a gate below a padded tap moves with it
     set order [concat [lsearch -all -inline -glob [dict keys $means] register_tap_*] partition]
     foreach name [dict keys $means] {

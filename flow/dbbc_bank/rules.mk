@@ -14,7 +14,7 @@ $(BANK)/1_synth.v: $(BANK)/1_synth.stamp
 	mv $(BANK)/synth.v $@
 	$(PYTHON) flow/lib/audit_cells.py $@ --removed $(LIB)/removed_cells.txt
 
-$(BANK)/dbbc_if.lef: $(IF)/dbbc_if.lef flow/dbbc_bank/pin_access.py
+$(BANK)/dbbc_if.lef: $(IF)/dbbc_if.lef flow/dbbc_bank/pin_access.py flow/lib/clip_abstract.py
 	$(PYTHON) flow/dbbc_bank/pin_access.py $< $@
 
 $(BANK)/2_floorplan.stamp: $(BANK)/1_synth.v $(BANK)/dbbc_if.lef FORCE
@@ -58,10 +58,18 @@ $(BANK)/6_final.stamp: $(BANK)/5_balance.odb $(BANK)/dbbc_if.lef FORCE
 $(BANK)/6_final.odb: $(BANK)/6_final.stamp
 	$(OPENROAD) -log $(BANK)/route.log flow/dbbc_bank/route.tcl
 
+# Clock balance on the routed database, measured on extracted wires
+$(BANK)/6_clock.stamp: $(BANK)/6_final.odb $(IF)/clock_latency.txt FORCE
+	@$(STAMP) $@ $< $(IF)/clock_latency.txt $(BANK)/dbbc_if.lef $(BANK_VIEWS) $(FLOW_LIB) flow/lib/parasitics.tcl flow/dbbc_bank/setup.tcl \
+	flow/dbbc_bank/extract.tcl flow/dbbc_bank/rebalance.tcl flow/dbbc_bank/clock_eco.tcl flow/checks/scale_spef.py $(BANK_SDC)
+
+$(BANK)/6_clock.odb: $(BANK)/6_clock.stamp
+	$(OPENROAD) -log $(BANK)/clock_eco.log flow/dbbc_bank/clock_eco.tcl
+
 # Timing ECO on the routed database; its result is the top's final layout
-$(BANK)/7_eco.stamp: $(BANK)/6_final.odb FORCE
+$(BANK)/7_eco.stamp: $(BANK)/6_clock.odb FORCE
 	@$(STAMP) $@ $< $(BANK)/dbbc_if.lef $(BANK_VIEWS) $(FLOW_LIB) flow/lib/parasitics.tcl flow/dbbc_bank/setup.tcl flow/dbbc_bank/detour.tcl \
-	flow/dbbc_bank/eco_route.tcl $(BANK_SDC)
+	flow/dbbc_bank/extract.tcl flow/dbbc_bank/eco_route.tcl flow/checks/scale_spef.py $(BANK_SDC)
 
 $(BANK)/7_eco.odb: $(BANK)/7_eco.stamp
 	$(OPENROAD) -log $(BANK)/eco_route.log flow/dbbc_bank/eco_route.tcl
@@ -88,6 +96,7 @@ bank-place: $(BANK)/4_place.odb
 bank-cts: $(BANK)/5_cts.odb
 bank-balance: $(BANK)/5_balance.odb
 bank-route: $(BANK)/6_final.odb
+bank-clock: $(BANK)/6_clock.odb
 bank-eco: $(BANK)/7_eco.odb
 bank-gds: $(BANK)/7_eco.gds
 $(BANK)/final.png: $(BANK)/7_eco.odb
@@ -111,10 +120,11 @@ dbbc_bank: bank-gds bank-picture bank-final-picture
 
 $(BANK)/abstract.stamp: $(BANK)/7_eco.odb $(BANK)/dbbc_if.lef FORCE
 	@$(STAMP) $@ $< $(BANK)/dbbc_if.lef $(BANK_VIEWS) $(FLOW_LIB) flow/dbbc_bank/setup.tcl flow/lib/parasitics.tcl \
-	flow/dbbc_bank/abstract.tcl flow/checks/scale_spef.py $(BANK_SDC)
+	flow/dbbc_bank/abstract.tcl flow/checks/scale_spef.py flow/lib/clip_abstract.py $(BANK_SDC)
 
 $(BANK)/dbbc_bank_slow.lib $(BANK)/dbbc_bank_slow.spef $(BANK)/dbbc_bank.lef &: $(BANK)/abstract.stamp
 	CORNER=slow $(OPENROAD) -log $(BANK)/abstract_slow.log flow/dbbc_bank/abstract.tcl
+	$(PYTHON) flow/lib/clip_abstract.py $(BANK)/dbbc_bank_raw.lef $(BANK)/dbbc_bank.lef
 
 # Run the corners one at a time, as the partition's views are
 $(BANK)/dbbc_bank_fast.lib $(BANK)/dbbc_bank_fast.spef &: $(BANK)/abstract.stamp | $(BANK)/dbbc_bank_slow.lib

@@ -38,6 +38,6 @@ require_parasitics
 
 write_timing_model -library_name dbbc_if_$corner -cell_name dbbc_if $build_dir/dbbc_if_$corner.lib
 if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $build_dir/dbbc_if.lef
+    write_abstract_lef -bloat_occupied_layers $build_dir/dbbc_if_raw.lef
 }
 puts "flow: wrote the $corner view"

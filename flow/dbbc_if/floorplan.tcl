@@ -16,9 +16,14 @@ set die_width [expr {$core_width + 2 * $core_margin_x}]
 set die_height $core_height
 puts "floorplan: cell area [format %.0f $area] um2, core [format %.2f $core_width] x [format %.2f $core_height] um, $rows rows"
 
+# Leave the first and last row of the outline empty. With rows up to the north and south edges,
+# the edge rails reached 0.22 um past the outline and their via stacks' TopMetal1 0.63 um. A
+# smaller inset is moved to the row grid (IFP-0028). The width is still sized on the planned rows,
+# so the outline stays as planned with two rows fewer.
+set core_inset $row_height
 initialize_floorplan -site CoreSite \
     -die_area [list 0 0 $die_width $die_height] \
-    -core_area [list $core_margin_x 0 [expr {$die_width - $core_margin_x}] $die_height]
+    -core_area [list $core_margin_x $core_inset [expr {$die_width - $core_margin_x}] [expr {$die_height - $core_inset}]]
 make_cell_tracks {Metal1 Metal2 Metal3 Metal4 Metal5}
 
 # Give each constant load its own tie cell
