@@ -28,7 +28,7 @@ BANK_SDC := $(wildcard flow/constraints/dbbc_bank_*.sdc)
 
 .PHONY: all cell-list test \
 	if-synth if-floorplan if-pdn if-place if-cts if-eco if-abstract if-latency if-picture if-check if-early dbbc_if \
-	bank-synth bank-floorplan bank-pdn bank-place bank-cts bank-balance bank-route bank-eco bank-gds bank-picture bank-final-picture bank-check bank-early dbbc_bank \
+	bank-synth bank-floorplan bank-pdn bank-place bank-cts bank-balance bank-route bank-clock bank-eco bank-gds bank-picture bank-final-picture bank-check bank-early dbbc_bank \
 	ci-place clean-if clean-bank FORCE
 
 all: dbbc_if dbbc_bank
@@ -52,38 +52,115 @@ include flow/dbbc_if/rules.mk
 include flow/dbbc_bank/rules.mk
 include flow/signoff.mk
 
-# Hand-off views of both levels: the levels' targets and bank-views build them, and this target
-# copies them as they are into one folder per level. The top also hands over its functional constraints as the routed
-# database wrote them, with each port budget referred to a named register clock pin, for tools
-# without the sign-off SDC helpers.
+# Hand-off package: each level's views, copied from the build as the levels' targets and
+# bank-views leave them, with constraints written for each mode and a manifest
 HANDOFF := build/handoff
-HANDOFF_CORNERS := slow fast typ
+HANDOFF_CHECK := $(HANDOFF)_check
+HANDOFF_CORNERS := slow typ fast
+HANDOFF_MODES := func shift
+KLAYOUT_MAP := $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
+
+# Names of the sign-off runs in the run table; renew them with each whole run
+IF_RUN := R1
+BANK_RUN := R9
+
 IF_HANDOFF := $(IF)/6_final.gds $(IF)/6_final.v $(IF)/dbbc_if.lef \
-	$(foreach corner,$(HANDOFF_CORNERS),$(IF)/dbbc_if_$(corner).lib $(IF)/abstract_$(corner).spef) \
-	$(foreach mode,func shift common,flow/constraints/dbbc_if_$(mode).sdc)
-BANK_HANDOFF := $(BANK)/7_eco.gds $(BANK)/7_eco.v $(BANK)/dbbc_bank.lef $(BANK)/6_final.sdc \
-	$(foreach corner,$(HANDOFF_CORNERS),$(BANK)/dbbc_bank_$(corner).lib $(BANK)/dbbc_bank_$(corner).spef) \
-	$(foreach mode,func shift common,flow/constraints/dbbc_bank_$(mode).sdc)
+	$(foreach corner,$(HANDOFF_CORNERS),$(IF)/dbbc_if_$(corner).lib $(IF)/abstract_$(corner)_scaled.spef)
+BANK_HANDOFF := $(BANK)/7_eco.gds $(BANK)/7_eco.v $(BANK)/dbbc_bank.lef \
+	$(foreach corner,$(HANDOFF_CORNERS),$(BANK)/dbbc_bank_$(corner).lib $(BANK)/dbbc_bank_$(corner)_scaled.spef)
 
-.PHONY: handoff
+.PHONY: handoff handoff-check handoff-check-faults handoff-doc
 
+# Each corner's SPEF is the one its Liberty view was written from: the nominal extraction with
+# the capacitance scaled as sign-off scales it (1.12 slow, 0.88 fast)
 handoff: dbbc_if bank-gds bank-views
 	@missing=0; \
 	for file in $(IF_HANDOFF) $(BANK_HANDOFF); do \
-		if [ ! -s $$file ]; then echo "handoff: missing $$file"; missing=1; fi; \
+		if [ ! -s $$file ]; then echo "handoff: missing or empty $$file"; missing=1; fi; \
 	done; \
 	if [ $$missing -ne 0 ]; then echo "handoff: FAIL: build the missing views first (make dbbc_if dbbc_bank bank-views)"; exit 1; fi
-	rm -rf $(HANDOFF)/dbbc_if $(HANDOFF)/dbbc_bank
+	rm -rf $(HANDOFF)/dbbc_if $(HANDOFF)/dbbc_bank $(HANDOFF)/MANIFEST $(HANDOFF)/manifest.json $(HANDOFF)/SHA256SUMS
 	mkdir -p $(HANDOFF)/dbbc_if $(HANDOFF)/dbbc_bank
 	cp $(IF)/6_final.gds $(HANDOFF)/dbbc_if/dbbc_if.gds
 	cp $(IF)/6_final.v $(HANDOFF)/dbbc_if/dbbc_if.v
-	for corner in $(HANDOFF_CORNERS); do cp $(IF)/abstract_$$corner.spef $(HANDOFF)/dbbc_if/dbbc_if_$$corner.spef; done
-	cp $(filter %.lef %.lib flow/%,$(IF_HANDOFF)) $(HANDOFF)/dbbc_if/
+	cp $(IF)/dbbc_if.lef $(HANDOFF)/dbbc_if/dbbc_if.lef
 	cp $(BANK)/7_eco.gds $(HANDOFF)/dbbc_bank/dbbc_bank.gds
 	cp $(BANK)/7_eco.v $(HANDOFF)/dbbc_bank/dbbc_bank.v
-	cp $(BANK)/6_final.sdc $(HANDOFF)/dbbc_bank/dbbc_bank_func_routed.sdc
-	cp $(filter %.lef %.lib %.spef flow/%,$(BANK_HANDOFF)) $(HANDOFF)/dbbc_bank/
+	cp $(BANK)/dbbc_bank.lef $(HANDOFF)/dbbc_bank/dbbc_bank.lef
+	for corner in $(HANDOFF_CORNERS); do \
+		cp $(IF)/dbbc_if_$$corner.lib $(HANDOFF)/dbbc_if/ && \
+		cp $(IF)/abstract_$${corner}_scaled.spef $(HANDOFF)/dbbc_if/dbbc_if_$$corner.spef && \
+		cp $(BANK)/dbbc_bank_$$corner.lib $(HANDOFF)/dbbc_bank/ && \
+		cp $(BANK)/dbbc_bank_$${corner}_scaled.spef $(HANDOFF)/dbbc_bank/dbbc_bank_$$corner.spef || exit 1; \
+	done
+	for level in dbbc_if dbbc_bank; do \
+		for mode in $(HANDOFF_MODES); do \
+			LEVEL=$$level MODE=$$mode PACKAGE=$(HANDOFF) $(STA) flow/checks/handoff_sdc.tcl || exit 1; \
+		done; \
+	done
+	$(PYTHON) flow/checks/manifest.py write $(HANDOFF) $(if $(HANDOFF_UNSIGNED),--unsigned) \
+		--run dbbc_if $(SIGNOFF_IF) $(IF_RUN) --run dbbc_bank $(SIGNOFF_BANK) $(BANK_RUN)
 	@echo "handoff: views of dbbc_if and dbbc_bank in $(HANDOFF)"
+
+# Read the package back as a chip integrator would: checksums, LEF against GDS in KLayout, and
+# timing in OpenSTA against the sign-off runs. The cell Liberty is first the one that sign-off
+# read, for a like comparison, then the kit's own, whose figures are recorded but not compared.
+handoff-check: handoff
+	@rm -rf $(HANDOFF_CHECK); mkdir -p $(HANDOFF_CHECK); \
+	printf 'level\tmode\tcorner\tliberty\tcheck\tslack_ns\tsignoff_ns\tdifference_ps\tverdict\tendpoint\n' > $(HANDOFF_CHECK)/timing.tsv; \
+	failed=""; \
+	$(PYTHON) flow/checks/manifest.py check $(HANDOFF) 2>&1 | tee $(HANDOFF_CHECK)/manifest.log; \
+	[ $${PIPESTATUS[0]} -eq 0 ] || failed="$$failed manifest"; \
+	for level in dbbc_if dbbc_bank; do \
+		$(PYTHON_EXE) flow/checks/readback_layout.py $(HANDOFF)/$$level/$$level.lef $(HANDOFF)/$$level/$$level.gds \
+			--tech-lef $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef --map $(KLAYOUT_MAP) 2>&1 | tee $(HANDOFF_CHECK)/layout_$$level.log; \
+		[ $${PIPESTATUS[0]} -eq 0 ] || failed="$$failed layout/$$level"; \
+	done; \
+	for liberty in signoff kit; do \
+		for level in dbbc_if dbbc_bank; do \
+			run=$$([ $$level = dbbc_if ] && echo $(SIGNOFF_IF) || echo $(SIGNOFF_BANK)); \
+			for mode in $(HANDOFF_MODES); do \
+				for corner in slow fast; do \
+					[ $$liberty = kit ] && [ $$mode != func ] && continue; \
+					LEVEL=$$level MODE=$$mode CORNER=$$corner LIBERTY=$$liberty PACKAGE=$(HANDOFF) SIGNOFF_OUT=$$run \
+						RESULT=$(HANDOFF_CHECK)/timing.tsv $(STA) flow/checks/readback_timing.tcl 2>&1 \
+						| tee $(HANDOFF_CHECK)/timing_$${level}_$${mode}_$${corner}_$$liberty.log; \
+					[ $${PIPESTATUS[0]} -eq 0 ] || failed="$$failed timing/$$level/$$mode/$$corner/$$liberty"; \
+				done; \
+			done; \
+		done; \
+	done; \
+	grep -h '^readback_layout: PASS\|^readback_layout: FAIL [a-z_]*:' $(HANDOFF_CHECK)/layout_*.log | sed 's/^/handoff-check:   /'; \
+	cut -f1-9 $(HANDOFF_CHECK)/timing.tsv | column -t -s "$$(printf '\t')" | sed 's/^/handoff-check:   /'; \
+	if [ -n "$$failed" ]; then echo "handoff-check: FAIL ($${failed# })"; exit 1; fi; \
+	echo "handoff-check: PASS"
+
+# Feed both read-backs a fault on the partition's real views: a clock period of 9 ns in the SDC,
+# and a LEF with its first pin one track east. The target passes only when both fail.
+HANDOFF_FAULTS := $(HANDOFF_CHECK)/faults
+
+handoff-check-faults:
+	@rm -rf $(HANDOFF_FAULTS); mkdir -p $(HANDOFF_FAULTS)/dbbc_if
+	for file in $(HANDOFF)/dbbc_if/*; do ln -s $$(realpath $$file) $(HANDOFF_FAULTS)/dbbc_if/; done
+	rm $(HANDOFF_FAULTS)/dbbc_if/dbbc_if_func.sdc $(HANDOFF_FAULTS)/dbbc_if/dbbc_if.lef
+	sed 's/-period 8.333000 /-period 9.000000 /' $(HANDOFF)/dbbc_if/dbbc_if_func.sdc > $(HANDOFF_FAULTS)/dbbc_if/dbbc_if_func.sdc
+	awk '/^ *RECT/ && !moved { $$2 += 0.48; $$4 += 0.48; moved = 1 } { print }' $(HANDOFF)/dbbc_if/dbbc_if.lef > $(HANDOFF_FAULTS)/dbbc_if/dbbc_if.lef
+	@if cmp -s $(HANDOFF)/dbbc_if/dbbc_if_func.sdc $(HANDOFF_FAULTS)/dbbc_if/dbbc_if_func.sdc; then \
+		echo "handoff-check-faults: FAIL: the period was not changed"; exit 1; fi; \
+	if LEVEL=dbbc_if MODE=func CORNER=slow LIBERTY=signoff PACKAGE=$(HANDOFF_FAULTS) SIGNOFF_OUT=$(SIGNOFF_IF) \
+		$(STA) flow/checks/readback_timing.tcl 2>&1 | tee $(HANDOFF_FAULTS)/timing.log; [ $${PIPESTATUS[0]} -eq 0 ]; then \
+		echo "handoff-check-faults: FAIL: the timing read-back passed a 9 ns period"; exit 1; fi; \
+	if $(PYTHON_EXE) flow/checks/readback_layout.py $(HANDOFF_FAULTS)/dbbc_if/dbbc_if.lef $(HANDOFF_FAULTS)/dbbc_if/dbbc_if.gds \
+		--tech-lef $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef --map $(KLAYOUT_MAP) 2>&1 | tee $(HANDOFF_FAULTS)/layout.log; [ $${PIPESTATUS[0]} -eq 0 ]; then \
+		echo "handoff-check-faults: FAIL: the layout read-back passed a moved pin"; exit 1; fi; \
+	echo "handoff-check-faults: PASS: both read-backs failed on their faults"
+
+# Integration tables from the package and the sign-off runs, included by doc/integration.rst
+handoff-doc:
+	$(PYTHON) flow/checks/pin_table.py $(HANDOFF)/dbbc_bank/dbbc_bank.lef doc/pins_dbbc_bank.rst
+	$(PYTHON) flow/checks/integration_figures.py --run dbbc_if $(SIGNOFF_IF) $(IF_RUN) --run dbbc_bank $(SIGNOFF_BANK) $(BANK_RUN) \
+		--partition-latency $(IF)/clock_latency.txt --clock-targets $(CHECKS)/clock_targets/clock_targets.log \
+		--chains $(BANK)/scan_chains.txt --partition-chains $(IF)/scan_chains.txt --out doc
 
 # Continuous integration: synthesis and global placement of the partition
 

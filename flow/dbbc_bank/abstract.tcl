@@ -36,7 +36,7 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $kit_rcx_rules
 write_spef $build_dir/dbbc_bank_$corner.spef
 # The view takes its delays at sign-off's capacitance scale for the corner, as the partition's
-# views do; the hand-off SPEF stays nominal
+# views do, and the hand-off takes the scaled SPEF
 set cap_factor [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
 exec python3 $root_dir/flow/checks/scale_spef.py $build_dir/dbbc_bank_$corner.spef $build_dir/dbbc_bank_${corner}_scaled.spef $cap_factor
 read_spef $build_dir/dbbc_bank_${corner}_scaled.spef

@@ -30,7 +30,7 @@ write_spef $build_dir/abstract_$corner.spef
 # times 1.12 and the fast corner with it times 0.88. The view takes its delays the same way, so
 # that the top's sign-off and flat timing over both levels see the same partition: written from
 # nominal wires, the slow view's clock arcs were about 0.19 ns shorter than flat timing read
-# from the partition's pin to its flops. The hand-off SPEF stays nominal.
+# from the partition's pin to its flops. The hand-off takes each corner's scaled SPEF.
 set cap_factor [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
 exec python3 $root_dir/flow/checks/scale_spef.py $build_dir/abstract_$corner.spef $build_dir/abstract_${corner}_scaled.spef $cap_factor
 read_spef $build_dir/abstract_${corner}_scaled.spef

@@ -1,0 +1,219 @@
+Hand-off read-back
+==================
+
+The hand-off package of both levels was written by ``make handoff`` and
+read back by ``make handoff-check`` as a chip integrator would read it:
+the checksums, each level's LEF against its GDS in KLayout, and each
+level's netlist, SPEF and SDC in OpenSTA against the whole sign-off runs
+R1 (``build/signoff_full_if``) and R9 (``build/signoff_full_bank``). The
+package was last written at commit cfcb5c6, with uncommitted changes in the
+tree. Its manifest reads both runs and finds every level's GDS and netlist,
+and the partition's three Liberty views, identical to the files that the
+runs judged::
+
+    manifest: R1 build/signoff_full_if: SIGNOFF PASS dbbc_if: 28 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults
+    manifest: R9 build/signoff_full_bank: SIGNOFF PASS dbbc_bank: 30 passed; not applicable: frozen, rebuilt, faults, record
+    manifest: 22 files match manifest.json (commit cfcb5c6, written 2026-12-26 04:28:05 UTC)
+
+The views themselves were not rebuilt. ``make handoff`` would have rebuilt
+the partition's abstract and the top from its balance stage on, because
+commit 1eab1a5 changed ``flow/checks/scale_spef.py`` and
+``flow/dbbc_bank/rebalance.tcl`` after the views were built, which changes
+those stages' content stamps, and later commits change more stages. The
+package was therefore written from the existing views with
+``make -o dbbc_if -o bank-gds -o bank-views handoff``, and checked with
+``make -o handoff handoff-check``.
+
+Package
+-------
+
+Two views changed, so that the package reads without the project's tools:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Before
+     - After
+   * - SPEF
+     - the nominal extraction, the same file under each corner's name
+     - each corner's extraction at sign-off's capacitance scale (1.12 slow,
+       0.88 fast), the file that the corner's Liberty view was written from
+   * - SDC
+     - the committed mode and common files, which call the sign-off tool's
+       helpers, and the top's functional SDC as its routed database wrote it
+     - one file for each level and mode, written by
+       ``flow/checks/handoff_sdc.tcl``, with the port delays on a named
+       register clock pin
+   * - manifest
+     - none
+     - ``MANIFEST``, ``manifest.json`` and ``SHA256SUMS``; the target fails
+       unless the views are the signed-off ones
+
+Layout
+------
+
+``flow/lib/stream_gds.py`` streams the DEF through the kit's layer map, so
+a pin is a shape on datatype 2 of its metal with a text label on
+datatype 25, and the outline is a box on 189/4. The read-back reads the
+LEF with KLayout's LEF reader through the same map, and compares shape for
+shape on each pin layer:
+
+.. code-block:: text
+
+    readback_layout: boundary agrees: (0,0;3756,2347.38)
+    readback_layout: note: the layout reaches 0.630 um beyond the south edge of the outline, in the GDS and the LEF alike
+    readback_layout: note: the layout reaches 0.630 um beyond the north edge of the outline, in the GDS and the LEF alike
+    readback_layout: 146 pins agree by name, layer and shape; 332 GDS pin figures, 186 of them without a label of their own (supply straps, matched by position only)
+    readback_layout: PASS dbbc_bank
+
+The partition passes alike with 126 pins, and reaches 0.22 um beyond its
+north and south edges, where the Metal1 rails of its edge rows are
+centred on the outline. The top's ``VSS`` straps reach 0.63 um beyond the
+south edge as its ``VDD`` straps do beyond the north edge.
+
+Timing
+------
+
+Each session reads the cell and SRAM Liberty that sign-off read, as its
+timing script names them, then the package's netlist, the corner's SPEF,
+the mode's SDC and, at the top, the partition's Liberty view of the
+corner. It enables recovery, removal and clock-gating checks as sign-off
+does and takes the worst slack of the setup and of the hold checks. The
+cell Liberty that sign-off read is the flow platform's copy, revision
+0.1.3, and not the kit's installed revision 0.1.4.
+
+The tolerance is 10 ps. Paths between registers agree to the picosecond,
+since the scaled SPEF gives the same slack as sign-off's own extraction
+(+0.2379 ns in the partition with either file). A path from or to a port
+moves by the offset of its SDC reference register from sign-off's mean
+arrival, which each session prints:
+
+.. code-block:: text
+
+    readback_timing: port delays of smp_clk on u_block_path.gen_part[2].u_timebase.sample_index[2]_reg/CLK, arrival 3.8664 ns, sign-off mean 3.8681 ns (-1.7 ps)
+    readback_timing: dbbc_bank func slow hold: +0.1629 ns at input_i[13]_reg/D, sign-off +0.1645 ns, difference -1.6 ps, PASS
+
+The offsets reach 7.5 ps at the fast corner, so setup at fast is printed
+and not compared. Setup is compared at slow, hold at slow and fast, in both
+modes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Mode
+     - Corner
+     - Check
+     - Read-back (ns)
+     - Sign-off (ns)
+     - Difference (ps)
+   * - ``dbbc_if``
+     - ``func``
+     - slow
+     - setup
+     - +0.2379
+     - +0.2379
+     - 0.0
+   * - ``dbbc_if``
+     - ``func``
+     - slow
+     - hold
+     - +0.1799
+     - +0.1799
+     - 0.0
+   * - ``dbbc_if``
+     - ``func``
+     - fast
+     - hold
+     - +0.0694
+     - +0.0694
+     - 0.0
+   * - ``dbbc_if``
+     - ``shift``
+     - slow, fast
+     - setup, hold
+     - +31.9049, +0.1799, +0.0694
+     - the same
+     - 0.0
+   * - ``dbbc_bank``
+     - ``func``
+     - slow
+     - setup
+     - +0.7831
+     - +0.7831
+     - 0.0
+   * - ``dbbc_bank``
+     - ``func``
+     - slow
+     - hold
+     - +0.1629
+     - +0.1645
+     - -1.6
+   * - ``dbbc_bank``
+     - ``func``
+     - fast
+     - hold
+     - +0.0579
+     - +0.0579
+     - 0.0
+   * - ``dbbc_bank``
+     - ``shift``
+     - slow, fast
+     - setup, hold
+     - +15.3678, +0.1629, +0.0579
+     - +15.3678, +0.1645, +0.0579
+     - 0.0, -1.6, 0.0
+
+With the kit's cell Liberty, revision 0.1.4, the same views read slower.
+These figures are recorded and not compared:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, ``func``
+     - Setup slow (ns)
+     - Hold slow (ns)
+     - Hold fast (ns)
+   * - ``dbbc_if``
+     - +0.0595 (-178.4 ps)
+     - +0.1272 (-52.7 ps)
+     - +0.0390 (-30.4 ps)
+   * - ``dbbc_bank``
+     - +0.7589 (-24.2 ps)
+     - +0.1072 (-57.3 ps)
+     - +0.0390 (-18.9 ps)
+
+The partition's worst setup path moves to ``u_requant`` state counters.
+
+Faults
+------
+
+``make handoff-check-faults`` feeds both read-backs a fault on the
+partition's real views, and passes only because both fail. An SDC with a
+9 ns period::
+
+    readback_timing: dbbc_if func slow setup: +0.9049 ns at stat_rdata[2]_reg/D, sign-off +0.2379 ns, difference +667.0 ps, FAIL
+
+and a LEF with ``scan_out[0]`` one track east::
+
+    readback_layout: FAIL: Metal2: 1 LEF pin shapes not drawn as pins in the GDS, such as (152.54,0;152.74,0.6)
+    readback_layout: FAIL: Metal2: 1 GDS pin shapes not in the LEF, such as (152.06,0;152.26,0.6)
+    readback_layout: FAIL: label scan_out[0] on Metal2 at (152.160, 0.300) lies on no LEF shape of scan_out[0]
+
+The partition read with its nominal SPEF instead of the slow one gives
++0.4709 ns of setup, 233 ps off, and fails as well. The unit tests
+``tests/unit/test_readback_*.py`` hold the layout read-back, the manifest
+and the table generators to failing inputs that need no build.
+
+Open
+----
+
+* ``make handoff`` was not run through its prerequisites, for the reason
+  above. After the next whole runs the package must be written again, and
+  the run names ``IF_RUN`` and ``BANK_RUN`` in the Makefile renewed.
+* The supply straps are matched by position only, since the GDS labels one
+  strap of each net.
+* Neither LEF carries antenna figures on its pins.
+* Setup at the fast corner and the kit's Liberty revision are reported and
+  not judged.
