@@ -120,11 +120,13 @@ dbbc_bank: bank-gds bank-picture bank-final-picture
 
 $(BANK)/abstract.stamp: $(BANK)/7_eco.odb $(BANK)/dbbc_if.lef FORCE
 	@$(STAMP) $@ $< $(BANK)/dbbc_if.lef $(BANK_VIEWS) $(FLOW_LIB) flow/dbbc_bank/setup.tcl flow/lib/parasitics.tcl \
-	flow/dbbc_bank/abstract.tcl flow/checks/scale_spef.py flow/lib/clip_abstract.py $(BANK_SDC)
+	flow/dbbc_bank/abstract.tcl flow/checks/scale_spef.py flow/lib/antenna_lef.py flow/lib/clip_abstract.py $(BANK_SDC)
 
 $(BANK)/dbbc_bank_slow.lib $(BANK)/dbbc_bank_slow.spef $(BANK)/dbbc_bank.lef &: $(BANK)/abstract.stamp
 	CORNER=slow $(OPENROAD) -log $(BANK)/abstract_slow.log flow/dbbc_bank/abstract.tcl
-	$(PYTHON) flow/lib/clip_abstract.py $(BANK)/dbbc_bank_raw.lef $(BANK)/dbbc_bank.lef
+	$(PYTHON) flow/lib/antenna_lef.py --def $(BANK)/7_eco.def --cell-lef $(CELL_LEFS) $(BANK)/dbbc_if.lef \
+		--abstract $(BANK)/dbbc_bank_raw.lef --out $(BANK)/dbbc_bank_antenna.lef
+	$(PYTHON) flow/lib/clip_abstract.py $(BANK)/dbbc_bank_antenna.lef $(BANK)/dbbc_bank.lef
 
 # Run the corners one at a time, as the partition's views are
 $(BANK)/dbbc_bank_fast.lib $(BANK)/dbbc_bank_fast.spef &: $(BANK)/abstract.stamp | $(BANK)/dbbc_bank_slow.lib

@@ -55,7 +55,7 @@ $(IF)/6_final.gds: $(IF)/6_final.odb flow/lib/stream_gds.py
 
 $(IF)/abstract.stamp: $(IF)/6_final.odb FORCE
 	@$(STAMP) $@ $< $(FLOW_LIB) flow/dbbc_if/setup.tcl flow/lib/parasitics.tcl flow/dbbc_if/abstract.tcl flow/checks/scale_spef.py $(IF_SDC) \
-	flow/dbbc_if/antenna_lef.py flow/lib/clip_abstract.py
+	flow/lib/antenna_lef.py flow/lib/clip_abstract.py
 
 # Timing views one corner at a time; the abstract gets the antenna figures of its pins from the
 # routed layout, and is clipped to the outline
@@ -63,7 +63,7 @@ $(IF)/dbbc_if.lef: $(IF)/abstract.stamp
 	CORNER=slow $(OPENROAD) -log $(IF)/abstract_slow.log flow/dbbc_if/abstract.tcl
 	CORNER=fast $(OPENROAD) -log $(IF)/abstract_fast.log flow/dbbc_if/abstract.tcl
 	CORNER=typ $(OPENROAD) -log $(IF)/abstract_typ.log flow/dbbc_if/abstract.tcl
-	$(PYTHON) flow/dbbc_if/antenna_lef.py --def $(IF)/6_final.def --cell-lef $(CELL_LEFS) \
+	$(PYTHON) flow/lib/antenna_lef.py --def $(IF)/6_final.def --cell-lef $(CELL_LEFS) \
 		--abstract $(IF)/dbbc_if_raw.lef --out $(IF)/dbbc_if_antenna.lef
 	$(PYTHON) flow/lib/clip_abstract.py $(IF)/dbbc_if_antenna.lef $@
 

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Antenna figures on the partition's abstract
+# Antenna figures on a block's abstract
 
 import argparse
 import re
@@ -7,7 +7,7 @@ import sys
 from collections import defaultdict
 from pathlib import Path
 
-GENERATOR = "flow/dbbc_if/antenna_lef.py"
+GENERATOR = "flow/lib/antenna_lef.py"
 MODEL = "OXIDE1"
 
 # Turn a port shape by its DEF orientation
