@@ -9,6 +9,11 @@ set_approved_cells
 set_wire_estimates
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
 
+# Estimate the clock wires on Metal3 and Metal4, where routing puts them. Metal3 has 2.4 times the
+# resistance of the platform's clock layers, and against estimates on those the routed registers
+# came out 0.12 to 0.30 ns later, the ones behind long nets latest.
+set_wire_rc -clock -layers {Metal3 Metal4}
+
 # Hold the tree's slew at the slow corner well inside the typical-corner limit of 150 ps at the
 # clock pins
 set clock_slew 0.20
@@ -61,6 +66,69 @@ foreach inst [$block getInsts] {
     puts "flow: split the [llength $loads] loads of [$inst getName] into $groups groups"
     incr split
 }
+
+# Mean clock arrival at the registers of each leaf, the cell that drives them
+proc leaf_arrivals {} {
+    set arrivals [dict create]
+    foreach pin [all_registers -clock smp_clk -clock_pins] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival eq ""} { utl::error FLOW 80 "balance: no clock arrival at [get_full_name $pin]" }
+        set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+        if {$driver eq "NULL"} { utl::error FLOW 81 "balance: [get_full_name $pin] has no driver" }
+        dict lappend arrivals [[$driver getInst] getName] $arrival
+    }
+    dict map {leaf values} $arrivals {
+        expr {[tcl::mathop::+ {*}$values] / [llength $values]}
+    }
+}
+
+# Delay the early leaves toward the latest one. The tree builder leaves its bottom nets unbalanced,
+# from a few um to 760 um long, and its gated branches one or two levels apart, so its leaves
+# spread over 0.39 ns. Each round moves the registers of every leaf that is early by more than 0.6
+# of a pad's delay onto a new buffer beside it. A pad on the output side leaves the leaf's input
+# load, and so its neighbours, as they were. The pad's delay is measured again after each round.
+set pad_master [[ord::get_db] findMaster sg13g2_buf_4]
+set pad_delay 0.15
+set pads 0
+estimate_parasitics -placement
+set leaves [leaf_arrivals]
+set target [tcl::mathfunc::max {*}[dict values $leaves]]
+puts [format "flow: balance: %d leaves %.3f to %.3f ns" [dict size $leaves] [tcl::mathfunc::min {*}[dict values $leaves]] $target]
+for {set round 1} {$round <= 5} {incr round} {
+    set padded [dict create]
+    dict for {leaf arrival} $leaves {
+        if {$target - $arrival <= 0.6 * $pad_delay} continue
+        set inst [$block findInst $leaf]
+        set net [[$inst findITerm X] getNet]
+        set name "clkpad_$pads"
+        set pad [odb::dbInst_create $block $pad_master $name]
+        $pad setLocation {*}[$inst getLocation]
+        $pad setPlacementStatus PLACED
+        set link [odb::dbNet_create $block "${name}_net"]
+        $link setSigType CLOCK
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            if {![get_property $pin is_register_clock]} continue
+            $iterm disconnect
+            $iterm connect $link
+        }
+        [$pad findITerm A] connect $net
+        [$pad findITerm X] connect $link
+        dict set padded $name $arrival
+        incr pads
+    }
+    if {![dict size $padded]} break
+    estimate_parasitics -placement
+    set leaves [leaf_arrivals]
+    set added [dict values [dict map {name arrival} $padded { expr {[dict get $leaves $name] - $arrival} }]]
+    set pad_delay [expr {[tcl::mathop::+ {*}$added] / [llength $added]}]
+    puts [format "flow: balance round %d: %d pads of %.3f to %.3f ns, leaves now %.3f to %.3f ns" $round [dict size $padded] \
+        [tcl::mathfunc::min {*}$added] [tcl::mathfunc::max {*}$added] \
+        [tcl::mathfunc::min {*}[dict values $leaves]] [tcl::mathfunc::max {*}[dict values $leaves]]]
+}
+puts "flow: balance: $pads pads"
+
 global_connect
 detailed_placement
 

@@ -9,7 +9,11 @@ read_constraints $sdc_func
 set_propagated_clock [all_clocks]
 set_approved_cells
 set_wire_estimates
-set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signal_layer-$max_signal_layer
+set_wire_rc -clock -layers {Metal3 Metal4}
+
+# Route the clock on Metal3 and Metal4 only. Metal2, at 2.5 ohm/um against 0.6 on Metal4, took a
+# third of the tree's wire and made the leaves' delay depend on how each net was routed.
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock Metal3-$max_signal_layer
 
 # Reserve Metal2 for pin access, the most crowded layer, and leave the others close to full
 set_global_routing_layer_adjustment Metal2 0.65
