@@ -188,7 +188,7 @@ ci: ci-unit ci-sign-if ci-sign-bank ci-xprop ci-place ci-early-if ci-early-bank
 ci-sign-bank ci-xprop ci-place ci-early-if ci-early-bank: | ci-sign-if
 
 ci-unit: cell-list
-	$(PYTHON) -m pytest -q tests/test_model.py tests/test_cell_list.py tests/unit
+	$(PYTHON) -m pytest -q tests/test_model.py tests/test_cell_list.py tests/unit tb/test_bench_checks.py
 
 ci-sign-if:
 	signoff run signoff/dbbc_if.toml --only lock,design,bench,coverage,mutants --out $(CI)/signoff_dbbc_if

@@ -52,7 +52,8 @@
       "+test=reset_link",
       "+test=reset_both",
       "+test=markers",
-      "+test=cut"
+      "+test=cut",
+      "+test=bypass"
     ]
   },
   "spec": "doc/plan.rst",

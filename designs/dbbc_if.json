@@ -40,7 +40,8 @@
       "+test=reset",
       "+test=saturate",
       "+test=history",
-      "+test=cut"
+      "+test=cut",
+      "+test=bypass"
     ]
   },
   "spec": "doc/plan.rst",

@@ -28,7 +28,9 @@ LINK_HOLD = 2
 LINK_AFTER_RESET = 4
 OPT_DISCARDS = 1 << 0
 OPT_TRANSIT = 1 << 8
+OPT_STOPPED = 1 << 9
 RUN_THROUGHPUT = 1
+RUN_TEST_MODE = 2
 
 # Minimum reset length: 8 link cycles
 RESET_PS = 128000
@@ -471,6 +473,40 @@ def case_markers():
     return [segment], 0
 
 
+# Test mode: sample resets with the clock stopped in each cycle after a WRITE to all partitions
+def case_bypass():
+    rng = random.Random(909)
+
+    # Zero every coefficient but coef[0] on a full-scale input at 0 Hz. A write that a reset
+    # failed to clear sets coef[0] to 0, and moves the I part of the channel samples from -1 to 0.
+    dc = {"seed": 0x2F1D35C7, "step": 0, "amp": 127, "noise_shift": 7}
+    zeros = [(model.REG_COEF + k, 0) for k in range(1, 16)]
+    segments = []
+    for number in range(18):
+        segment = Segment(rng, 2200)
+        segment.params = [dict(dc, seed=dc["seed"] + 2 * p) for p in range(4)]
+        segment.tail = 300
+        first = 400 + number % 16
+        for p in range(4):
+            segment.markers[p] = [first, first + 1024]
+        segment.change(4, first, zeros, send_at=-1)
+
+        # A write after the change is taken sends the parser's cancel, so the probe needs none
+        segment.packet(first + 200, model.link_write(4, model.REG_COEF + 1, 0))
+        probe = segment.packet(segment.length - 60, model.link_write(4, model.REG_COEF + 1, 0))
+        segment.end = (END_SAMPLE_RESET, RESET_PS, ALIGN_LINK, probe, 1, max(number - 1, 0))
+        segment.options |= OPT_STOPPED
+        segments.append(segment)
+
+    # The first reset keeps the clock running. The second comes with a statistics packet held
+    # by back pressure, which the reset must drop at once.
+    segments[0].options &= ~OPT_STOPPED
+    segments[1].ready = [(0, READY_HIGH, 0), (1500, READY_LOW, 0)]
+    segments[1].tail = 800
+    segments[-1].end = (END_RUN, 0, ALIGN_NONE, 0, 0, 0)
+    return segments, RUN_TEST_MODE
+
+
 # A change at an on-phase marker whose frame the next marker cuts short
 def case_cut():
     rng = random.Random(808)
@@ -500,6 +536,7 @@ CASES = {
     "reset_both": case_reset_both,
     "markers": case_markers,
     "cut": case_cut,
+    "bypass": case_bypass,
 }
 
 

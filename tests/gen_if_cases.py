@@ -20,6 +20,7 @@ NEVER = 0xFFFFFF
 OP_SEED = 0x01
 OP_STEP = 0x02
 OP_LEVEL = 0x03
+OP_TEST_MODE = 0x04
 OP_MARKER = 0x10
 OP_WRITE = 0x20
 OP_ARM = 0x21
@@ -32,6 +33,7 @@ OP_END = 0x4F
 
 RESET_CYCLES = 16
 RESET_TRAFFIC = 1 << 16
+RESET_STOPPED = 1 << 17
 DRAIN = 100
 
 # Snapshot timing the bench can rely on: stat_valid at most 7 + 64 + 32 cycles
@@ -51,10 +53,11 @@ CHANGE_TRANSIT = 54
 
 class Segment:
 
-    def __init__(self, length, reset=None, traffic=False):
+    def __init__(self, length, reset=None, traffic=False, stopped=False):
         self.length = length
         self.reset = reset
         self.traffic = traffic
+        self.stopped = stopped
         self.markers = []
         self.changes = []
         self.requests = []
@@ -95,13 +98,16 @@ class Segment:
 
 class Case:
 
-    def __init__(self, name, seed, step, amp, noise_shift):
+    def __init__(self, name, seed, step, amp, noise_shift, test_mode=False):
         self.name = name
         self.params = {"seed": seed, "step": step, "amp": amp, "noise_shift": noise_shift}
+        self.test_mode = test_mode
         self.segments = []
 
-    def segment(self, length, reset=None, traffic=False):
-        seg = Segment(length, reset, traffic)
+    def segment(self, length, reset=None, traffic=False, stopped=False):
+        if stopped and traffic:
+            raise ValueError("%s: no IF traffic while the clock is stopped" % self.name)
+        seg = Segment(length, reset, traffic, stopped)
         self.segments.append(seg)
         return seg
 
@@ -136,12 +142,14 @@ def write_case(case):
     cmd.append((OP_SEED, 0, p["seed"]))
     cmd.append((OP_STEP, 0, p["step"]))
     cmd.append((OP_LEVEL, 0, (p["amp"] << 8) | p["noise_shift"]))
+    if case.test_mode:
+        cmd.append((OP_TEST_MODE, 0, 1))
     group_next = 1
     for number, seg in enumerate(case.segments):
         markers = sorted(seg.markers)
 
-        # Only a reset with traffic ends on the first accepted sample
-        after_traffic = number > 0 and case.segments[number - 1].traffic
+        # Only a reset with traffic, or any reset in test mode, ends on the first accepted sample
+        after_traffic = number > 0 and (case.segments[number - 1].traffic or case.test_mode)
         if markers and markers[0] < 32 and not after_traffic:
             raise ValueError("%s: first marker before sample 32" % case.name)
         main = run_model(case, seg, seg.changes)
@@ -186,7 +194,8 @@ def write_case(case):
                 raise ValueError("%s: event at %d after the segment end" % (case.name, n))
             cmd.append((op, n, arg))
         if seg.reset is not None:
-            cmd.append((OP_RESET, seg.length, seg.reset | (RESET_TRAFFIC if seg.traffic else 0)))
+            flags = (RESET_TRAFFIC if seg.traffic else 0) | (RESET_STOPPED if seg.stopped else 0)
+            cmd.append((OP_RESET, seg.length, seg.reset | flags))
         else:
             cmd.append((OP_END, seg.length, DRAIN))
 
@@ -647,7 +656,41 @@ def history():
     return case
 
 
-CASES = [workload, config, transit, cancel, phase, offphase, overrun, reset, saturate, history, cut]
+def bypass():
+    """Test mode: resets straight from the pin, with the clock running and with it stopped."""
+    case = Case("bypass", 0x4F6CDD1D, int(0.13 * 2 ** 32), 120, 1, test_mode=True)
+
+    # A locked snapshot when the reset comes, with the clock running
+    seg = case.segment(1088 + 20, RESET_CYCLES)
+    for sample in (64, 576, 1088):
+        seg.marker(sample)
+    seg.release[576] = NEVER
+
+    # An early first marker, then a reset with the clock stopped and a change in flight
+    seg = case.segment(2 + 512 + 20, RESET_CYCLES, stopped=True)
+    for sample in (2, 2 + 512):
+        seg.marker(sample)
+    change(seg, 2 + 512, model.thr_write(1, 40) + model.sel_write(3, 5), 200)
+    seg.requests = [r for r in seg.requests if r[0] < seg.length]
+
+    # The first frame after a reset with the clock stopped takes zeros as its history. A
+    # coefficient written at once and taken by the first marker weighs the sample 16 before
+    # sample 0, and the default ones weigh the samples just before it.
+    trials = [(3, 5, 2047), (6, 2, -2048), (5, 3, 2047)]
+    for k, (first, index, value) in enumerate(trials):
+        last = k == len(trials) - 1
+        seg = case.segment(600, None if last else RESET_CYCLES, stopped=not last)
+        writes = [(model.REG_COEF + index, value & 0xFFF)]
+        seg.request(0, OP_RAW_WRITE, (writes[0][0] << 16) | writes[0][1])
+        seg.request(1, OP_RAW_ARM)
+        for sample in (first, first + 512):
+            seg.marker(sample)
+        seg.changes = [(first, writes)]
+    return case
+
+
+CASES = [workload, config, transit, cancel, phase, offphase, overrun, reset, saturate, history, cut,
+         bypass]
 
 
 def main():
