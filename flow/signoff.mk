@@ -112,7 +112,7 @@ partition-targets: $(IF_SIGNED) $(BANK_SIGNED)
 # a level here, so the script fails on a missing one instead.
 AUDIT := $(CHECKS)/audit
 IF_AUDIT_STAGES := synth=$(IF)/1_synth.v floorplan=$(IF)/2_floorplan.odb pdn=$(IF)/3_pdn.odb \
-	place=$(IF)/4_place.odb cts=$(IF)/5_cts.odb route=$(IF)/6_final.odb
+	place=$(IF)/4_place.odb cts=$(IF)/5_cts.odb route=$(IF)/6_route.odb clock_repair=$(IF)/6_final.odb
 BANK_AUDIT_STAGES := synth=$(BANK)/1_synth.v floorplan=$(BANK)/2_floorplan.odb pdn=$(BANK)/3_pdn.odb \
 	place=$(BANK)/4_place.odb cts=$(BANK)/5_cts.odb balance=$(BANK)/5_balance.odb route=$(BANK)/6_final.odb \
 	clock_eco=$(BANK)/6_clock.odb eco=$(BANK)/7_eco.odb

@@ -31,18 +31,18 @@ GROUPS = {
     "fill": "fill and tap cells",
 }
 
-# Groups that each kind of stage inserts, as its flow script does. The top's placement buffers
-# long connections of every signal net (detour.tcl), and before the clock tree is built the
-# clock nets are signal nets, so placement can insert clock-tree buffers too.
+# Groups that each kind of stage inserts, as its flow script does. The partition's clock stage
+# on the routed database also repairs the timing that its pads moved.
 STAGE_GROUPS = {
     "synth": ["logic", "macro", "clock", "tie"],
     "floorplan": ["tie"],
     "pdn": [],
-    "place": ["repair", "clock", "lockup", "tie"],
+    "place": ["repair", "lockup", "tie"],
     "cts": ["clock", "repair"],
     "balance": ["clock", "antenna"],
     "route": ["clock", "repair", "antenna", "fill"],
     "clock_eco": ["clock", "antenna", "fill"],
+    "clock_repair": ["clock", "repair", "antenna", "fill"],
     "eco": ["eco", "fill"],
 }
 

@@ -11,7 +11,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 source [file join $flow_dir lib parasitics.tcl]
-source [file join [file dirname [info script]] extract.tcl]
+source [file join $flow_dir lib extract.tcl]
 source [file join [file dirname [info script]] rebalance.tcl]
 
 read_kit $blocks

@@ -9,7 +9,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join $flow_dir lib parasitics.tcl]
 source [file join [file dirname [info script]] detour.tcl]
-source [file join [file dirname [info script]] extract.tcl]
+source [file join $flow_dir lib extract.tcl]
 
 read_kit $blocks
 read_db $build_dir/6_clock.odb

@@ -66,9 +66,9 @@ while {[check_antennas] && $rounds < 3} {
 }
 check_antennas -report_file $build_dir/reports/antenna.rpt
 
-save_stage $build_dir/6_final.odb
-write_def $build_dir/6_final.def
-write_verilog -remove_cells $fillers $build_dir/6_final.v
+save_stage $build_dir/6_route.odb
+write_def $build_dir/6_route.def
+write_verilog -remove_cells $fillers $build_dir/6_route.v
 
 # Report the routed timing from extracted wires
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules

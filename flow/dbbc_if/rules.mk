@@ -1,6 +1,6 @@
 # Partition dbbc_if stages
 
-.PHONY: if-scan if-route if-gds
+.PHONY: if-scan if-route if-clock if-gds
 
 $(IF)/1_synth.stamp: $(LIB)/dont_use.txt FORCE
 	@$(STAMP) $@ $(IF_RTL) $(SYNTH_FILES) $(LIB)/dont_use.txt $(LIB_SLOW) ABC_DELAY_PS=$(ABC_DELAY_PS)
@@ -43,11 +43,19 @@ $(IF)/6_eco.stamp: $(IF)/5_cts.odb FORCE
 $(IF)/6_eco.odb: $(IF)/6_eco.stamp
 	$(OPENROAD) -log $(IF)/eco.log flow/dbbc_if/eco.tcl
 
-$(IF)/6_final.stamp: $(IF)/5_cts.odb FORCE
+$(IF)/6_route.stamp: $(IF)/5_cts.odb FORCE
 	@$(STAMP) $@ $< $(FLOW_LIB) flow/dbbc_if/setup.tcl flow/dbbc_if/route.tcl $(IF_SDC)
 
-$(IF)/6_final.odb: $(IF)/6_final.stamp
+$(IF)/6_route.odb: $(IF)/6_route.stamp
 	$(OPENROAD) -log $(IF)/route.log flow/dbbc_if/route.tcl
+
+# Clock balance and timing repair on the routed database, measured on extracted wires
+$(IF)/6_final.stamp: $(IF)/6_route.odb FORCE
+	@$(STAMP) $@ $< $(FLOW_LIB) flow/dbbc_if/setup.tcl flow/lib/parasitics.tcl flow/lib/extract.tcl flow/dbbc_if/clock_eco.tcl \
+	flow/checks/scale_spef.py $(IF_SDC)
+
+$(IF)/6_final.odb: $(IF)/6_final.stamp
+	$(OPENROAD) -log $(IF)/clock_eco.log flow/dbbc_if/clock_eco.tcl
 
 $(IF)/6_final.gds: $(IF)/6_final.odb flow/lib/stream_gds.py
 	$(PYTHON_EXE) flow/lib/stream_gds.py $(IF)/6_final.def $@ --lef $(CELL_LEFS) \
@@ -83,7 +91,8 @@ if-pdn: $(IF)/3_pdn.odb
 if-place: $(IF)/4_place.odb
 if-cts: $(IF)/5_cts.odb
 if-eco: $(IF)/6_eco.odb
-if-route: $(IF)/6_final.odb
+if-route: $(IF)/6_route.odb
+if-clock: $(IF)/6_final.odb
 if-gds: $(IF)/6_final.gds
 if-abstract: $(IF)/dbbc_if.lef
 if-latency: $(IF)/clock_latency.txt
