@@ -1,15 +1,15 @@
-# dbbc_bank extraction of a routed database
+# Extraction of a routed database
 #
-# Run in a process of its own (openroad ... extract.tcl with ECO_DB and ECO_EXTRACT set), and
-# read back by extract_and_read. extract_parasitics alters the routed wires in memory: a database
-# written after it broke the minimum-area rule 8,856 times, and a detailed route after it in the
-# same session stopped with
+# Run in a process of its own (openroad ... extract.tcl with ECO_LEVEL, ECO_DB and ECO_EXTRACT
+# set), and read back by extract_and_read. extract_parasitics alters the routed wires in memory:
+# a top database written after it broke the minimum-area rule 8,856 times, and a detailed route
+# after it in the same session stopped with
 #   [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(2469.12, 299.46) end=(2476.8, 299.88)
 # on 77 nets at ports, partition pins and SRAM pins. With the extraction in another process, the
 # repair, the incremental global route and the detailed route ran through with no violation.
 
 if {[info exists ::env(ECO_EXTRACT)] && ![info exists ::extract_loaded]} {
-    source [file join [file dirname [info script]] setup.tcl]
+    source [file join [file dirname [info script]] .. $::env(ECO_LEVEL) setup.tcl]
     source [file join $flow_dir lib parasitics.tcl]
     read_kit $blocks
     read_db $::env(ECO_DB)
@@ -26,8 +26,8 @@ set ::extract_loaded 1
 proc extract_and_read {database name} {
     set spef $::build_dir/$name.spef
     file delete -force $spef
-    exec env ECO_EXTRACT=$spef ECO_DB=$database openroad -exit -no_init -threads 4 \
-        -log $::build_dir/${name}_extract.log $::flow_dir/dbbc_bank/extract.tcl >@ stdout 2>@ stderr
+    exec env ECO_EXTRACT=$spef ECO_DB=$database ECO_LEVEL=$::design openroad -exit -no_init -threads 4 \
+        -log $::build_dir/${name}_extract.log $::flow_dir/lib/extract.tcl >@ stdout 2>@ stderr
     if {![file exists $spef]} { utl::error FLOW 75 "extract: no SPEF from the extraction of $database" }
     foreach {corner factor} {slow 1.12 fast 0.88} {
         exec python3 $::root_dir/flow/checks/scale_spef.py $spef $::build_dir/${name}_$corner.spef $factor
