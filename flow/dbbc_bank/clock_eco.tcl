@@ -7,7 +7,8 @@
 # Metal3 three to five times the resistance of the technology LEF. Each level of the tree reads
 # 5 to 15 ps late, so a branch reads late by its depth: the field's registers 0.30 ns, the
 # partitions' pins 0.08 ns. This stage measures every sink on the extracted wires at the slow
-# corner instead, pads the early ones, routes the change and measures again, while that gains.
+# corner instead, moves the latest leaves and pads the early sinks, routes the change and measures
+# again, while that gains.
 
 source [file join [file dirname [info script]] setup.tcl]
 source [file join $flow_dir lib parasitics.tcl]
@@ -124,15 +125,17 @@ set latency_mean [read_latency_mean $partition_dir/clock_latency.txt]
 for {set round 1} {$round <= $rounds} {incr round} {
     set floor [expr {$latest - $aim}]
 
-    # Balance the branches' means at their roots first, as the balance stage does on global
-    # route, then pad the early register groups, SRAMs and partitions one by one
+    # First hang the latest leaves on earlier nets nearby and balance the branches' means at
+    # their roots, as the balance stage does on global route, then pad the early register
+    # groups, SRAMs and partitions one by one
     remove_fillers
     set placed [dict create]
     foreach inst [$block getInsts] { dict set placed [$inst getName] 1 }
     global_route -start_incremental
     set pads 0
     if {$round == 1} {
-        set pads [rebalance_clock_branches $latency_mean $build_dir/reports/clock_eco_branches.rpt]
+        set pads [rehang_late_leaves 0.2 250.0 $build_dir/reports/clock_eco_rehang.rpt]
+        incr pads [rebalance_clock_branches $latency_mean $build_dir/reports/clock_eco_branches.rpt]
     }
     if {!$pads && $earliest < $floor} {
         puts $report "# round $round: groups starting before [format %.3f $floor] ns, first last pads"
