@@ -1,5 +1,5 @@
-Partition clock tree balance, runs K0 and K1
-=============================================
+Partition clock tree balance, runs K0, K1 and R10
+=================================================
 
 The partition's own clock spread, from its pin to its 7,279 registers,
 took 0.346 ns of the 0.7 ns skew window across both levels. These runs
@@ -127,18 +127,58 @@ top must read the partition's new latency and balance against it again.
 With R9's 4.362 ns that would give about 4.58 ns of insertion across both
 levels, against the limit of 5.1 ns.
 
+On the final floorplan (R10)
+----------------------------
+
+R10 built the partition from the floorplan with its rows one row in from
+the north and south edges, so its placement differs from R1's. The same
+tree stage then read the leaves from 2.150 to 2.480 ns and padded 1,054 of
+1,088 leaves, to 2.400 to 2.581 ns on its estimates. Routed, the spread did
+not fall, and it did not rise by much either: 1.892 to 2.249 ns (0.357 ns,
+against R1's 0.346 ns). The 285 registers on the 34 leaves left unpadded
+were now the earliest, 0.14 ns before the rest, because a routed pad adds
+about 0.136 ns where the estimate gave less. The latest were leaves whose
+registers spread over 200 um (``clkpad_532``, from x = 1,956 to 2,172 um).
+Balancing on the estimates cannot see either.
+
+The partition therefore got a stage of its own on the routed database,
+``flow/dbbc_if/clock_eco.tcl``, between routing (now ``6_route``) and the
+final database. It extracts in a process of its own, reads the wires at
+the slow corner's 1.12 and times each leaf from the pin as
+``latency.tcl`` does. Every leaf that starts more than 0.24 ns before the
+latest register gets a ``sg13g2_buf_4`` pad on its output side, as far as
+its own latest register stays at or before the latest of all. The drivers
+of the leaves within 30 ps of the latest get the next larger buffer. The
+change is placed with every other cell locked, routed incrementally and
+extracted again. If the spread does not fall, the routed database stands.
+Last, setup and hold are repaired on the extracted wires, with the test
+controls free for hold, and routed in.
+
+::
+
+   clock_eco: 1088 leaves, registers from 1.892 to 2.249 ns, spread 0.357 ns
+   clock_eco: 229 changes, registers from 2.005 to 2.215 ns, spread 0.210 ns
+   clock_eco: balanced setup -0.077 ns, hold 0.031 ns
+   [INFO RSZ-0051] Resized 2 instances: 2 up, 0 up match, 0 down, 0 VT
+   [INFO RSZ-0032] Inserted 2 hold buffers.
+
+The 229 changes are 225 pads and four drivers resized from
+``sg13g2_buf_4`` to ``sg13g2_buf_8``. Detailed route ended with no
+violation and no antenna violation. ``latency.tcl`` then reads R10's
+insertion from the pin as 2.006 / 2.088 / 2.215 ns (min, mean, max), a
+spread of 0.209 ns against R1's 0.347 ns, with the mean 0.187 ns higher.
+Sign-off's figures for R10 are in the run table.
+
 Open points
 -----------
 
-* About 0.04 ns of the remaining spread lies between the registers of one
-  leaf. Routing adds about 0.03 ns (one standard deviation) per register
-  that the estimate does not see. The balance step could run again on a
-  global route's parasitics before detailed routing.
-* The worst clock slew at the slow corner is 0.272 ns at
-  ``clkbuf_leaf_249_smp_clk_regs/A``, on the same long bottom net. This
-  is over the tree's 0.20 ns target, as in R1 (0.274 ns). That net still
-  needs a buffer near its far leaves.
-* The pads add clock power, which was not measured. R1's clock power was
-  20.3 mW at sign-off.
-* Sign-off was not run on K1, and neither was flat timing over both
-  levels. The top was not rebuilt.
+* The tree stage's own balance still pads 1,054 leaves on estimates that
+  the routed stage then corrects. The pads add clock power, which was not
+  measured separately. R1's clock power was 20.3 mW at sign-off.
+* The worst clock slew at the slow corner was 0.272 ns in K1, at
+  ``clkbuf_leaf_249_smp_clk_regs/A``, over the tree's 0.20 ns target as in
+  R1 (0.274 ns). Sign-off's clock-pin slew at the typical corner is judged
+  against its own 150 ps limit.
+* The 0.24 ns aim of the routed stage leaves the remaining spread to the
+  registers within each leaf and to leaves that can take no pad without
+  passing the latest register.

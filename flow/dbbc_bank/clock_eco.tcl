@@ -105,6 +105,36 @@ proc pad_early {units floor latest report} {
     return $added
 }
 
+# Give each slow buffer on the path from a late group up to its register tap the next larger
+# size: one whose output slew passes 0.15 ns at the slow corner. In the first trial on the inset
+# floorplan a buf_8 on 245 fF above one leaf gave 0.20 ns of slew, and the buffer after it took
+# 0.26 ns into 14 fF.
+proc resize_late {units latest report} {
+    set bigger {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
+    set resized {}
+    foreach unit $units {
+        lassign $unit name loads first last
+        if {$last < $latest - 0.05} continue
+        set net [[lindex $loads 0] getNet]
+        while {$net ne "NULL"} {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} break
+            set inst [$driver getInst]
+            set master [[$inst getMaster] getName]
+            if {![string match sg13g2_buf_* $master] || [string match register_tap_* [$inst getName]]} break
+            set slew [get_property [get_pins [string map {\\ {}} [$inst getName]]/X] slew_max_rise]
+            if {$slew ne "" && $slew > 0.15 && [dict exists $bigger $master] && ![dict exists $resized [$inst getName]]} {
+                set larger [dict get $bigger $master]
+                puts $report [format "  resize %-60s %.3f ns slew, %s" [$inst getName] $slew $larger]
+                $inst swapMaster [[ord::get_db] findMaster $larger]
+                dict set resized [$inst getName] 1
+            }
+            set net [[$inst findITerm A] getNet]
+        }
+    }
+    return [dict size $resized]
+}
+
 # Save a round's database with its netlist and DEF
 proc save_round {name} {
     save_stage $::build_dir/$name.odb
@@ -130,7 +160,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
     # groups, SRAMs and partitions one by one
     remove_fillers
     set placed [dict create]
-    foreach inst [$block getInsts] { dict set placed [$inst getName] 1 }
+    foreach inst [$block getInsts] { dict set placed [$inst getName] [[$inst getMaster] getName] }
     global_route -start_incremental
     set pads 0
     if {$round == 1} {
@@ -138,8 +168,9 @@ for {set round 1} {$round <= $rounds} {incr round} {
         incr pads [rebalance_clock_branches $latency_mean $build_dir/reports/clock_eco_branches.rpt]
     }
     if {!$pads && $earliest < $floor} {
-        puts $report "# round $round: groups starting before [format %.3f $floor] ns, first last pads"
-        set pads [pad_early $units $floor $latest $report]
+        puts $report "# round $round: slow buffers above the latest groups, and groups starting before [format %.3f $floor] ns, first last pads"
+        set pads [resize_late $units $latest $report]
+        incr pads [pad_early $units $floor $latest $report]
     }
     if {!$pads} {
         puts [format "clock_eco: nothing to pad, spread %.3f ns" [expr {$latest - $earliest}]]
@@ -149,9 +180,11 @@ for {set round 1} {$round <= $rounds} {incr round} {
         break
     }
 
-    # Place the pads between the fixed cells, and route them in
+    # Place the pads and resized buffers between the other cells, and route them in
     foreach inst [$block getInsts] {
-        if {[dict exists $placed [$inst getName]] && ![$inst isFixed]} { $inst setPlacementStatus LOCKED }
+        set name [$inst getName]
+        if {[$inst isFixed] || ![dict exists $placed $name]} continue
+        if {[dict get $placed $name] eq [[$inst getMaster] getName]} { $inst setPlacementStatus LOCKED }
     }
     detailed_placement
     check_placement -verbose
