@@ -174,7 +174,9 @@ for {set round 1} {$round <= $rounds} {incr round} {
     }
     if {!$pads} {
         puts [format "clock_eco: nothing to pad, spread %.3f ns" [expr {$latest - $earliest}]]
-        global_route -end_incremental -allow_congestion
+        # Name the report: without one, this OpenROAD wrote its congestion report under a name of
+        # stray bytes in the working folder
+        global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/reports/congestion_clock_eco.rpt
         filler_placement $fillers
         global_connect
         break
