@@ -194,3 +194,86 @@ RTL. The plan was corrected as stated and the case became a test.
      - medium
      - The clock gate opens while reset is asserted.
      - every bench run from a random start, ``tests/xprop``
+
+Found in closure
+----------------
+
+These cases came up after both levels were first signed off (R1 and R9).
+Each was fixed at its cause. The runs named are the whole sign-off runs of
+the closure, R10 (partition) and R11 (top), and the project's own checks
+on them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 8 28 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-20
+     - Rows reached the north and south edges at both levels, so the edge
+       rails lay 0.22 um past the outline and the top's TopMetal1 straps
+       0.63 um, over their via stacks. The abstracts' bloated obstructions
+       reached past it too. No check looked.
+     - medium
+     - The rows start one row in from the north and south edges. The
+       abstracts are clipped to their outline.
+     - ``make outline`` on both levels' GDS and LEF, R10 and R11;
+       ``tests/unit/test_outline_check.py``
+   * - DR-21
+     - The partition's abstract had no antenna figures. The top's antenna
+       check left the partition inputs out, and the top put 472 diodes at
+       partition pins without knowing what each needed.
+     - medium
+     - ``flow/lib/antenna_lef.py`` writes each pin's gate and diffusion
+       area into both levels' abstracts, from the routed layout and the
+       kit's LEF. The top's antenna repair works from them.
+     - sign-off ``antenna`` at the top, R11, with no note;
+       ``tests/unit/test_antenna_lef.py``
+   * - DR-22
+     - The top balanced its clock branches on global route, corrected by
+       biases measured on two trees. Global route reads each clock net
+       38% longer than detailed route, so every branch read late by its
+       depth.
+     - medium
+     - The biases are gone. A clock ECO stage on the routed database
+       measures every sink on extracted wires, moves the latest leaves,
+       resizes slow buffers above them and pads the early sinks.
+     - ``make clock-targets``, R11 (``runs/clock_balance.rst``)
+   * - DR-23
+     - The partition's own clock spread, 0.35 ns, took half of the skew
+       window across both levels.
+     - medium
+     - The partition's tree is routed on Metal3 and Metal4, and its leaves
+       are balanced again on the routed database with pads and larger
+       drivers.
+     - ``flow/dbbc_if/latency.tcl`` and sign-off ``clocks``, R10
+       (``runs/partition_clock.rst``)
+   * - DR-24
+     - Flat setup over both levels read 0.17 ns less than the partition's
+       own sign-off. The flat check read the kit's newer cell Liberty,
+       whose pin capacitance ranges load every stage more, while
+       sign-off reads the flow platform's.
+     - low
+     - The flat check reads the Liberty that sign-off read, and also runs
+       with the kit's, and both must pass.
+     - ``make flat-timing``, R10 and R11 (``runs/flat_setup.rst``)
+   * - DR-25
+     - Twelve mutants survived the benches: registers whose reset was
+       removed, a saturation constant, the statistics timer and word, the
+       FFT's valid and a load condition.
+     - medium
+     - A test-mode case resets with the sample clock stopped at both
+       levels, and a bench check refuses channel output before the
+       latency. The six mutants left have their argument in the test
+       cases' notes.
+     - sign-off ``mutants``, R10 and R11; ``tb/test_bench_checks.py``
+   * - DR-26
+     - The top's placement buffered the sample clock's port net as a long
+       signal wire, and that buffer stayed inside the final clock tree.
+     - low
+     - Placement's detour buffers leave the clock ports' nets and the
+       clock gates' outputs to the clock tree stage.
+     - ``make audit``, R11, which refuses clock buffers from placement

@@ -126,6 +126,23 @@ foreach row [$block getRows] {
 }
 puts "floorplan: removed $gap_rows row pieces from the gap between the SRAM columns"
 
+# Keep cells out of the east end of each channel between partitions, where the channel meets the
+# partitions' east pins and the spine. In the first top on the inset floorplan (R11), 277 cells
+# stood in the last 470 um of the channel between u_if3 and u_if2, against 4 in R9, and all of
+# global route's overflow (205 cells) and every short that detailed route left, through the
+# corners of u_if3 and u_if2, lay there.
+set channel_mouth 300.0
+set partition_boxes [lsort -integer -index 1 [lmap inst [dict values $partitions] {
+    set box [$inst getBBox]
+    list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}]]
+for {set k 1} {$k < [llength $partition_boxes]} {incr k} {
+    lassign [lindex $partition_boxes [expr {$k - 1}]] x0 y0 x1 y1
+    set upper_y0 [lindex $partition_boxes $k 1]
+    odb::dbBlockage_create $block [expr {$x1 - [dbu $channel_mouth]}] $y1 [expr {$x1 + [dbu $partition_halo]}] $upper_y0
+}
+puts "floorplan: placement blockages over the last [format %.0f $channel_mouth] um of the [expr {[llength $partition_boxes] - 1}] channels"
+
 # Give each constant load its own tie cell
 repair_tie_fanout sg13g2_tielo/L_LO
 repair_tie_fanout sg13g2_tiehi/L_HI
