@@ -16,14 +16,30 @@ set die_width [expr {$core_width + 2 * $core_margin_x}]
 set die_height $core_height
 puts "floorplan: cell area [format %.0f $area] um2, core [format %.2f $core_width] x [format %.2f $core_height] um, $rows rows"
 
-# Leave the first and last row of the outline empty. With rows up to the north and south edges,
-# the edge rails reached 0.22 um past the outline and their via stacks' TopMetal1 0.63 um. A
-# smaller inset is moved to the row grid (IFP-0028). The width is still sized on the planned rows,
-# so the outline stays as planned with two rows fewer.
-set core_inset $row_height
 initialize_floorplan -site CoreSite \
     -die_area [list 0 0 $die_width $die_height] \
-    -core_area [list $core_margin_x $core_inset [expr {$die_width - $core_margin_x}] [expr {$die_height - $core_inset}]]
+    -core_area [list $core_margin_x 0 [expr {$die_width - $core_margin_x}] $die_height]
+
+# Lay the rows one track in from the south edge, one row fewer. With rows up to the north and
+# south edges, the edge rows' rails, wells and via stacks reached up to 0.39 um past the outline.
+# initialize_floorplan moves a core inset to the row grid (IFP-0028), which cost two rows and put
+# the floorplan utilization at 58.8%; one track keeps 143 rows and 58.4%.
+set core_inset 0.42
+set block [ord::get_db_block]
+set site [[lindex [$block getRows] 0] getSite]
+set sites [[lindex [$block getRows] 0] getSiteCount]
+foreach row [$block getRows] { odb::dbRow_destroy $row }
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+for {set index 0} {$index < $rows - 1} {incr index} {
+    set y [expr {round(($core_inset + $index * $row_height) * $dbu)}]
+    odb::dbRow_create $block ROW_$index $site [expr {round($core_margin_x * $dbu)}] $y \
+        [expr {$index % 2 ? "MX" : "R0"}] HORIZONTAL $sites [expr {round($site_width * $dbu)}]
+}
+set core [odb::Rect]
+$core init [expr {round($core_margin_x * $dbu)}] [expr {round($core_inset * $dbu)}] \
+    [expr {round($core_margin_x * $dbu) + $sites * round($site_width * $dbu)}] [expr {$y + round($row_height * $dbu)}]
+$block setCoreArea $core
+puts "floorplan: [expr {$rows - 1}] rows from [format %.2f $core_inset] um"
 make_cell_tracks {Metal1 Metal2 Metal3 Metal4 Metal5}
 
 # Give each constant load its own tie cell
