@@ -44,98 +44,110 @@ proc copy_routed {} {
     puts "eco: copied 6_clock to 7_eco"
 }
 
-# With setup met in the functional mode and hold in both, there is nothing to repair
-set setup_slack [worst_slack -max]
-unset_case_analysis [get_ports {test_mode scan_en}]
-set hold_slack [worst_slack -min]
-set_case_analysis 0 [get_ports {test_mode scan_en}]
-set antennas [check_antennas]
-# Slew and capacitance violators (sta::max_fanout_violation_count crashes this OpenROAD)
-utl::teeStringBegin
-report_check_types -max_slew -max_capacitance -violators
-set electrical [regexp -all {VIOLATED} [utl::teeStringEnd]]
-puts [format "eco: routed setup %.3f ns, hold %.3f ns with the test controls free, %d slew or capacitance violations, antenna violations: %s" \
-    $setup_slack $hold_slack $electrical $antennas]
-if {$setup_slack >= 0 && $hold_slack >= 0 && !$electrical && !$antennas} {
-    puts "eco: nothing to repair; the routed database is the final one"
-    copy_routed
-    exit
-}
-
-# Each cell's master and place before the round
-set before [dict create]
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-
-remove_fillers
-global_route -start_incremental
-
-# Margins as at global route: rerouting the changed nets moved six slew and ten capacitance pins
-# back over the limits in R8
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -repair_tns 100
-unset_case_analysis [get_ports {test_mode scan_en}]
-if {[catch {repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5} message]} {
-    puts "eco: hold repair stopped: $message"
-}
-set_case_analysis 0 [get_ports {test_mode scan_en}]
-setup_detours eco_detour
-lassign [detour_wires any_net 350.0 sg13g2_buf_4 0] connections buffers
-puts "eco: $connections connections whose paths both crossed a partition, $buffers buffers"
-
-# Only new and resized cells move
-foreach inst [$block getInsts] {
-    if {[$inst isFixed]} continue
-    set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-        $inst setPlacementStatus LOCKED
+# Repair and route again while the extracted wires show a miss, at most three rounds: in R12 the
+# one round's hold repair added a fanout buffer, and the antenna repair after it three diodes on
+# that buffer's net, which sign-off then read at 441 fF and 2.8 ns of slew. With setup met in the
+# functional mode and hold in both, and no slew, capacitance or antenna miss, nothing is repaired.
+for {set round 1} {1} {incr round} {
+    set setup_slack [worst_slack -max]
+    unset_case_analysis [get_ports {test_mode scan_en}]
+    set hold_slack [worst_slack -min]
+    set_case_analysis 0 [get_ports {test_mode scan_en}]
+    set antennas [check_antennas]
+    # Slew and capacitance violators (sta::max_fanout_violation_count crashes this OpenROAD)
+    utl::teeStringBegin
+    report_check_types -max_slew -max_capacitance -violators
+    set electrical [regexp -all {VIOLATED} [utl::teeStringEnd]]
+    puts [format "eco: routed setup %.3f ns, hold %.3f ns with the test controls free, %d slew or capacitance violations, antenna violations: %s" \
+        $setup_slack $hold_slack $electrical $antennas]
+    if {$setup_slack >= 0 && $hold_slack >= 0 && !$electrical && !$antennas} {
+        if {$round == 1} {
+            puts "eco: nothing to repair; the routed database is the final one"
+            copy_routed
+            exit
+        }
+        puts "eco: nothing left to repair after [expr {$round - 1}] rounds"
+        break
     }
-}
-detailed_placement
-check_placement -verbose
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
-}
+    if {$round > 3} {
+        puts "eco: misses left after three rounds"
+        break
+    }
 
-# Count the cells that are new, resized or moved. Their nets keep their wires: the incremental
-# global route gives the changed nets new guides and detailed route reroutes them. With the
-# wires of those 80 nets taken off first, a trial on R4's database left one net shorted to the
-# SRAMs' Metal5 straps 7 times; with the wires kept, a trial with two resized cells routed clean.
-set changed 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
-    incr changed
-}
-set removed 0
-foreach name [dict keys $before] {
-    if {[$block findInst $name] eq "NULL" && ![string match sg13g2_fill_* [lindex [dict get $before $name] 0]]} { incr removed }
-}
-puts "eco: $changed cells new, resized or moved, $removed removed"
-global_connect
-global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/reports/congestion_eco.rpt
+    # Each cell's master and place before the round
+    set before [dict create]
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    }
 
-filler_placement $fillers
-global_connect
-# At most 10 passes: the routed database may carry shorts that the routing stage's passes left
-detailed_route -output_drc $build_dir/reports/eco_drc.rpt -verbose 1 -droute_end_iter 10
-
-# Rerouted nets can break the antenna rule again
-set rounds 0
-while {[check_antennas] && $rounds < 3} {
     remove_fillers
-    repair_antennas sg13g2_antennanp -iterations 5 -allow_congestion
+    global_route -start_incremental
+
+    # Margins as at global route: rerouting the changed nets moved six slew and ten capacitance pins
+    # back over the limits in R8
+    repair_design -slew_margin 10 -cap_margin 10
+    repair_timing -setup -repair_tns 100
+    unset_case_analysis [get_ports {test_mode scan_en}]
+    if {[catch {repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5} message]} {
+        puts "eco: hold repair stopped: $message"
+    }
+    set_case_analysis 0 [get_ports {test_mode scan_en}]
+    setup_detours eco_detour
+    lassign [detour_wires any_net 350.0 sg13g2_buf_4 0] connections buffers
+    puts "eco: $connections connections whose paths both crossed a partition, $buffers buffers"
+
+    # Only new and resized cells move
+    foreach inst [$block getInsts] {
+        if {[$inst isFixed]} continue
+        set name [$inst getName]
+        if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    detailed_placement
+    check_placement -verbose
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+    }
+
+    # Count the cells that are new, resized or moved. Their nets keep their wires: the incremental
+    # global route gives the changed nets new guides and detailed route reroutes them. With the
+    # wires of those 80 nets taken off first, a trial on R4's database left one net shorted to the
+    # SRAMs' Metal5 straps 7 times; with the wires kept, a trial with two resized cells routed clean.
+    set changed 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+        incr changed
+    }
+    set removed 0
+    foreach name [dict keys $before] {
+        if {[$block findInst $name] eq "NULL" && ![string match sg13g2_fill_* [lindex [dict get $before $name] 0]]} { incr removed }
+    }
+    puts "eco: $changed cells new, resized or moved, $removed removed"
+    global_connect
+    global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/reports/congestion_eco.rpt
+
     filler_placement $fillers
     global_connect
+    # At most 10 passes: the routed database may carry shorts that the routing stage's passes left
     detailed_route -output_drc $build_dir/reports/eco_drc.rpt -verbose 1 -droute_end_iter 10
-    incr rounds
+
+    # Rerouted nets can break the antenna rule again
+    set rounds 0
+    while {[check_antennas] && $rounds < 3} {
+        remove_fillers
+        repair_antennas sg13g2_antennanp -iterations 5 -allow_congestion
+        filler_placement $fillers
+        global_connect
+        detailed_route -output_drc $build_dir/reports/eco_drc.rpt -verbose 1 -droute_end_iter 10
+        incr rounds
+    }
+    check_antennas -report_file $build_dir/reports/eco_antenna.rpt
+
+
+    write_final
+    extract_and_read $build_dir/7_eco.odb eco_round_$round
 }
-check_antennas -report_file $build_dir/reports/eco_antenna.rpt
-
-write_final
-
-# The database is written; extraction for the report may follow
-extract_and_read $build_dir/7_eco.odb eco_after
 report_timing_summary $build_dir/reports/eco_after.rpt "routed, after the ECO"
 report_worst_slack -min

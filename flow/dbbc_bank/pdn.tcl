@@ -20,7 +20,6 @@ set strap_pitch 40.0
 set row_height 3.78
 set metal5_width 1.6
 set metal5_pitch [expr {26 * $row_height}]
-set metal5_offset [expr {5 * $row_height - $metal5_width / 2}]
 set metal5_clearance 4.0
 
 # Top grid: Metal1 rails in the top's rows, joined by via stacks to TopMetal1 straps across the
@@ -78,6 +77,10 @@ proc over_rows {x0 y0 x1 y1} {
 }
 set drawn 0
 set rowless 0
+# Each strap lies over a rail of its own net, counted from the first row: the via stacks from the
+# rails to TopMetal1 put a Metal5 pad on every rail under a strap. Counted from the die's edge
+# instead, the rows' inset by one row put the VDD straps over VSS rails (a short at 4.96, 18.90 um).
+set metal5_offset [expr {[$core yMin] / double($dbu) + 5 * $row_height - $metal5_width / 2}]
 foreach {net_name offset} [list VDD $metal5_offset VSS [expr {$metal5_offset + $metal5_pitch / 2}]] {
     set net [$block findNet $net_name]
     set wire [odb::dbSWire_create $net ROUTED]
