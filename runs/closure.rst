@@ -1,0 +1,73 @@
+Closure for hand-off, runs R10 to R12 and the release run
+=========================================================
+
+After R1 and R9 both levels were signed off, but the top's straps reached
+past the outline, the partition's abstract had no antenna figures, the
+top's clock balance rested on biases, and twelve mutants survived. The
+changes are recorded one by one in their own records (the outline, the
+antenna figures and the cell audit in the review table, the clock in
+"Clock balance on the routed tree" and "Partition clock tree balance",
+flat setup in "Flat setup margin", the mutants in the test cases' notes).
+This record follows the runs that put them together.
+
+R10, the partition with inset rows
+----------------------------------
+
+The partition was built from its floorplan with the rows one row in from
+the north and south edges, its clock tree routed on Metal3 and Metal4, and
+the new clock stage on the routed database. Sign-off gave
+``SIGNOFF PASS dbbc_if: 28 passed`` with ``lock`` and ``goals`` passing
+(setup +0.227 ns, hold +0.076 ns, clock-pin slew 118 ps). Its insertion
+from the pin read 2.006 / 2.088 / 2.215 ns, a spread of 0.209 ns.
+
+CI then failed the partition's floorplan check on that floorplan::
+
+   check_floorplan: FAIL: floorplan utilization 0.588 within 0.575..0.585
+
+``initialize_floorplan`` moves a core inset to the row grid (IFP-0028), so
+an inset of less than a row cost a row at each edge. The floorplan now lays
+143 rows from one track (0.42 um) above the south edge, which keeps every
+shape inside the outline and the floorplan utilization at 58.4%. R10 stands
+superseded by the release run.
+
+R11, the first top on R10
+-------------------------
+
+The top's routing stage ended its 45 passes with 21 shorts, all between
+four nets and the corners of ``u_if3`` and ``u_if2`` at the east end of
+the channel between them, and the clock stage and the ECO inherited them
+(40 in the end). All 205 of global route's overflow lay in the same place,
+x = 2,250 to 2,500 um, y = 500 to 650 um. Placement had put 277 cells in
+the last 470 um of that channel, against 4 in R9, where the channel meets
+the partitions' east pins and the spine. The floorplan now puts placement
+blockages over the last 300 um of every channel between partitions.
+
+R12, the top with the channel ends kept clear
+---------------------------------------------
+
+Four cells stood in that channel end, and detailed route ended with no
+violation. The clock stage on the routed database read the sinks from
+4.052 to 4.615 ns (0.564 ns) and left them at 4.056 to 4.613 ns (0.557
+ns) after two rounds. Sign-off failed two checks::
+
+   FAIL  routing   fail shorts: 1 shorts: VDD to VSS on Metal5 at 4.960 18.900 um
+   FAIL  electrical   fail slew/func/slow_1p08V_125C: 9 pins over; worst _20119_/A0 2.827 ns (at most 2.507)
+                      fail capacitance/func/slow_1p08V_125C: 2 pins over; worst fanout18440/X 441.2 fF (at most 300)
+
+LVS reported the same short at a cell beside it. The Metal5 straps were
+counted from the die's south edge at an odd number of rows, where a VDD
+rail lay while the rows started at the edge. With the rows one row in, the
+rail there is VSS, and the via stack from that rail to the VSS TopMetal1
+strap at x = 4.96 um put its Metal5 pad inside the VDD strap. The straps
+are now counted from the first row.
+
+``fanout18440`` was inserted by the ECO's repair. The antenna repair after
+it added three diodes to its net, and the rerouted net was never timed
+again. The ECO now extracts, repairs and routes again while the extracted
+wires show a slew, capacitance, setup, hold or antenna miss, up to three
+rounds.
+
+The antenna check covered the partition inputs with no note. R12's final
+layout holds 146 antenna diodes, 15 of them on nets of partition pins,
+against 567 in R9, of which 470 stood on such nets (472 had been placed at
+partition pins before routing, whatever they needed).
