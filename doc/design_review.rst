@@ -200,8 +200,8 @@ Found in closure
 
 These cases came up after both levels were first signed off (R1 and R9).
 Each was fixed at its cause. The runs named are the whole sign-off runs of
-the closure, R10 (partition) and R11 (top), and the project's own checks
-on them.
+the release run M2, R13 (partition) and R14 (top), and the project's own
+checks on them.
 
 .. list-table::
    :header-rows: 1
@@ -220,7 +220,7 @@ on them.
      - medium
      - The rows start one row in from the north and south edges. The
        abstracts are clipped to their outline.
-     - ``make outline`` on both levels' GDS and LEF, R10 and R11;
+     - ``make outline`` on both levels' GDS and LEF, M2;
        ``tests/unit/test_outline_check.py``
    * - DR-21
      - The partition's abstract had no antenna figures. The top's antenna
@@ -230,7 +230,7 @@ on them.
      - ``flow/lib/antenna_lef.py`` writes each pin's gate and diffusion
        area into both levels' abstracts, from the routed layout and the
        kit's LEF. The top's antenna repair works from them.
-     - sign-off ``antenna`` at the top, R11, with no note;
+     - sign-off ``antenna`` at the top, R14, with no note;
        ``tests/unit/test_antenna_lef.py``
    * - DR-22
      - The top balanced its clock branches on global route, corrected by
@@ -241,7 +241,7 @@ on them.
      - The biases are gone. A clock ECO stage on the routed database
        measures every sink on extracted wires, moves the latest leaves,
        resizes slow buffers above them and pads the early sinks.
-     - ``make clock-targets``, R11 (``runs/clock_balance.rst``)
+     - ``make clock-targets``, M2 (run record "Clock balance on the routed tree")
    * - DR-23
      - The partition's own clock spread, 0.35 ns, took half of the skew
        window across both levels.
@@ -249,8 +249,8 @@ on them.
      - The partition's tree is routed on Metal3 and Metal4, and its leaves
        are balanced again on the routed database with pads and larger
        drivers.
-     - ``flow/dbbc_if/latency.tcl`` and sign-off ``clocks``, R10
-       (``runs/partition_clock.rst``)
+     - ``flow/dbbc_if/latency.tcl`` and sign-off ``clocks``, R13 (run
+       record "Partition clock tree balance")
    * - DR-24
      - Flat setup over both levels read 0.17 ns less than the partition's
        own sign-off. The flat check read the kit's newer cell Liberty,
@@ -259,7 +259,7 @@ on them.
      - low
      - The flat check reads the Liberty that sign-off read, and also runs
        with the kit's, and both must pass.
-     - ``make flat-timing``, R10 and R11 (``runs/flat_setup.rst``)
+     - ``make flat-timing``, M2 (run record "Flat setup margin")
    * - DR-25
      - Twelve mutants survived the benches: registers whose reset was
        removed, a saturation constant, the statistics timer and word, the
@@ -269,11 +269,11 @@ on them.
        levels, and a bench check refuses channel output before the
        latency. The six mutants left have their argument in the test
        cases' notes.
-     - sign-off ``mutants``, R10 and R11; ``tb/test_bench_checks.py``
+     - sign-off ``mutants``, R13 and R14; ``tb/test_bench_checks.py``
    * - DR-26
      - The top's placement buffered the sample clock's port net as a long
        signal wire, and that buffer stayed inside the final clock tree.
      - low
      - Placement's detour buffers leave the clock ports' nets and the
        clock gates' outputs to the clock tree stage.
-     - ``make audit``, R11, which refuses clock buffers from placement
+     - ``make audit``, M2, which refuses clock buffers from placement

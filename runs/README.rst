@@ -213,6 +213,68 @@ means the stage does not give the figure.
      - 0
      - -
      - :doc:`make_signoff`
+   * - K0
+     - ``dbbc_if``
+     - R1's routed tree measured from the pin
+     - +0.070
+     - -
+     - +0.042
+     - -
+     - -
+     - 874,243
+     - :doc:`partition_clock`
+   * - K1
+     - ``dbbc_if``
+     - clock tree on Metal3 and Metal4, leaves padded, routed
+     - +0.037
+     - -
+     - +0.024
+     - 0
+     - 0
+     - 893,601
+     - :doc:`partition_clock`
+   * - R10
+     - ``dbbc_if``
+     - rows inset, routed clock balance, GDS; SIGNOFF PASS
+     - +0.227
+     - 0
+     - +0.076
+     - 0
+     - 0
+     - 889,185
+     - :doc:`closure`
+   * - R11
+     - ``dbbc_bank``
+     - routed on R10; 40 shorts at a channel's east end
+     - +0.084
+     - -
+     - -
+     - 205
+     - 40
+     - -
+     - :doc:`closure`
+   * - R12
+     - ``dbbc_bank``
+     - channel ends kept clear, GDS; SIGNOFF FAIL (strap short, slew)
+     - +0.450
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - :doc:`closure`
+   * - M2
+     - both
+     - ``make signoff`` from a clean clone of 4ef28e5: partition R13 and
+       top R14 both SIGNOFF PASS; own checks pass but flat timing with
+       the kit's Liberty (hold -0.035 ns)
+     - +0.431
+     - 0
+     - +0.015
+     - 0
+     - 0
+     - -
+     - :doc:`make_signoff`, :doc:`closure`
 
 Areas of synthesis runs are cell areas from Yosys, those of placement are
 the placed cell area with macros (the top counts its partitions and
@@ -227,4 +289,8 @@ route's before repair. R5's slack is OpenROAD's at global route after
 repair. R7's slack is OpenROAD's at the second global route after
 repair, its overflow the first global route's. R8's and R9's slack and DRC
 count are from their whole sign-off runs, their overflow the routing
-stage's first global route's.
+stage's first global route's. K0's and K1's slack is from the partition's
+routed database extracted with the kit's deck, at sign-off's capacitance
+scales and with the kit's Liberty. R10's figures are its whole sign-off
+run's. R11's and R12's setup is OpenROAD's after their routed ECO, R11's
+overflow and DRC count its routing stage's and its ECO's.

@@ -119,3 +119,18 @@ had the biases):
 The stage's measure of R9, 0.627 ns, equals the flat check's figure of R9
 to the picosecond. Round 2 padded four early leaf nets of the field and
 two SRAM clock pins. Detailed route ended each round with no violation.
+
+In the release run
+------------------
+
+In run M2 the balance stage took the global-route means as they are. The
+routed top then read its sinks, with the partitions' own insertion, from
+4.102 to 4.833 ns, a spread of 0.730 ns: the 0.1 to 0.3 ns that global
+route had read the field late now showed as field registers early, and a
+few leaves behind slow buffers late. The stage's first round hung 12 late
+branches on earlier nets and padded two branch roots (0.587 ns); the
+second gave three slow buffers a ``sg13g2_buf_16`` and padded one group
+(0.528 ns). The flat check then read a skew of 0.545 ns across both levels
+(4.219 to 4.764 ns) at the slow corner with sign-off's Liberty, within the
+0.60 ns aim and the 0.7 ns limit, and an insertion of 4.764 ns against
+5.1 ns. Fast hold over both levels stayed met (+0.062 ns).

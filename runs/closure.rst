@@ -71,3 +71,39 @@ The antenna check covered the partition inputs with no note. R12's final
 layout holds 146 antenna diodes, 15 of them on nets of partition pins,
 against 567 in R9, of which 470 stood on such nets (472 had been placed at
 partition pins before routing, whatever they needed).
+
+Release run M2
+--------------
+
+The floorplan and the two top fixes above were committed as 4ef28e5, and
+``make THREADS=8 signoff`` ran once on a fresh clone of it in an empty
+build folder (record "make signoff from a clean checkout"). Its partition
+is R13 and its top R14.
+
+The partition laid 143 rows from 0.42 um and passed its floorplan check at
+58.4%. Its routed clock stage took the registers from 1.976 to 2.329 ns
+(0.354 ns) to 2.090 to 2.298 ns (0.208 ns) with 200 changes, then put 125
+hold buffers and one larger cell into the timing that the pads moved.
+``latency.tcl`` reads its insertion from the pin as 2.090 / 2.193 / 2.299
+ns. Sign-off gave ``SIGNOFF PASS dbbc_if: 28 passed`` with ``lock`` and
+``goals``: setup +0.138 ns, hold +0.067 ns, clock-pin slew 108 ps, IR drop
+0.101%.
+
+The top's routing ended with no violation. Its clock stage read the sinks
+from 4.102 to 4.833 ns (0.730 ns). The first round hung 12 late branches
+on earlier nets and padded two branch roots; the second gave three slow
+buffers above the latest groups a ``sg13g2_buf_16`` and padded one group:
+
+::
+
+   0 4.102 4.833 0.730 -
+   1 4.204 4.791 0.587 14
+   2 4.258 4.786 0.528 4
+
+The ECO found setup at -0.015 ns and hold at -0.048 ns on the extracted
+wires, repaired 80 cells in one round and then found nothing left. The top
+holds 230 antenna diodes, 11 of them on nets of partition pins. Sign-off
+gave ``SIGNOFF PASS dbbc_bank: 30 passed`` with ``lock`` and both
+``goals``: setup +0.431 ns, hold +0.015 ns, port-register skew 0.264 ns,
+clock-pin slew 78 ps, IR drop 0.212%, 316.6 mW, and DRC, LVS, routing,
+antennas and electrical clean.

@@ -59,3 +59,46 @@ the RTL simulation's run time (setup +0.783 ns, hold +0.058 ns, skew
 (insertion 4.362 ns, skew 0.627 ns) read as on R9. At a fixed thread count
 the flow repeats its layouts exactly, so R1 and R9 are what the committed
 files build.
+
+Release run M2, commit 4ef28e5
+------------------------------
+
+The release commit was cloned afresh into a folder beside the workspace,
+so that ``signoff`` found the locked limits and judged ``lock``, and
+``make THREADS=8 signoff SIGNOFF_FLAGS=--record`` ran in its empty build
+folder. ``--record`` wrote the run's figures into ``runs/signoff.csv``,
+which this release carries, so ``record`` reads not applicable. The run
+took 151 minutes, while other jobs shared the machine:
+
+.. code-block:: text
+
+    SIGNOFF PASS dbbc_if: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+    SIGNOFF PASS dbbc_bank: 30 passed; not applicable: frozen, rebuilt, faults, record
+    signoff:   signoff-if PASS
+    signoff:   signoff-bank PASS
+    signoff:   clock-slew PASS
+    signoff:   flat-timing FAIL
+    signoff:   clock-targets PASS
+    signoff:   partition-targets PASS
+    signoff:   audit PASS
+    signoff:   scan-sim PASS
+    signoff:   xprop-final PASS
+    signoff:   outline PASS
+    signoff: FAIL (flat-timing)
+
+Flat timing failed only in its run with the kit's cell Liberty, at the
+slow corner in both modes::
+
+    flat-timing: with the kit Liberty
+    flat-timing:   func slow_1p08V_125C setup: WNS 0.001 ns, TNS 0.000 ns
+    flat-timing:   func slow_1p08V_125C hold: WNS -0.035 ns, TNS -0.095 ns, below 0.000 ns
+
+With sign-off's Liberty it passed (setup +0.164 ns, hold +0.028 ns at the
+slow corner and +0.062 ns at the fast one). The six failing endpoints are
+the top's IF input registers (``input_q[9]_reg`` and five more), whose
+hold buffers were sized against the flow's estimate; the row stands in the
+pending list. The clock targets read an insertion of 4.764 ns and a skew
+of 0.545 ns across both levels, the partition's floorplan utilization was
+58.40%, the audit found no removed cell in any stage group, and the
+outline check found nothing past either die box. How the runs before it
+went is in "Closure for hand-off".

@@ -3,30 +3,30 @@ dbbc_bank,bench_cycles,105525
 dbbc_bank,bench_cycles_per_payload_word,8
 dbbc_bank,bench_window_end_ns,826587
 dbbc_bank,bench_window_start_ns,280410
-dbbc_bank,cell_area_um2,745004
-dbbc_bank,core_area_um2,8.81225e+06
+dbbc_bank,cell_area_um2,742899
+dbbc_bank,core_area_um2,8.78387e+06
 dbbc_bank,die_area_um2,8.81676e+06
-dbbc_bank,excepted_endpoints,12933
+dbbc_bank,excepted_endpoints,12923
 dbbc_bank,exceptions,11
-dbbc_bank,hold_slack_ns,0.057867
+dbbc_bank,hold_slack_ns,0.015206
 dbbc_bank,max_delays_ns,48.333
 dbbc_bank,period_ns,8.333
-dbbc_bank,power_mw,303.966
-dbbc_bank,setup_slack_ns,0.783143
+dbbc_bank,power_mw,316.596
+dbbc_bank,setup_slack_ns,0.431053
 dbbc_bank,synth_cells,16908
-dbbc_bank,timed_endpoints,40322
-dbbc_bank,wire_length_um,2.46042e+06
+dbbc_bank,timed_endpoints,40317
+dbbc_bank,wire_length_um,2.6267e+06
 dbbc_if,bench_latency_cycles,44
-dbbc_if,cell_area_um2,889185
-dbbc_if,core_area_um2,1.30806e+06
+dbbc_if,cell_area_um2,896573
+dbbc_if,core_area_um2,1.31727e+06
 dbbc_if,die_area_um2,1.32753e+06
-dbbc_if,excepted_endpoints,14776
+dbbc_if,excepted_endpoints,14766
 dbbc_if,exceptions,6
-dbbc_if,hold_slack_ns,0.076366
+dbbc_if,hold_slack_ns,0.066852
 dbbc_if,max_delays_ns,48.333
 dbbc_if,period_ns,8.333
-dbbc_if,power_mw,67.5619
-dbbc_if,setup_slack_ns,0.227486
+dbbc_if,power_mw,67.999
+dbbc_if,setup_slack_ns,0.137609
 dbbc_if,synth_cells,28902
-dbbc_if,timed_endpoints,43988
-dbbc_if,wire_length_um,1.7364e+06
+dbbc_if,timed_endpoints,43983
+dbbc_if,wire_length_um,1.75643e+06

@@ -15,94 +15,107 @@ top `dbbc_bank`.
 
 The specification is in [doc/plan.rst](doc/plan.rst), the ports,
 registers and packet formats in [doc/interface.rst](doc/interface.rst),
-the integration notes in [doc/integration.rst](doc/integration.rst), and
-the review findings in [doc/design_review.rst](doc/design_review.rst).
+the integration notes in [doc/integration.rst](doc/integration.rst), the
+review findings in [doc/design_review.rst](doc/design_review.rst), and the
+release notes in [doc/release.rst](doc/release.rst).
 
 ## Status
 
-Both levels are signed off. The partition `dbbc_if` gave `SIGNOFF PASS`
-with 28 checks passed in its whole run
-([runs/signoff_dbbc_if.txt](runs/signoff_dbbc_if.txt), run R1), and the
-top `dbbc_bank`, routed to GDS with the partitions' GDS merged in, gave
-`SIGNOFF PASS` with 30 checks passed in its whole run in both modes
-([runs/signoff_dbbc_bank.txt](runs/signoff_dbbc_bank.txt), run R9). The
-pending list [signoff/pending](signoff/pending) is empty. The project's
-own checks pass on both runs: flat timing across both levels in both
-modes and corners, insertion delay and skew across both levels, partition
-utilisation and channels, the cell audit, the clock-slew step, scan shift
-simulation at both levels and the four-state check.
-
-Figures are from run R9, built by the flow of commit b6ba469 on the RTL
-frozen at 62a9b44 and rebuilt with the same figures by `make signoff` from
-a clean clone of 0c2888f, and its whole sign-off run (`build/signoff_full_bank`);
-the partition's from its whole run (`build/signoff_full_if`, run R1); the
-flat ones from the project's checks on both runs' netlists and
-parasitics, as corrected in commit 1eab1a5 (below). How R9 came about is
-in [runs/top_closure.rst](runs/top_closure.rst).
+Release 1.0 is commit 4ef28e5. `make THREADS=8 signoff` on a fresh clone
+of 4ef28e5 rebuilt both levels to GDS and ran both whole sign-off runs and
+every own check (run M2, [runs/make_signoff.rst](runs/make_signoff.rst)).
+The partition `dbbc_if` gave `SIGNOFF PASS` with 28 checks passed (run
+R13, [runs/signoff_dbbc_if.txt](runs/signoff_dbbc_if.txt)) and the top
+`dbbc_bank`, routed to GDS with the partitions' GDS merged in, gave
+`SIGNOFF PASS` with 30 checks passed in both modes (run R14,
+[runs/signoff_dbbc_bank.txt](runs/signoff_dbbc_bank.txt)), both with
+`lock` and the locked outline goals. Every own check passed but one: flat
+timing with the kit's newer cell Liberty, which misses hold by 0.035 ns,
+so the run ended `signoff: FAIL (flat-timing)`. That row stands in
+[signoff/pending](signoff/pending), and until it is closed the design is
+not signed off by the project's own definition (both levels `SIGNOFF PASS`
+and every own check passing). Every figure below is from run M2 unless
+another run is named.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| setup, `smp_clk` 120 MHz, slow corner, 5% OCV, 250 ps | slack >= 0 | partition +0.238 ns; top +0.783 ns; flat +0.070 ns | R1, R9 |
-| hold, slow and fast, 50 ps, both modes | slack >= 0 | partition +0.069 ns; top +0.058 ns; flat +0.058 ns (slow), +0.039 ns (fast) | R1, R9 |
-| insertion delay to every flop and SRAM clock pin | <= 5.1 ns | 4.362 ns flat | R9, own check |
-| skew across both levels | <= 0.7 ns | 0.627 ns flat; partition alone 0.326 ns; top by sign-off's measure 0.572 ns | R1, R9, own check |
-| port-register skew (sign-off, with macros) | <= 0.5 ns | partition passes; top 0.203 ns | R1, R9 |
-| clock-pin slew, typical corner | <= 150 ps | partition passes; top 71 ps | R1, R9 |
-| IF input delay / stream in and out / link in and out | 3.3 / 3.75 / 8.0 ns | in the SDC; `sdc`, `constrained` and `exceptions` pass at both levels | R1, R9 |
-| partition utilisation | 58% | 58.00% at floorplan, 65.91% routed | R1, own check |
+| setup, `smp_clk` 120 MHz, slow corner, 5% OCV, 250 ps | slack >= 0 | partition +0.138 ns; top +0.431 ns; flat +0.164 ns with sign-off's Liberty, +0.001 ns with the kit's | R13, R14, own check |
+| hold, slow and fast, 50 ps, both modes | slack >= 0 | partition +0.067 ns; top +0.015 ns; flat +0.028 ns (slow), +0.062 ns (fast) with sign-off's Liberty; **-0.035 ns (slow) with the kit's, pending** | R13, R14, own check |
+| insertion delay to every flop and SRAM clock pin | <= 5.1 ns | 4.764 ns flat | own check |
+| skew across both levels (aim 0.60 ns) | <= 0.7 ns | 0.545 ns flat; partition alone 0.209 ns from its pin | own check, R13 |
+| port-register skew (sign-off, with macros) | <= 0.5 ns | partition 0.090 ns; top 0.264 ns | R13, R14 |
+| clock-pin slew, typical corner | <= 150 ps | partition 108 ps; top 78 ps | R13, R14 |
+| IF input delay / stream in and out / link in and out | 3.3 / 3.75 / 8.0 ns | in the SDC; `sdc`, `constrained` and `exceptions` pass at both levels | R13, R14 |
+| partition utilisation | 58% | 58.40% at floorplan, 68.06% routed | own check |
 | channels between partitions | <= 30 um | 29.82 um | own check |
-| top outline | 1.6:1 | 3,756.00 x 2,347.38 um (1.600) | R9 |
-| static IR drop per rail | 3% (partition 1.0%, top 2.0%) | partition 0.089%; top 0.202% (VSS), 0.168% (VDD) at the 736 feed points a net | R1, R9 |
-| removed cells in final netlists | 0 | 0 in both levels' final netlists and DEFs | own check |
-| DRC, LVS, antennas, routing, electrical | clean | clean at both levels | R1, R9 |
-| throughput, `TUNERS` = 4 | <= 8.0 cycles per payload word | 8.0 (goal passes) | R9 |
-| latency, input register to requantized sample | <= 64 cycles, equal in all channels | 44 cycles | R1 |
-| mutants caught | 85% of 30, 70% of 20 | partition 87% and 80%; top 90% and 85% | R1, R9 |
-| coverage, lines and branches | 90% | partition 98.3% and 96.2%; top 98.8% and 97.2% | R1, R9 |
-| power, workload, typical corner | - | top 304 mW (259 mW in the SRAMs) | R9 |
-| cells | about 83,000 | 127,753 at both levels in sign-off's count; 132,500 synthesised (4 x 28,902 + 16,908) | R9, S3 |
+| outline (locked goals) | partition <= 1,327,600 um2; top <= 8,816,800 um2 | 2,438.88 x 544.32 um; 3,756.00 x 2,347.38 um (1.600); `goals` pass | R13, R14 |
+| shapes past the outline | none | none in either level's GDS or LEF | own check |
+| static IR drop per rail | 3% (partition 1.0%, top 2.0%) | partition 0.101%; top 0.178% and 0.212% at the 736 feed points a net | R13, R14 |
+| removed cells in final layouts | 0 | 0 in every stage group of both levels ([runs/audit](runs/audit)) | own check |
+| DRC, LVS, antennas, routing, electrical | clean | clean at both levels; the top's antenna check covers the partition inputs | R13, R14 |
+| throughput, `TUNERS` = 4 | <= 8.0 cycles per payload word | 8.0 (goal passes) | R14 |
+| latency, input register to requantized sample | <= 64 cycles, equal in all channels | 44 cycles | R13 |
+| mutants caught | 85% of 30, 70% of 20 | partition 93% and 90%; top 90% and 95% | R13, R14 |
+| coverage, lines and branches | 90% | partition 98.3% and 96.4%; top 98.8% and 97.4% | R13, R14 |
+| power, workload, typical corner | - | top 316.6 mW; partition 68.0 mW | R14, R13 |
+| cells | about 83,000 (estimate) | 127,753 logic cells over both levels in sign-off's count; 177,568 placed with buffers and clock cells | R13, R14 |
 
-The cell count is well over the estimate, mostly in flip-flops; the run
-record [runs/tuners.rst](runs/tuners.rst) explains why `TUNERS` stays at 4.
-The partition's mutants sit near the bar (26 of 30), since four survivors
-cannot be seen by any bench, so a loaded machine can fail that check (see
-[runs/partition_route.rst](runs/partition_route.rst)).
+The cell count is well over the estimate of 83,000. The corrected planned
+size is about 128,000 cells at `TUNERS` = 4, against about 122,000 cells
+and 12 SRAMs at 3 and about 131,000 cells and 16 SRAMs at 4 after
+synthesis; [doc/plan.rst](doc/plan.rst) gives the reason and the run
+record [runs/tuners.rst](runs/tuners.rst) the weighing.
+
+Closed: the specification, the bit-exact model, the RTL of both levels
+(frozen at 62a9b44), the two self-checking benches with coverage and
+mutants, the cell-list script and its audit by stage, constraints in both
+modes, the floorplans, scan chains stitched and simulated through at both
+levels, the four-state check on both final netlists, both levels routed
+to GDS and signed off, nothing past either outline, antenna figures in
+both abstracts, the clock balanced on the routed trees of both levels, and
+the hand-off package with its read-back. How the closure runs came about
+is in [runs/closure.rst](runs/closure.rst); the run table is
+[runs/README.rst](runs/README.rst).
 
 Open points and weaknesses:
 
-- Until commit 1eab1a5 the flat timing and clock-target checks read
-  sign-off's corner SPEF files, which carry the corner's factor in their
-  capacitance unit, and scaled them once more, so they judged the slow
-  corner at 1.25 times its capacitance. Their R8 figures in the run
-  records overstate the misses; R9's figures are from the corrected
-  checks. The first, over-scaled reading of R9 failed flat setup by
-  -0.192 ns on the partitions' `u_requant` count paths.
-- The balance stage corrects global route's reading of each kind of clock
-  branch by a bias measured on R8's and R9's trees (0.30 to 0.35 ns for
-  the field and the clock gates, 0.1 ns for the west line and the
-  partition pins). A tree that differs much from these would need the
-  biases measured again; the clock-target check would show it.
-- The partition's own skew (0.326 ns alone, 0.35 ns in flat timing) takes
-  half of the 0.7 ns window; the margin across both levels is 73 ps.
-- The TopMetal1 straps end 0.63 um beyond the die's north edge (2,348.01
-  against 2,347.38 um), so the top's LEF reaches past its outline there;
-  no check flags it.
+- Flat timing with the kit's cell Liberty (revision 0.1.4) misses hold by
+  0.035 ns at six of the top's IF input registers at the slow corner, and
+  meets setup by 1 ps. Sign-off reads the flow platform's Liberty (0.1.3),
+  with which both levels and the flat check pass. The row stands in
+  [signoff/pending](signoff/pending), so `make signoff` ended
+  `signoff: FAIL (flat-timing)` on this step alone
+  ([runs/flat_setup.rst](runs/flat_setup.rst)). The input registers' clock
+  arrives 0.5 ns after the register that the port budgets refer to, and
+  their hold buffers were sized against the older Liberty.
+- The top's hold margin at sign-off is +0.015 ns, at the same input
+  registers.
+- The partition's tree stage pads about 1,050 leaves on placement
+  estimates, and its routed stage corrects 200 of them; the partition's
+  clock power is 24.1 mW against 20.3 mW in R1.
+- The top still balances first on global route, which reads clock nets 38%
+  longer than detailed route does. The routed clock stage takes the spread
+  from 0.730 to 0.528 ns; without it the top would miss the 0.7 ns skew
+  limit ([runs/clock_balance.rst](runs/clock_balance.rst)).
+- Six mutants survive at the two levels. For each, the test cases' notes
+  argue why no in-spec input shows it at the ports; the top's sample-count
+  saturation would need about 23 days of simulation.
+- The top's antenna check reads only the gate and diffusion areas of the
+  partition pins: OpenROAD's `check_antennas` ignores the partial metal
+  areas that the abstract also carries, so the partition's own metal on a
+  pin net is not counted at the top.
+- No timing mode covers scan capture (`test_mode` 1, `scan_en` 0); the
+  shift mode is timed.
 
-Closed: the specification, the bit-exact model, the RTL of both levels, the
-two self-checking benches with coverage and mutants, the cell-list script
-and audit, constraints in both modes, the floorplans, scan chains stitched
-and simulated through at both levels, the four-state check on both final
-netlists, both levels routed to GDS with their views and signed off. The
-hand-off views of both levels (GDS, LEF, Liberty at three corners, netlist,
-SPEF, SDC) come from `make handoff`. `make THREADS=8 signoff` on a fresh
-clone of 0c2888f rebuilt both levels to GDS, ran both whole sign-off runs
-and every own check, and ended `signoff: PASS` in 102 minutes, with the
-same figures as R1 and R9 ([runs/make_signoff.rst](runs/make_signoff.rst));
-its first run, on 1eab1a5, found a make rule that only worked in a used
-build folder. `.ci/run` (`make ci`) passed without a
-home folder on a clean clone of 1c15488 in about 12 minutes. The run table
-is [runs/README.rst](runs/README.rst), and the worst path of each mode and
-level is in [runs/paths_worst.txt](runs/paths_worst.txt).
+## Hand-off
+
+`make handoff` writes each level's views into `build/handoff`: GDS, LEF
+with antenna figures, Liberty at slow, typical and fast, netlist, SPEF for
+each corner and SDC for each mode, with a manifest of checksums tied to the
+commit and the sign-off runs. `make handoff-check` reads them back in
+KLayout and OpenSTA ([runs/handoff_readback.rst](runs/handoff_readback.rst)).
+`make audit` writes the cell-list audit of each level by stage; the
+release run's reports are in [runs/audit](runs/audit).
 
 ## Layout
 
@@ -111,26 +124,28 @@ level is in [runs/paths_worst.txt](runs/paths_worst.txt).
 | `rtl/` | SystemVerilog: `if/` partition, `top/` top level, `common/` wrappers |
 | `model/` | bit-exact Python model of the bank |
 | `tb/`, `tests/` | self-checking benches, test cases and their generators, unit tests, four-state and scan checks |
-| `flow/` | synthesis, constraints, floorplan, power grid, placement and clock scripts per level, and the cell-list scripts |
+| `flow/` | synthesis, constraints, floorplan, power grid, placement, clock and ECO scripts per level, the cell-list scripts and the own checks |
 | `signoff/` | sign-off configuration per level, locked limits, pending list |
 | `designs/` | design descriptions for sign-off |
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, integration notes, design review, release notes |
 | `runs/` | run table, run records, pictures and report excerpts |
 
 ## Tools
 
 The flow uses the tools installed on the machine: Yosys 0.69 with
 `read_slang`, OpenROAD 26Q2 and OpenSTA, Verilator 5.046, Icarus Verilog
-13, KLayout, Python 3.11 with NumPy and pytest, and the IHP SG13G2 kit in
-`$PDK_ROOT`. Sign-off is the machine's `signoff` command, which this
-project needs and does not contain: only its `SIGNOFF PASS` counts as
-signed off.
+13, KLayout with its Python module, Python 3.11 with NumPy and pytest, and
+the IHP SG13G2 kit in `$PDK_ROOT`. Sign-off is the machine's `signoff`
+command, which this project needs and does not contain: only its
+`SIGNOFF PASS` counts as signed off.
 
 ## Test command
 
     make ci
 
-It runs the unit, model and cell-list tests, `signoff run --only
-lock,design,bench,coverage,mutants` and `signoff run --early` at both
-levels, the four-state check, synthesis and placement of `dbbc_if`, and the
-floorplan check. `.ci/run` calls it on a clean clone.
+It runs the unit, model and cell-list tests (with the outline, antenna,
+audit and read-back checks failing on bad inputs, and the bench checks on
+faulty RTL), `signoff run --only lock,design,bench,coverage,mutants` and
+`signoff run --early` at both levels, the four-state check, synthesis and
+placement of `dbbc_if`, and the floorplan check. `.ci/run` calls it on a
+clean clone; it passed without a home folder on a clean clone of 1656bd3.
