@@ -146,7 +146,9 @@ Weaknesses
 ----------
 
 * Setup with the kit's Liberty in flat timing is met by 1 ps, and the
-  top's hold margin at sign-off is 15 ps.
+  top's hold margin at sign-off is 15 ps. The hand-off read-back with the
+  kit's Liberty, recorded and not judged, reads the partition alone at
+  -0.030 ns of setup and the top at -0.010 ns of hold.
 * The partition's clock tree stage pads about 1,050 leaves on placement
   estimates, which its routed stage then corrects (200 changes). The
   partition's clock power is 24.1 mW, against 20.3 mW in R1.

@@ -217,3 +217,55 @@ Open
 * Neither LEF carries antenna figures on its pins.
 * Setup at the fast corner and the kit's Liberty revision are reported and
   not judged.
+
+Release run M2
+--------------
+
+The package was written again from the release run's views, in its clone
+of 4ef28e5, with ``make THREADS=8 handoff handoff-check IF_RUN=R13
+BANK_RUN=R14``. Both targets passed. The manifest ties the views to the
+two whole sign-off runs::
+
+    manifest: R13 build/signoff_full_if: SIGNOFF PASS dbbc_if: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+    manifest: R14 build/signoff_full_bank: SIGNOFF PASS dbbc_bank: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+In KLayout the outlines match the LEF sizes, and every pin matches by name,
+layer and shape (126 at the partition, 146 at the top); both LEFs now
+carry antenna figures and nothing of either lies past its outline. In
+OpenSTA, with sign-off's Liberty, the slacks agree with sign-off within
+the 10 ps tolerance:
+
+.. code-block:: text
+
+    handoff-check:   dbbc_if    func   slow    signoff  setup  0.1376    0.1376      0.0            PASS
+    handoff-check:   dbbc_if    func   slow    signoff  hold   0.2363    0.2363      -0.0           PASS
+    handoff-check:   dbbc_if    func   fast    signoff  setup  3.3750    3.3760      -1.1           not compared
+    handoff-check:   dbbc_if    func   fast    signoff  hold   0.0669    0.0669      0.0            PASS
+    handoff-check:   dbbc_if    shift  slow    signoff  setup  31.8046   31.8046     -0.0           PASS
+    handoff-check:   dbbc_if    shift  slow    signoff  hold   0.2363    0.2363      -0.0           PASS
+    handoff-check:   dbbc_if    shift  fast    signoff  setup  35.0420   35.0430     -1.1           not compared
+    handoff-check:   dbbc_if    shift  fast    signoff  hold   0.0669    0.0669      0.0            PASS
+    handoff-check:   dbbc_bank  func   slow    signoff  setup  0.4311    0.4311      -0.0           PASS
+    handoff-check:   dbbc_bank  func   slow    signoff  hold   0.0535    0.0546      -1.1           PASS
+    handoff-check:   dbbc_bank  func   fast    signoff  setup  3.1244    3.1339      -9.5           not compared
+    handoff-check:   dbbc_bank  func   fast    signoff  hold   0.0238    0.0152      8.6            PASS
+    handoff-check:   dbbc_bank  shift  slow    signoff  setup  14.1358   14.1358     0.0            PASS
+    handoff-check:   dbbc_bank  shift  slow    signoff  hold   0.0535    0.0546      -1.1           PASS
+    handoff-check:   dbbc_bank  shift  fast    signoff  setup  17.4173   17.4173     0.0            not compared
+    handoff-check:   dbbc_bank  shift  fast    signoff  hold   0.0238    0.0152      8.6            PASS
+
+With the kit's Liberty the views read slower again, recorded and not
+compared. The top's hold then reads -0.010 ns at the slow corner and
+-0.013 ns at the fast one, and the partition's setup -0.030 ns, the same
+Liberty gap that the pending row of flat timing records:
+
+.. code-block:: text
+
+    handoff-check:   dbbc_if    func   slow    kit      setup  -0.0297   0.1376      -167.3         not compared (kit Liberty)
+    handoff-check:   dbbc_if    func   slow    kit      hold   0.1737    0.2363      -62.6          not compared (kit Liberty)
+    handoff-check:   dbbc_if    func   fast    kit      setup  3.3424    3.3760      -33.6          not compared (kit Liberty)
+    handoff-check:   dbbc_if    func   fast    kit      hold   0.0278    0.0669      -39.1          not compared (kit Liberty)
+    handoff-check:   dbbc_bank  func   slow    kit      setup  0.3050    0.4311      -126.0         not compared (kit Liberty)
+    handoff-check:   dbbc_bank  func   slow    kit      hold   -0.0102   0.0546      -64.7          not compared (kit Liberty)
+    handoff-check:   dbbc_bank  func   fast    kit      setup  3.0342    3.1339      -99.7          not compared (kit Liberty)
+    handoff-check:   dbbc_bank  func   fast    kit      hold   -0.0133   0.0152      -28.6          not compared (kit Liberty)

@@ -87,7 +87,9 @@ Open points and weaknesses:
   `signoff: FAIL (flat-timing)` on this step alone
   ([runs/flat_setup.rst](runs/flat_setup.rst)). The input registers' clock
   arrives 0.5 ns after the register that the port budgets refer to, and
-  their hold buffers were sized against the older Liberty.
+  their hold buffers were sized against the older Liberty. The hand-off
+  read-back with the kit's Liberty, recorded and not judged, reads the
+  partition's setup at -0.030 ns and the top's hold at -0.010 ns.
 - The top's hold margin at sign-off is +0.015 ns, at the same input
   registers.
 - The partition's tree stage pads about 1,050 leaves on placement
