@@ -259,7 +259,9 @@ checks on them.
      - low
      - The flat check reads the Liberty that sign-off read, and also runs
        with the kit's, and both must pass.
-     - ``make flat-timing``, M2 (run record "Flat setup margin")
+     - ``make flat-timing``, M2 (run record "Flat setup margin"); the
+       run with the kit's Liberty misses hold by 0.035 ns and stands in
+       the pending list
    * - DR-25
      - Twelve mutants survived the benches: registers whose reset was
        removed, a saturation constant, the statistics timer and word, the
