@@ -61,8 +61,8 @@ HANDOFF_MODES := func shift
 KLAYOUT_MAP := $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
 
 # Names of the sign-off runs in the run table; renew them with each whole run
-IF_RUN := R13
-BANK_RUN := R14
+IF_RUN := R16
+BANK_RUN := R17
 
 IF_HANDOFF := $(IF)/6_final.gds $(IF)/6_final.v $(IF)/dbbc_if.lef \
 	$(foreach corner,$(HANDOFF_CORNERS),$(IF)/dbbc_if_$(corner).lib $(IF)/abstract_$(corner)_scaled.spef)

@@ -14,8 +14,6 @@ source [file join $flow_dir lib extract.tcl]
 read_kit $blocks
 read_db $build_dir/6_clock.odb
 set ::clock_tree_built 1
-read_constraints $sdc_func
-set_propagated_clock [all_clocks]
 set_approved_cells
 set_wire_estimates
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signal_layer-$max_signal_layer
@@ -23,7 +21,58 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signa
 set block [ord::get_db_block]
 set fillers {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 
+# The port budgets count from the register nearest the mean clock arrival, which the SDC chooses
+# when it is read. Read it on the extracted wires, as sign-off does: read on the wire estimates,
+# as up to M2, the ECO timed the IF input registers' hold from another register, and its last
+# round read +0.054 ns at both corners where sign-off read +0.015 ns at the fast corner.
 extract_and_read $build_dir/6_clock.odb eco_before
+read_constraints $sdc_func
+set_propagated_clock [all_clocks]
+
+# Hold margin at the registers that data input ports feed. Their hold check compares the port's
+# reference register, near the mean arrival, with their own clock, which arrives 0.15 ns (fast)
+# to 0.5 ns (slow) after it at the end of the west strip's tree. Both readings move with the
+# parasitics and with the cell Liberty: in M2 sign-off read +0.015 ns at the fast corner, this
+# session with the reference chosen on its own extraction -0.020 ns, and flat timing with the
+# kit's Liberty 0.1.4 -0.035 ns at the slow corner, where sign-off's Liberty 0.1.3 gave +0.028 ns.
+# The ECO repairs those registers to this margin above the clocks' own hold uncertainty.
+set port_hold_margin 0.08
+# The registers are found in the netlist: from each data input port through buffers only
+proc port_registers {block} {
+    set found [dict create]
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] ne "INPUT"} continue
+        if {[$bterm getName] in {smp_clk lnk_clk smp_rst_n lnk_rst_n test_mode scan_en}} continue
+        set nets [list [$bterm getNet]]
+        while {[llength $nets]} {
+            set net [lindex $nets 0]
+            set nets [lrange $nets 1 end]
+            if {$net eq "NULL"} continue
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
+                    foreach output [$inst getITerms] {
+                        if {[$output isOutputSignal]} { lappend nets [$output getNet] }
+                    }
+                } elseif {[$inst findITerm CLK] ne "NULL"} {
+                    dict set found [$inst getName] 1
+                }
+            }
+        }
+    }
+    return [dict keys $found]
+}
+set port_registers [port_registers $block]
+if {![llength $port_registers]} { utl::error FLOW 76 "eco: found no register behind a data input port" }
+# The SDC gives both clocks a hold uncertainty of 0.05 ns; a pin's own value replaces it
+foreach name $port_registers {
+    set clock_pin [get_pins -quiet $name/CLK]
+    if {[llength $clock_pin] != 1} { utl::error FLOW 77 "eco: no single clock pin $name/CLK" }
+    set_clock_uncertainty -hold [expr {0.05 + $port_hold_margin}] $clock_pin
+}
+puts [format "eco: hold margin of %.2f ns at %d registers behind data input ports" $port_hold_margin [llength $port_registers]]
 report_timing_summary $build_dir/reports/eco_before.rpt "routed, before the ECO"
 report_worst_slack -min
 
