@@ -22,57 +22,20 @@ set block [ord::get_db_block]
 set fillers {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 
 # The port budgets count from the register nearest the mean clock arrival, which the SDC chooses
-# when it is read. Read it on the extracted wires, as sign-off does: read on the wire estimates,
-# as up to M2, the ECO timed the IF input registers' hold from another register, and its last
-# round read +0.054 ns at both corners where sign-off read +0.015 ns at the fast corner.
+# when it is read. Read it on the extracted wires, as sign-off does. Read on the wire estimates,
+# as up to M2, it was a register that the extracted wires put later: the ECO then read the IF
+# input registers' hold at +0.054 ns, sign-off read +0.015 ns at the fast corner, and flat timing
+# with the kit's cell Liberty -0.035 ns at the slow one. Those registers' clock arrives 0.15 ns
+# (fast) to 0.5 ns (slow) after the mean, at the end of the west strip's tree, so their hold
+# follows the reference closely. Chosen on the extracted wires, the ECO read them at -0.163 ns
+# before its repair, and its hold margin of 0.05 ns then covered the kit's Liberty too (run E4).
+# A further 0.03 or 0.08 ns at the 90 registers behind the data inputs put 242 or 356 hold
+# buffers into the west strip, whose detailed route then ended ten passes with 9 or 2,542
+# violations (E2, E1); the 171 of E3 routed clean in four.
 extract_and_read $build_dir/6_clock.odb eco_before
 read_constraints $sdc_func
 set_propagated_clock [all_clocks]
 
-# Hold margin at the registers that data input ports feed. Their hold check compares the port's
-# reference register, near the mean arrival, with their own clock, which arrives 0.15 ns (fast)
-# to 0.5 ns (slow) after it at the end of the west strip's tree. Both readings move with the
-# parasitics and with the cell Liberty: in M2 sign-off read +0.015 ns at the fast corner, this
-# session with the reference chosen on its own extraction -0.020 ns, and flat timing with the
-# kit's Liberty 0.1.4 -0.035 ns at the slow corner, where sign-off's Liberty 0.1.3 gave +0.028 ns.
-# The ECO repairs those registers to this margin above the clocks' own hold uncertainty.
-set port_hold_margin 0.08
-# The registers are found in the netlist: from each data input port through buffers only
-proc port_registers {block} {
-    set found [dict create]
-    foreach bterm [$block getBTerms] {
-        if {[$bterm getIoType] ne "INPUT"} continue
-        if {[$bterm getName] in {smp_clk lnk_clk smp_rst_n lnk_rst_n test_mode scan_en}} continue
-        set nets [list [$bterm getNet]]
-        while {[llength $nets]} {
-            set net [lindex $nets 0]
-            set nets [lrange $nets 1 end]
-            if {$net eq "NULL"} continue
-            foreach iterm [$net getITerms] {
-                if {![$iterm isInputSignal]} continue
-                set inst [$iterm getInst]
-                set master [[$inst getMaster] getName]
-                if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
-                    foreach output [$inst getITerms] {
-                        if {[$output isOutputSignal]} { lappend nets [$output getNet] }
-                    }
-                } elseif {[$inst findITerm CLK] ne "NULL"} {
-                    dict set found [$inst getName] 1
-                }
-            }
-        }
-    }
-    return [dict keys $found]
-}
-set port_registers [port_registers $block]
-if {![llength $port_registers]} { utl::error FLOW 76 "eco: found no register behind a data input port" }
-# The SDC gives both clocks a hold uncertainty of 0.05 ns; a pin's own value replaces it
-foreach name $port_registers {
-    set clock_pin [get_pins -quiet $name/CLK]
-    if {[llength $clock_pin] != 1} { utl::error FLOW 77 "eco: no single clock pin $name/CLK" }
-    set_clock_uncertainty -hold [expr {0.05 + $port_hold_margin}] $clock_pin
-}
-puts [format "eco: hold margin of %.2f ns at %d registers behind data input ports" $port_hold_margin [llength $port_registers]]
 report_timing_summary $build_dir/reports/eco_before.rpt "routed, before the ECO"
 report_worst_slack -min
 
