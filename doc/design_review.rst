@@ -200,8 +200,8 @@ Found in closure
 
 These cases came up after both levels were first signed off (R1 and R9).
 Each was fixed at its cause. The runs named are the whole sign-off runs of
-the release run M2, R13 (partition) and R14 (top), and the project's own
-checks on them.
+the release runs M2, R13 (partition) and R14 (top), and M3, R16 and R17,
+and the project's own checks on them.
 
 .. list-table::
    :header-rows: 1
@@ -259,9 +259,9 @@ checks on them.
      - low
      - The flat check reads the Liberty that sign-off read, and also runs
        with the kit's, and both must pass.
-     - ``make flat-timing``, M2 (run record "Flat setup margin"); the
-       run with the kit's Liberty misses hold by 0.035 ns and stands in
-       the pending list
+     - ``make flat-timing``, M3 (run record "Flat setup margin"); in M2
+       the run with the kit's Liberty missed hold by 0.035 ns, which
+       DR-27 closes
    * - DR-25
      - Twelve mutants survived the benches: registers whose reset was
        removed, a saturation constant, the statistics timer and word, the
@@ -279,3 +279,17 @@ checks on them.
      - Placement's detour buffers leave the clock ports' nets and the
        clock gates' outputs to the clock tree stage.
      - ``make audit``, M2, which refuses clock buffers from placement
+   * - DR-27
+     - Flat timing with the kit's cell Liberty missed hold by 0.035 ns at
+       six of the top's IF input registers in M2, and sign-off's own hold
+       margin there was 15 ps. The ECO chose the port budgets' reference
+       register when it read the SDC, before it extracted the routed
+       wires, and read those registers' hold 0.04 to 0.06 ns better than
+       sign-off and flat timing did.
+     - medium
+     - The ECO reads the SDC after the extraction, as sign-off does, so
+       that its hold margin of 0.05 ns applies to the registers' real
+       reading. A further margin at the port registers put more hold
+       buffers into the west strip than its routing took.
+     - ``make flat-timing`` with both Liberties, M3 (run record "Closure
+       for hand-off", runs E1 to E4)

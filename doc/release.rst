@@ -7,10 +7,13 @@ subset of the standard cells, at 120 MHz. The IF partition ``dbbc_if`` is
 hardened once and placed four times, and the top holds the sixteen SRAMs.
 The RTL is frozen at commit 62a9b44, with ``TUNERS`` = 4.
 
-The release commit is 4ef28e5. Its figures come from one run of ``make
+The release commit is 6c46fec. Its figures come from one run of ``make
 THREADS=8 signoff`` on a fresh clone of that commit with an empty build
-folder (run M2, run record "make signoff from a clean checkout"). In that
-run the partition's whole sign-off run is R13 and the top's R14.
+folder (run M3, run record "make signoff from a clean checkout"). In that
+run the partition's whole sign-off run is R16 and the top's R17. The first
+release run, M2 on commit 4ef28e5, failed one own check, flat timing with
+the kit's cell Liberty; commit 6c46fec changes only the top's routed ECO
+(run record "Closure for hand-off", runs E1 to E4).
 
 Sign-off
 --------
@@ -24,11 +27,10 @@ goals passing:
    SIGNOFF PASS dbbc_bank: 30 passed; not applicable: frozen, rebuilt, faults, record
 
 ``record`` is not applicable because the run wrote its figures into
-``runs/signoff.csv`` (``--record``), which this release carries. Of the
-project's own checks, one failed: flat timing with the kit's cell Liberty.
-The run therefore ended ``signoff: FAIL (flat-timing)``, and the design is
-not signed off by the project's own definition until that row of the
-pending list is closed.
+``runs/signoff.csv`` (``--record``), which this release carries. Every own
+check passed, flat timing with both cell Liberties included, and the run
+ended ``signoff: PASS``: the design is signed off by the project's own
+definition (both levels ``SIGNOFF PASS`` and every own check passing).
 
 Targets
 -------
@@ -42,31 +44,31 @@ Targets
      - Run
    * - setup, slow corner, 5% OCV, 250 ps uncertainty
      - slack >= 0
-     - partition +0.138 ns, top +0.431 ns, flat +0.164 ns (sign-off's
+     - partition +0.138 ns, top +0.469 ns, flat +0.164 ns (sign-off's
        Liberty) and +0.001 ns (the kit's)
-     - R13, R14, own check
+     - R16, R17, own check
    * - hold, slow and fast corners, both modes
      - slack >= 0
-     - partition +0.067 ns, top +0.015 ns, flat +0.028 ns (slow) and
-       +0.062 ns (fast) with sign-off's Liberty, -0.035 ns (slow) with
-       the kit's
-     - R13, R14, own check
+     - partition +0.067 ns, top +0.062 ns, flat +0.173 ns (slow) and
+       +0.062 ns (fast) with sign-off's Liberty, +0.113 ns and +0.034 ns
+       with the kit's
+     - R16, R17, own check
    * - insertion delay to every flop and SRAM clock pin
      - <= 5.1 ns
-     - 4.764 ns
+     - 4.765 ns
      - own check
    * - skew across both levels, aim 0.60 ns
      - <= 0.7 ns
-     - 0.545 ns
+     - 0.546 ns
      - own check
    * - port-register skew
      - <= 0.5 ns
-     - partition 0.090 ns, top 0.264 ns
-     - R13, R14
+     - partition 0.090 ns, top 0.265 ns
+     - R16, R17
    * - clock-pin slew, typical corner
      - <= 150 ps
      - partition 108 ps, top 78 ps
-     - R13, R14
+     - R16, R17
    * - partition utilization at the floorplan
      - 58%
      - 58.40%
@@ -78,7 +80,7 @@ Targets
    * - outlines
      - 1,327,600 um2 and 8,816,800 um2 at most
      - 2,438.88 x 544.32 um and 3,756.00 x 2,347.38 um
-     - R13, R14
+     - R16, R17
    * - shapes past either outline
      - none
      - none, GDS and LEF of both levels
@@ -86,7 +88,7 @@ Targets
    * - static IR drop
      - partition 1.0%, top 2.0%
      - partition 0.101%, top 0.212%
-     - R13, R14
+     - R16, R17
    * - removed cells, every stage group
      - 0
      - 0 at both levels
@@ -94,27 +96,27 @@ Targets
    * - DRC, LVS, routing, antennas, electrical
      - clean
      - clean at both levels
-     - R13, R14
+     - R16, R17
    * - throughput, ``TUNERS`` = 4
      - <= 8.0 cycles per payload word
      - 8.0
-     - R14
+     - R17
    * - latency, input register to requantized sample
      - <= 64 cycles, equal in all channels
      - 44 cycles
-     - R13
+     - R16
    * - mutants caught, all and control draws
      - 85% and 70%
      - partition 93% and 90%, top 90% and 95%
-     - R13, R14
+     - R16, R17
    * - line and branch coverage
      - 90%
      - partition 98.3% and 96.4%, top 98.8% and 97.4%
-     - R13, R14
+     - R16, R17
    * - power, workload, typical corner
      - reported
-     - top 316.6 mW
-     - R14
+     - top 316.7 mW
+     - R17
    * - scan shift through every chain, four-state check after reset
      - pass
      - pass at both levels
@@ -127,28 +129,24 @@ count), for the reason given in the plan's floorplan section.
 Pending list
 ------------
 
-One row, an own check:
-
-.. code-block:: text
-
-   flat-timing-kit-liberty  hold -0.035 ns (TNS -0.095 ns) at the slow corner in func and shift,
-                            at six IF input registers of the top (input_q[9]_reg and five more),
-                            in the flat check with the kit's cell Liberty 0.1.4
-
-With sign-off's Liberty (0.1.3) the flat check meets hold by +0.028 ns and
-sign-off's own hold check by +0.015 ns. The input registers' clock
-arrives 0.5 ns after the register that the port budgets refer to, and
-their hold buffers were sized against timing that the older Liberty
-gives. A routed hold repair at these six registers with the kit's Liberty
-would close it.
+Empty. The one row of M2, flat timing with the kit's cell Liberty (hold
+-0.035 ns at six of the top's IF input registers), is closed: the top's
+routed ECO read the port budgets from a reference register chosen on wire
+estimates, and now chooses it on the extracted wires, as sign-off does.
+In M3 flat timing with the kit's Liberty meets hold by +0.113 ns at the
+slow corner and +0.034 ns at the fast one.
 
 Weaknesses
 ----------
 
-* Setup with the kit's Liberty in flat timing is met by 1 ps, and the
-  top's hold margin at sign-off is 15 ps. The hand-off read-back with the
+* Setup with the kit's Liberty in flat timing is met by 1 ps, at the
+  partitions' ``u_requant`` count paths. The hand-off read-back with the
   kit's Liberty, recorded and not judged, reads the partition alone at
-  -0.030 ns of setup and the top at -0.010 ns of hold.
+  -0.030 ns of setup.
+* The top's IF input registers are clocked 0.15 to 0.5 ns after the
+  register that the port budgets count from, so their hold rests on the
+  routed ECO's 171 hold buffers in the west strip, 30 um wide. A larger
+  hold margin there did not route (runs E1 and E2).
 * The partition's clock tree stage pads about 1,050 leaves on placement
   estimates, which its routed stage then corrects (200 changes). The
   partition's clock power is 24.1 mW, against 20.3 mW in R1.

@@ -275,6 +275,60 @@ means the stage does not give the figure.
      - 0
      - -
      - :doc:`make_signoff`, :doc:`closure`
+   * - E1
+     - ``dbbc_bank``
+     - ECO from M2's clock stage, reference on extracted wires, 0.08 ns
+       more hold margin at the port registers; stopped in detailed route
+     - -
+     - -
+     - -
+     - -
+     - 2,542
+     - -
+     - :doc:`closure`
+   * - E2
+     - ``dbbc_bank``
+     - as E1 with 0.03 ns; stopped in the antenna round
+     - -
+     - -
+     - -
+     - -
+     - 18
+     - -
+     - :doc:`closure`
+   * - E3
+     - ``dbbc_bank``
+     - as E1 with no extra margin; recovery +0.019 ns at sign-off, from
+       the pin uncertainty
+     - +0.197
+     - 0
+     - +0.050
+     - -
+     - 0
+     - -
+     - :doc:`closure`
+   * - E4
+     - ``dbbc_bank``
+     - ECO as committed in 6c46fec; flat timing with the kit's Liberty
+       hold +0.113 ns
+     - +0.343
+     - 0
+     - +0.049
+     - -
+     - 0
+     - -
+     - :doc:`closure`
+   * - M3
+     - both
+     - ``make signoff`` from a clean clone of 6c46fec: partition R16 and
+       top R17 both SIGNOFF PASS; every own check passes
+     - +0.469
+     - 0
+     - +0.062
+     - 0
+     - 0
+     - -
+     - :doc:`make_signoff`, :doc:`closure`
 
 Areas of synthesis runs are cell areas from Yosys, those of placement are
 the placed cell area with macros (the top counts its partitions and
@@ -293,4 +347,8 @@ stage's first global route's. K0's and K1's slack is from the partition's
 routed database extracted with the kit's deck, at sign-off's capacitance
 scales and with the kit's Liberty. R10's figures are its whole sign-off
 run's. R11's and R12's setup is OpenROAD's after their routed ECO, R11's
-overflow and DRC count its routing stage's and its ECO's.
+overflow and DRC count its routing stage's and its ECO's. E1 to E4 ran the top's
+ECO alone on M2's clock-stage database: their DRC count is the ECO's
+detailed route's at its end, and E3's and E4's slack OpenROAD's after the
+ECO on extracted wires (hold at either corner with the test controls
+free). M2's and M3's figures are their whole sign-off runs' (the top's).

@@ -107,3 +107,112 @@ gave ``SIGNOFF PASS dbbc_bank: 30 passed`` with ``lock`` and both
 ``goals``: setup +0.431 ns, hold +0.015 ns, port-register skew 0.264 ns,
 clock-pin slew 78 ps, IR drop 0.212%, 316.6 mW, and DRC, LVS, routing,
 antennas and electrical clean.
+
+Hold at the IF input registers with the kit's Liberty, E1 to E4
+---------------------------------------------------------------
+
+M2's flat check with the kit's cell Liberty (0.1.4) failed hold at the
+slow corner at six of the top's IF input registers::
+
+   flat_timing: func slow_1p08V_125C hold: WNS -0.035 ns, TNS -0.095 ns, below 0.000 ns
+   input_q[9]_reg/D (sg13g2_sdfrbp_1)      4.37    4.34   -0.03 (VIOLATED)
+
+Each of these paths runs from an IF input port through two or three
+``sg13g2_buf_1`` to its register. The port's input delay counts from the
+register whose clock arrival is nearest the mean of the top's registers
+(``at_mean_arrival`` in the SDC), while the input registers, at the end
+of the west strip's tree, are clocked 0.15 ns (fast) to 0.5 ns (slow)
+after the mean. Their hold therefore follows the reference register's
+arrival closely, and the readings of ``input_q[9]_reg`` at the slow corner
+differed by where it was read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reading
+     - Reference arrival (ns)
+     - Register clock (ns)
+     - Hold slack (ns)
+   * - sign-off, top (R14)
+     - 4.104
+     - 4.527
+     - +0.055
+   * - flat, sign-off's Liberty (M2)
+     - 4.077
+     - 4.527
+     - +0.028
+   * - flat, the kit's Liberty (M2)
+     - 4.038
+     - 4.546
+     - -0.035
+
+At the fast corner sign-off read +0.015 ns at the same register, while
+the ECO had ended its round at +0.054 ns. The ECO read the SDC before it
+extracted the routed wires, so its reference register was chosen on wire
+estimates; read again with the reference chosen on the extracted wires,
+R14's layout gave -0.021 ns (fast) and -0.010 ns (slow) there. The ECO now
+reads the SDC after the extraction, as sign-off does, and its hold
+repair's margin of 0.05 ns then applies to the registers' real reading.
+
+The routed database before the ECO then read hold at -0.163 ns. Three
+trials from M2's clock-stage database looked first for a further margin
+at the 90 registers that data input ports feed through buffers only, set
+as a hold uncertainty on their clock pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Extra margin (ns)
+     - Hold buffers
+     - Detailed route of the ECO
+   * - E1
+     - 0.08
+     - 356
+     - 10,263 violations, 2,542 at the end of its passes; stopped
+   * - E2
+     - 0.03
+     - 242
+     - 1,612 violations, 9 at the end of its passes, 18 after the
+       antenna round; stopped
+   * - E3
+     - 0
+     - 171
+     - 1,074 violations, none after five passes
+
+The buffers stand in the west strip, 30 um wide, beside the registers
+and the port pins, and more of them no longer routed. E3's sign-off run,
+stopped in its DRC, read a recovery slack of only +0.019 ns at
+``input_i[17]_reg``: in E1 to E3 a clock pin's own
+``set_clock_uncertainty -hold`` replaced the clock's setup uncertainty of
+0.25 ns at those registers, so the ECO read that reset path at +0.235 ns
+and left the inverter that M2's ECO had upsized. The extra
+margin was therefore dropped (commit 6c46fec), and E4 ran the ECO as
+committed: setup -0.015 ns and hold -0.163 ns before, 171 hold buffers and
+193 cells new, resized or moved in one round, detailed route from 1,145
+violations to none in six passes, and setup +0.343 ns, hold +0.049 ns
+after. Its sign-off run, stopped in its DRC once the timing checks had
+passed so that the release run had the machine, read setup +0.469 ns and
+hold +0.183 ns (slow) and +0.062 ns (fast). Flat timing with the kit's
+Liberty, run on its views by hand in the functional mode, read hold
++0.113 ns at the slow corner and +0.034 ns at the fast one.
+
+Release run M3
+--------------
+
+Commit 6c46fec was cloned afresh and built with ``make THREADS=8
+signoff`` (record "make signoff from a clean checkout"). Its partition,
+R16, equals R13 (the same final DEF and netlist) and gave ``SIGNOFF PASS
+dbbc_if: 28 passed``. The top's routing and clock stage equal M2's; its
+ECO equals E4's and routed to the same DEF. Sign-off gave ``SIGNOFF PASS
+dbbc_bank: 30 passed`` with ``lock`` and both ``goals``: setup +0.469 ns,
+hold +0.062 ns at the fast corner (at an SRAM's pins, where R14 read
++0.015 ns at ``input_q[9]_reg``) and +0.183 ns at the slow one,
+port-register skew 0.265 ns, clock-pin slew 78 ps, IR drop 0.212%,
+316.7 mW, and DRC, LVS, routing, antennas and electrical clean. The top
+holds 228 antenna diodes, 11 of them on nets of partition pins.
+
+Flat timing with the kit's Liberty read hold +0.113 ns at the slow corner
+(-0.035 ns in M2) and +0.034 ns at the fast one, and setup +0.001 ns, as
+in M2; with sign-off's Liberty hold +0.173 ns and +0.062 ns, setup
++0.164 ns. Every own check passed and the run ended ``signoff: PASS``.

@@ -269,3 +269,43 @@ Liberty gap that the pending row of flat timing records:
     handoff-check:   dbbc_bank  func   slow    kit      hold   -0.0102   0.0546      -64.7          not compared (kit Liberty)
     handoff-check:   dbbc_bank  func   fast    kit      setup  3.0342    3.1339      -99.7          not compared (kit Liberty)
     handoff-check:   dbbc_bank  func   fast    kit      hold   -0.0133   0.0152      -28.6          not compared (kit Liberty)
+
+Release run M3
+--------------
+
+The package was written again from M3's views, in its clone of 6c46fec,
+with ``make THREADS=8 handoff handoff-check`` (``IF_RUN=R16`` and
+``BANK_RUN=R17`` by default). Both targets passed. The manifest names the
+commit as ``6c46fec (dirty)``: the only change in that clone was
+``runs/signoff.csv``, which the run's ``--record`` wrote. It ties the
+views to the two whole sign-off runs::
+
+    manifest: R16 build/signoff_full_if: SIGNOFF PASS dbbc_if: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+    manifest: R17 build/signoff_full_bank: SIGNOFF PASS dbbc_bank: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+KLayout found the outlines and all pins in agreement at both levels. In
+OpenSTA, with sign-off's Liberty, the slacks agree with sign-off within
+the 10 ps tolerance; the partition's figures are those of M2:
+
+.. code-block:: text
+
+    handoff-check:   dbbc_bank  func   slow    signoff  setup  0.4691    0.4691      0.0            PASS
+    handoff-check:   dbbc_bank  func   slow    signoff  hold   0.1832    0.1832      0.0            PASS
+    handoff-check:   dbbc_bank  func   fast    signoff  setup  3.1244    3.1338      -9.5           not compared
+    handoff-check:   dbbc_bank  func   fast    signoff  hold   0.0624    0.0624      -0.0           PASS
+    handoff-check:   dbbc_bank  shift  slow    signoff  setup  14.1358   14.1358     0.0            PASS
+    handoff-check:   dbbc_bank  shift  slow    signoff  hold   0.1832    0.1832      0.0            PASS
+    handoff-check:   dbbc_bank  shift  fast    signoff  setup  17.4173   17.4173     -0.0           not compared
+    handoff-check:   dbbc_bank  shift  fast    signoff  hold   0.0624    0.0624      -0.0           PASS
+
+With the kit's Liberty, recorded and not compared, the top's hold now
+reads +0.151 ns at the slow corner and +0.051 ns at the fast one (-0.010
+and -0.013 ns in M2). The partition alone still reads -0.030 ns of setup:
+
+.. code-block:: text
+
+    handoff-check:   dbbc_if    func   slow    kit      setup  -0.0297   0.1376      -167.3         not compared (kit Liberty)
+    handoff-check:   dbbc_if    func   fast    kit      hold   0.0278    0.0669      -39.1          not compared (kit Liberty)
+    handoff-check:   dbbc_bank  func   slow    kit      setup  0.3431    0.4691      -126.1         not compared (kit Liberty)
+    handoff-check:   dbbc_bank  func   slow    kit      hold   0.1514    0.1832      -31.8          not compared (kit Liberty)
+    handoff-check:   dbbc_bank  func   fast    kit      hold   0.0514    0.0624      -11.0          not compared (kit Liberty)

@@ -102,3 +102,48 @@ of 0.545 ns across both levels, the partition's floorplan utilization was
 58.40%, the audit found no removed cell in any stage group, and the
 outline check found nothing past either die box. How the runs before it
 went is in "Closure for hand-off".
+
+Release run M3, commit 6c46fec
+------------------------------
+
+After the ECO change (record "Closure for hand-off", runs E1 to E4), the
+new release commit was cloned afresh into the same place beside the
+workspace, and ``make THREADS=8 signoff SIGNOFF_FLAGS=--record`` ran in
+its empty build folder. It took 157 minutes; for its first 80 minutes
+the trial E4 shared the machine:
+
+.. code-block:: text
+
+    SIGNOFF PASS dbbc_if: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+    SIGNOFF PASS dbbc_bank: 30 passed; not applicable: frozen, rebuilt, faults, record
+    signoff:   signoff-if PASS
+    signoff:   signoff-bank PASS
+    signoff:   clock-slew PASS
+    signoff:   flat-timing PASS
+    signoff:   clock-targets PASS
+    signoff:   partition-targets PASS
+    signoff:   audit PASS
+    signoff:   scan-sim PASS
+    signoff:   xprop-final PASS
+    signoff:   outline PASS
+    signoff: PASS
+
+Flat timing passed with both cell Liberties::
+
+    flat-timing: with the signoff Liberty
+    flat-timing:   func slow_1p08V_125C setup: WNS 0.164 ns, TNS 0.000 ns
+    flat-timing:   func slow_1p08V_125C hold: WNS 0.173 ns, TNS 0.000 ns
+    flat-timing:   func fast_1p32V_m40C hold: WNS 0.062 ns, TNS 0.000 ns
+    flat-timing: with the kit Liberty
+    flat-timing:   func slow_1p08V_125C setup: WNS 0.001 ns, TNS 0.000 ns
+    flat-timing:   func slow_1p08V_125C hold: WNS 0.113 ns, TNS 0.000 ns
+    flat-timing:   func fast_1p32V_m40C hold: WNS 0.034 ns, TNS 0.000 ns
+
+The shift mode read the same hold figures. The clock targets read an
+insertion of 4.765 ns and a skew of 0.546 ns across both levels, the
+partition's floorplan utilization was 58.40%, the audit found no removed
+cell in any stage group, the scan chains shifted 182,169 bits at the
+partition and 887,746 at the top with no mismatch, the four-state run saw
+no unknown at an output, and the outline check found nothing past either
+die box. The partition's final DEF and netlist equal M2's, and the top's
+final DEF equals E4's.

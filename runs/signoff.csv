@@ -3,19 +3,19 @@ dbbc_bank,bench_cycles,105525
 dbbc_bank,bench_cycles_per_payload_word,8
 dbbc_bank,bench_window_end_ns,826587
 dbbc_bank,bench_window_start_ns,280410
-dbbc_bank,cell_area_um2,742899
+dbbc_bank,cell_area_um2,743708
 dbbc_bank,core_area_um2,8.78387e+06
 dbbc_bank,die_area_um2,8.81676e+06
 dbbc_bank,excepted_endpoints,12923
 dbbc_bank,exceptions,11
-dbbc_bank,hold_slack_ns,0.015206
+dbbc_bank,hold_slack_ns,0.062449
 dbbc_bank,max_delays_ns,48.333
 dbbc_bank,period_ns,8.333
-dbbc_bank,power_mw,316.596
-dbbc_bank,setup_slack_ns,0.431053
+dbbc_bank,power_mw,316.669
+dbbc_bank,setup_slack_ns,0.46911
 dbbc_bank,synth_cells,16908
 dbbc_bank,timed_endpoints,40317
-dbbc_bank,wire_length_um,2.6267e+06
+dbbc_bank,wire_length_um,2.63136e+06
 dbbc_if,bench_latency_cycles,44
 dbbc_if,cell_area_um2,896573
 dbbc_if,core_area_um2,1.31727e+06

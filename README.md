@@ -21,44 +21,46 @@ release notes in [doc/release.rst](doc/release.rst).
 
 ## Status
 
-Release 1.0 is commit 4ef28e5. `make THREADS=8 signoff` on a fresh clone
-of 4ef28e5 rebuilt both levels to GDS and ran both whole sign-off runs and
-every own check (run M2, [runs/make_signoff.rst](runs/make_signoff.rst)).
-The partition `dbbc_if` gave `SIGNOFF PASS` with 28 checks passed (run
-R13, [runs/signoff_dbbc_if.txt](runs/signoff_dbbc_if.txt)) and the top
+Release 1.0 is commit 6c46fec, and it is signed off. `make THREADS=8
+signoff` on a fresh clone of 6c46fec rebuilt both levels to GDS and ran
+both whole sign-off runs and every own check, and ended `signoff: PASS`
+(run M3, [runs/make_signoff.rst](runs/make_signoff.rst)). The partition
+`dbbc_if` gave `SIGNOFF PASS` with 28 checks passed (run R16,
+[runs/signoff_dbbc_if.txt](runs/signoff_dbbc_if.txt)) and the top
 `dbbc_bank`, routed to GDS with the partitions' GDS merged in, gave
-`SIGNOFF PASS` with 30 checks passed in both modes (run R14,
+`SIGNOFF PASS` with 30 checks passed in both modes (run R17,
 [runs/signoff_dbbc_bank.txt](runs/signoff_dbbc_bank.txt)), both with
-`lock` and the locked outline goals. Every own check passed but one: flat
-timing with the kit's newer cell Liberty, which misses hold by 0.035 ns,
-so the run ended `signoff: FAIL (flat-timing)`. That row stands in
-[signoff/pending](signoff/pending), and until it is closed the design is
-not signed off by the project's own definition (both levels `SIGNOFF PASS`
-and every own check passing). Every figure below is from run M2 unless
-another run is named.
+`lock` and the locked outline goals. Flat timing passed with both cell
+Liberties, the sign-off one and the kit's, and the pending list is empty.
+The first release run, M2 on commit 4ef28e5, had failed flat timing with
+the kit's Liberty (hold -0.035 ns at six IF input registers); the top's
+routed ECO now chooses the port budgets' reference register on the
+extracted wires, as sign-off does ([runs/closure.rst](runs/closure.rst),
+runs E1 to E4). Every figure below is from run M3 unless another run is
+named.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| setup, `smp_clk` 120 MHz, slow corner, 5% OCV, 250 ps | slack >= 0 | partition +0.138 ns; top +0.431 ns; flat +0.164 ns with sign-off's Liberty, +0.001 ns with the kit's | R13, R14, own check |
-| hold, slow and fast, 50 ps, both modes | slack >= 0 | partition +0.067 ns; top +0.015 ns; flat +0.028 ns (slow), +0.062 ns (fast) with sign-off's Liberty; **-0.035 ns (slow) with the kit's, pending** | R13, R14, own check |
-| insertion delay to every flop and SRAM clock pin | <= 5.1 ns | 4.764 ns flat | own check |
-| skew across both levels (aim 0.60 ns) | <= 0.7 ns | 0.545 ns flat; partition alone 0.209 ns from its pin | own check, R13 |
-| port-register skew (sign-off, with macros) | <= 0.5 ns | partition 0.090 ns; top 0.264 ns | R13, R14 |
-| clock-pin slew, typical corner | <= 150 ps | partition 108 ps; top 78 ps | R13, R14 |
-| IF input delay / stream in and out / link in and out | 3.3 / 3.75 / 8.0 ns | in the SDC; `sdc`, `constrained` and `exceptions` pass at both levels | R13, R14 |
+| setup, `smp_clk` 120 MHz, slow corner, 5% OCV, 250 ps | slack >= 0 | partition +0.138 ns; top +0.469 ns; flat +0.164 ns with sign-off's Liberty, +0.001 ns with the kit's | R16, R17, own check |
+| hold, slow and fast, 50 ps, both modes | slack >= 0 | partition +0.067 ns; top +0.062 ns; flat +0.173 ns (slow) and +0.062 ns (fast) with sign-off's Liberty, +0.113 ns and +0.034 ns with the kit's | R16, R17, own check |
+| insertion delay to every flop and SRAM clock pin | <= 5.1 ns | 4.765 ns flat | own check |
+| skew across both levels (aim 0.60 ns) | <= 0.7 ns | 0.546 ns flat; partition alone 0.209 ns from its pin | own check, R16 |
+| port-register skew (sign-off, with macros) | <= 0.5 ns | partition 0.090 ns; top 0.265 ns | R16, R17 |
+| clock-pin slew, typical corner | <= 150 ps | partition 108 ps; top 78 ps | R16, R17 |
+| IF input delay / stream in and out / link in and out | 3.3 / 3.75 / 8.0 ns | in the SDC; `sdc`, `constrained` and `exceptions` pass at both levels | R16, R17 |
 | partition utilisation | 58% | 58.40% at floorplan, 68.06% routed | own check |
 | channels between partitions | <= 30 um | 29.82 um | own check |
-| outline (locked goals) | partition <= 1,327,600 um2; top <= 8,816,800 um2 | 2,438.88 x 544.32 um; 3,756.00 x 2,347.38 um (1.600); `goals` pass | R13, R14 |
+| outline (locked goals) | partition <= 1,327,600 um2; top <= 8,816,800 um2 | 2,438.88 x 544.32 um; 3,756.00 x 2,347.38 um (1.600); `goals` pass | R16, R17 |
 | shapes past the outline | none | none in either level's GDS or LEF | own check |
-| static IR drop per rail | 3% (partition 1.0%, top 2.0%) | partition 0.101%; top 0.178% and 0.212% at the 736 feed points a net | R13, R14 |
+| static IR drop per rail | 3% (partition 1.0%, top 2.0%) | partition 0.101%; top 0.178% and 0.212% at the 736 feed points a net | R16, R17 |
 | removed cells in final layouts | 0 | 0 in every stage group of both levels ([runs/audit](runs/audit)) | own check |
-| DRC, LVS, antennas, routing, electrical | clean | clean at both levels; the top's antenna check covers the partition inputs | R13, R14 |
-| throughput, `TUNERS` = 4 | <= 8.0 cycles per payload word | 8.0 (goal passes) | R14 |
-| latency, input register to requantized sample | <= 64 cycles, equal in all channels | 44 cycles | R13 |
-| mutants caught | 85% of 30, 70% of 20 | partition 93% and 90%; top 90% and 95% | R13, R14 |
-| coverage, lines and branches | 90% | partition 98.3% and 96.4%; top 98.8% and 97.4% | R13, R14 |
-| power, workload, typical corner | - | top 316.6 mW; partition 68.0 mW | R14, R13 |
-| cells | about 83,000 (estimate) | 127,753 logic cells over both levels in sign-off's count; 177,568 placed with buffers and clock cells | R13, R14 |
+| DRC, LVS, antennas, routing, electrical | clean | clean at both levels; the top's antenna check covers the partition inputs | R16, R17 |
+| throughput, `TUNERS` = 4 | <= 8.0 cycles per payload word | 8.0 (goal passes) | R17 |
+| latency, input register to requantized sample | <= 64 cycles, equal in all channels | 44 cycles | R16 |
+| mutants caught | 85% of 30, 70% of 20 | partition 93% and 90%; top 90% and 95% | R16, R17 |
+| coverage, lines and branches | 90% | partition 98.3% and 96.4%; top 98.8% and 97.4% | R16, R17 |
+| power, workload, typical corner | - | top 316.7 mW; partition 68.0 mW | R17, R16 |
+| cells | about 83,000 (estimate) | 127,753 logic cells over both levels in sign-off's count; 177,679 placed with buffers and clock cells | R16, R17 |
 
 The cell count is well over the estimate of 83,000. The corrected planned
 size is about 128,000 cells at `TUNERS` = 4, against about 122,000 cells
@@ -79,19 +81,17 @@ is in [runs/closure.rst](runs/closure.rst); the run table is
 
 Open points and weaknesses:
 
-- Flat timing with the kit's cell Liberty (revision 0.1.4) misses hold by
-  0.035 ns at six of the top's IF input registers at the slow corner, and
-  meets setup by 1 ps. Sign-off reads the flow platform's Liberty (0.1.3),
-  with which both levels and the flat check pass. The row stands in
-  [signoff/pending](signoff/pending), so `make signoff` ended
-  `signoff: FAIL (flat-timing)` on this step alone
-  ([runs/flat_setup.rst](runs/flat_setup.rst)). The input registers' clock
-  arrives 0.5 ns after the register that the port budgets refer to, and
-  their hold buffers were sized against the older Liberty. The hand-off
-  read-back with the kit's Liberty, recorded and not judged, reads the
-  partition's setup at -0.030 ns and the top's hold at -0.010 ns.
-- The top's hold margin at sign-off is +0.015 ns, at the same input
-  registers.
+- The kit's newer cell Liberty (0.1.4) reads the partition slower than
+  sign-off's (0.1.3): flat setup with it is met by 1 ps, at the
+  partitions' `u_requant` count paths, and the hand-off read-back with it,
+  recorded and not judged, reads the partition alone at -0.030 ns of
+  setup. Sign-off and the flat check with sign-off's Liberty meet setup by
+  +0.138 ns and +0.164 ns there.
+- The top's IF input registers are clocked 0.15 to 0.5 ns after the
+  register that the port budgets count from, at the end of the west
+  strip's tree, so their hold rests on 171 hold buffers of the routed ECO
+  in a strip 30 um wide. A larger hold margin there did not route
+  (runs E1 and E2 in [runs/closure.rst](runs/closure.rst)).
 - The partition's tree stage pads about 1,050 leaves on placement
   estimates, and its routed stage corrects 200 of them; the partition's
   clock power is 24.1 mW against 20.3 mW in R1.
