@@ -150,4 +150,5 @@ audit and read-back checks failing on bad inputs, and the bench checks on
 faulty RTL), `signoff run --only lock,design,bench,coverage,mutants` and
 `signoff run --early` at both levels, the four-state check, synthesis and
 placement of `dbbc_if`, and the floorplan check. `.ci/run` calls it on a
-clean clone; it passed without a home folder on a clean clone of ecb8ae0.
+clean clone; it passed without a home folder on a clean clone of 9e5492a
+(the release record) in 13 minutes.
