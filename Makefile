@@ -14,7 +14,10 @@ PYTHON_EXE ?= python3
 CELL_LEFS := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
 	$(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef
 STAMP := $(PYTHON) flow/lib/stamp.py
-OPENROAD := openroad -exit -no_init -threads $(THREADS)
+# The flow's stages run at a pinned thread count, because placement and routing repeat exactly
+# only at the count that built release 1.0. THREADS sets only the checks.
+FLOW_THREADS := 8
+OPENROAD := openroad -exit -no_init -threads $(FLOW_THREADS)
 LIB := build/lib
 IF := build/dbbc_if
 BANK := build/dbbc_bank
@@ -51,6 +54,7 @@ test: cell-list
 include flow/dbbc_if/rules.mk
 include flow/dbbc_bank/rules.mk
 include flow/signoff.mk
+include flow/eco.mk
 
 # Hand-off package: each level's views, copied from the build as the levels' targets and
 # bank-views leave them, with constraints written for each mode and a manifest
@@ -64,34 +68,42 @@ KLAYOUT_MAP := $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
 IF_RUN := R16
 BANK_RUN := R17
 
+# The top of release 1.1 is the channel enable ECO on the release 1.0 top; the partition is
+# release 1.0's
+TOP_GDS := $(ECO_BUILD)/8_final.gds
+TOP_NETLIST := $(ECO_BUILD)/8_final.v
+TOP_VIEWS := $(ECO_VIEWS)
+TOP_SIGNOFF := $(SIGNOFF_ECO)
+TOP_RUN := $(ECO_RUN)
+
 IF_HANDOFF := $(IF)/6_final.gds $(IF)/6_final.v $(IF)/dbbc_if.lef \
 	$(foreach corner,$(HANDOFF_CORNERS),$(IF)/dbbc_if_$(corner).lib $(IF)/abstract_$(corner)_scaled.spef)
-BANK_HANDOFF := $(BANK)/7_eco.gds $(BANK)/7_eco.v $(BANK)/dbbc_bank.lef \
-	$(foreach corner,$(HANDOFF_CORNERS),$(BANK)/dbbc_bank_$(corner).lib $(BANK)/dbbc_bank_$(corner)_scaled.spef)
+BANK_HANDOFF := $(TOP_GDS) $(TOP_NETLIST) $(TOP_VIEWS)/dbbc_bank.lef \
+	$(foreach corner,$(HANDOFF_CORNERS),$(TOP_VIEWS)/dbbc_bank_$(corner).lib $(TOP_VIEWS)/dbbc_bank_$(corner)_scaled.spef)
 
 .PHONY: handoff handoff-check handoff-check-faults handoff-doc
 
 # Each corner's SPEF is the one its Liberty view was written from: the nominal extraction with
 # the capacitance scaled as sign-off scales it (1.12 slow, 0.88 fast)
-handoff: dbbc_if bank-gds bank-views
+handoff: dbbc_if eco-gds eco-views
 	@missing=0; \
 	for file in $(IF_HANDOFF) $(BANK_HANDOFF); do \
 		if [ ! -s $$file ]; then echo "handoff: missing or empty $$file"; missing=1; fi; \
 	done; \
-	if [ $$missing -ne 0 ]; then echo "handoff: FAIL: build the missing views first (make dbbc_if dbbc_bank bank-views)"; exit 1; fi
+	if [ $$missing -ne 0 ]; then echo "handoff: FAIL: build the missing views first (make dbbc_if eco-gds eco-views)"; exit 1; fi
 	rm -rf $(HANDOFF)/dbbc_if $(HANDOFF)/dbbc_bank $(HANDOFF)/MANIFEST $(HANDOFF)/manifest.json $(HANDOFF)/SHA256SUMS
 	mkdir -p $(HANDOFF)/dbbc_if $(HANDOFF)/dbbc_bank
 	cp $(IF)/6_final.gds $(HANDOFF)/dbbc_if/dbbc_if.gds
 	cp $(IF)/6_final.v $(HANDOFF)/dbbc_if/dbbc_if.v
 	cp $(IF)/dbbc_if.lef $(HANDOFF)/dbbc_if/dbbc_if.lef
-	cp $(BANK)/7_eco.gds $(HANDOFF)/dbbc_bank/dbbc_bank.gds
-	cp $(BANK)/7_eco.v $(HANDOFF)/dbbc_bank/dbbc_bank.v
-	cp $(BANK)/dbbc_bank.lef $(HANDOFF)/dbbc_bank/dbbc_bank.lef
+	cp $(TOP_GDS) $(HANDOFF)/dbbc_bank/dbbc_bank.gds
+	cp $(TOP_NETLIST) $(HANDOFF)/dbbc_bank/dbbc_bank.v
+	cp $(TOP_VIEWS)/dbbc_bank.lef $(HANDOFF)/dbbc_bank/dbbc_bank.lef
 	for corner in $(HANDOFF_CORNERS); do \
 		cp $(IF)/dbbc_if_$$corner.lib $(HANDOFF)/dbbc_if/ && \
 		cp $(IF)/abstract_$${corner}_scaled.spef $(HANDOFF)/dbbc_if/dbbc_if_$$corner.spef && \
-		cp $(BANK)/dbbc_bank_$$corner.lib $(HANDOFF)/dbbc_bank/ && \
-		cp $(BANK)/dbbc_bank_$${corner}_scaled.spef $(HANDOFF)/dbbc_bank/dbbc_bank_$$corner.spef || exit 1; \
+		cp $(TOP_VIEWS)/dbbc_bank_$$corner.lib $(HANDOFF)/dbbc_bank/ && \
+		cp $(TOP_VIEWS)/dbbc_bank_$${corner}_scaled.spef $(HANDOFF)/dbbc_bank/dbbc_bank_$$corner.spef || exit 1; \
 	done
 	for level in dbbc_if dbbc_bank; do \
 		for mode in $(HANDOFF_MODES); do \
@@ -99,7 +111,7 @@ handoff: dbbc_if bank-gds bank-views
 		done; \
 	done
 	$(PYTHON) flow/checks/manifest.py write $(HANDOFF) $(if $(HANDOFF_UNSIGNED),--unsigned) \
-		--run dbbc_if $(SIGNOFF_IF) $(IF_RUN) --run dbbc_bank $(SIGNOFF_BANK) $(BANK_RUN)
+		--run dbbc_if $(SIGNOFF_IF) $(IF_RUN) --run dbbc_bank $(TOP_SIGNOFF) $(TOP_RUN)
 	@echo "handoff: views of dbbc_if and dbbc_bank in $(HANDOFF)"
 
 # Read the package back as a chip integrator would: checksums, LEF against GDS in KLayout, and
@@ -118,7 +130,7 @@ handoff-check: handoff
 	done; \
 	for liberty in signoff kit; do \
 		for level in dbbc_if dbbc_bank; do \
-			run=$$([ $$level = dbbc_if ] && echo $(SIGNOFF_IF) || echo $(SIGNOFF_BANK)); \
+			run=$$([ $$level = dbbc_if ] && echo $(SIGNOFF_IF) || echo $(TOP_SIGNOFF)); \
 			for mode in $(HANDOFF_MODES); do \
 				for corner in slow fast; do \
 					[ $$liberty = kit ] && [ $$mode != func ] && continue; \
@@ -158,9 +170,9 @@ handoff-check-faults:
 # Integration tables from the package and the sign-off runs, included by doc/integration.rst
 handoff-doc:
 	$(PYTHON) flow/checks/pin_table.py $(HANDOFF)/dbbc_bank/dbbc_bank.lef doc/pins_dbbc_bank.rst
-	$(PYTHON) flow/checks/integration_figures.py --run dbbc_if $(SIGNOFF_IF) $(IF_RUN) --run dbbc_bank $(SIGNOFF_BANK) $(BANK_RUN) \
-		--partition-latency $(IF)/clock_latency.txt --clock-targets $(CHECKS)/clock_targets/clock_targets.log \
-		--chains $(BANK)/scan_chains.txt --partition-chains $(IF)/scan_chains.txt --out doc
+	$(PYTHON) flow/checks/integration_figures.py --run dbbc_if $(SIGNOFF_IF) $(IF_RUN) --run dbbc_bank $(TOP_SIGNOFF) $(TOP_RUN) \
+		--partition-latency $(IF)/clock_latency.txt --clock-targets $(CHECKS)/eco_clock_targets/clock_targets.log \
+		--chains $(ECO_CHAINS) --partition-chains $(IF)/scan_chains.txt --out doc
 
 # Continuous integration: synthesis and global placement of the partition
 
@@ -178,14 +190,14 @@ FORCE:
 # and placement of the partition with its floorplan check
 CI := build/ci
 
-.PHONY: ci ci-unit ci-sign-if ci-sign-bank ci-early-if ci-early-bank ci-xprop
+.PHONY: ci ci-unit ci-sign-if ci-sign-bank ci-sign-eco ci-early-if ci-early-bank ci-xprop
 
-ci: ci-unit ci-sign-if ci-sign-bank ci-xprop ci-place ci-early-if ci-early-bank
-	@echo "ci: 7 passed, 0 failed"
+ci: ci-unit ci-sign-if ci-sign-bank ci-sign-eco ci-xprop ci-place ci-early-if ci-early-bank
+	@echo "ci: 8 passed, 0 failed"
 
 # The mutation check of the partition runs first and alone: its equivalence proofs have a time
 # limit, and a loaded machine leaves more of them undecided
-ci-sign-bank ci-xprop ci-place ci-early-if ci-early-bank: | ci-sign-if
+ci-sign-bank ci-sign-eco ci-xprop ci-place ci-early-if ci-early-bank: | ci-sign-if
 
 ci-unit: cell-list
 	$(PYTHON) -m pytest -q tests/test_model.py tests/test_cell_list.py tests/unit tb/test_bench_checks.py
@@ -195,6 +207,10 @@ ci-sign-if:
 
 ci-sign-bank:
 	signoff run signoff/dbbc_bank.toml --only lock,design,bench,coverage,mutants --out $(CI)/signoff_dbbc_bank
+
+# Release 1.1: the channel enable ECO's function checks on the patched RTL and testbench
+ci-sign-eco: eco-src
+	signoff run signoff/dbbc_bank_eco1.toml --only lock,design,bench,coverage,mutants --out $(CI)/signoff_dbbc_bank_eco1
 
 ci-xprop:
 	$(PYTHON) tests/xprop/run_xprop.py --build $(CI)/xprop

@@ -236,9 +236,40 @@ Top registers
        the epoch that starts at partition p's next marker. The bit clears
        when it is used, and a write replaces all four bits
      - 0
+   * - ``0x09``
+     - 15:0
+     - channel enable, bit ``4p + t`` for tuner t of partition p (added in
+       release 1.1)
+     - ``16'hFFFF``
 
 Top registers take effect as soon as they are written. Writes to other top
-addresses are dropped.
+addresses are dropped. The top registers are reset by the sample-domain
+reset only, so a link-domain reset leaves the channel enables as they are.
+
+Channel enable
+~~~~~~~~~~~~~~
+
+Release 1.1 adds the channel enable, so that an observation that records
+fewer than sixteen channels can stop the others and lower the formatter's
+data rate. Each channel takes its enable bit at the first channel sample of
+every block, including the first block after reset and the block that
+starts after a cut block (see Data packet below). The bit then holds for
+that whole block:
+
+* A block that starts enabled is filled, written and sent exactly as in
+  release 1.0, even if its bit is cleared while it fills.
+* A block that starts disabled is not written to the channel's SRAM, is
+  not sent and is not counted as discarded, whether it ends normally or is
+  cut short.
+
+Block positions, sequence numbers, epoch counts and sample offsets keep
+counting through disabled blocks. A channel that is enabled again starts on
+the same 2,048-sample grid as the other channels of its partition, with the
+correct epoch count and offset, and its sequence number shows how many
+blocks were not sent. The statistics packets are not changed by the enable:
+state counts and power accumulators cover every channel, and the discard
+counts only count enabled blocks. With all sixteen bits set, and with no
+write to ``0x09`` at all, the bank behaves exactly as release 1.0.
 
 Output packets
 --------------

@@ -279,6 +279,12 @@ fills one half while the arbiter sends the other.
 * A restart of a partition discards the partly filled blocks of its
   channels (counted as discards; an empty block is not counted) and starts new blocks at the first channel
   sample of the new epoch.
+* From release 1.1, a channel takes its bit of the channel enable register
+  at the first sample of each block (see :doc:`interface`, Channel
+  enable). A block that starts disabled still counts in the sequence
+  numbers and the block grid, but it is not written, not sent and not
+  counted as a discard, and a restart that cuts it counts no discard
+  either.
 
 Epochs and time stamps
 ~~~~~~~~~~~~~~~~~~~~~~

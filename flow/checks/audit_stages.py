@@ -28,6 +28,7 @@ GROUPS = {
     "tie": "ties",
     "antenna": "antenna diodes",
     "eco": "routed ECO",
+    "functional_eco": "functional ECO",
     "fill": "fill and tap cells",
 }
 
@@ -44,6 +45,7 @@ STAGE_GROUPS = {
     "clock_eco": ["clock", "antenna", "fill"],
     "clock_repair": ["clock", "repair", "antenna", "fill"],
     "eco": ["eco", "fill"],
+    "functional_eco": ["functional_eco", "fill"],
 }
 
 FILL_CLASSES = ("CORE_SPACER", "CORE_WELLTAP", "ENDCAP")
@@ -56,7 +58,8 @@ by the first rule that applies:
 
   1. LEF class BLOCK: macros and partitions.
   2. LEF class CORE SPACER, CORE WELLTAP or ENDCAP: fill and tap cells.
-  3. Any other instance that the ECO stage inserts: routed ECO.
+  3. Any other instance that the ECO stage inserts: routed ECO; that a functional ECO's
+     stage inserts: functional ECO.
   4. LEF class CORE ANTENNACELL: antenna diodes.
   5. LEF class CORE TIEHIGH or TIELOW, or a Liberty cell without inputs whose outputs are
      constant: ties.
@@ -292,8 +295,8 @@ def group_of(stage, master, lef_class, cell, on_clock):
         group = "macro"
     elif lef_class.startswith(FILL_CLASSES):
         group = "fill"
-    elif stage.kind == "eco":
-        group = "eco"
+    elif stage.kind in ("eco", "functional_eco"):
+        group = stage.kind
     elif lef_class == "CORE_ANTENNACELL":
         group = "antenna"
     elif lef_class in TIE_CLASSES or (cell and cell.kind == "tie"):

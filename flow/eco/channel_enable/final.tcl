@@ -1,0 +1,100 @@
+# Channel enable ECO: timing on the extracted wires, and repair where it misses
+
+source [file join [file dirname [info script]] setup.tcl]
+source [file join $flow_dir lib parasitics.tcl]
+source [file join $flow_dir lib extract.tcl]
+
+read_kit $blocks
+read_db $build_dir/8_2_route.odb
+set ::clock_tree_built 1
+set_approved_cells
+set_wire_estimates
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signal_layer-$max_signal_layer
+
+set block [ord::get_db_block]
+
+# Time on extracted wires, with the SDC read after extraction as sign-off reads it
+extract_and_read $build_dir/8_2_route.odb eco_routed
+read_constraints $sdc_func
+set_propagated_clock [all_clocks]
+report_timing_summary $build_dir/reports/eco_routed.rpt "ECO routed"
+
+proc write_final {} {
+    foreach inst [[ord::get_db_block] getInsts] { $inst setDoNotTouch 0 }
+    save_stage $::build_dir/8_final.odb
+    write_def $::build_dir/8_final.def
+    write_verilog -remove_cells $::fillers $::build_dir/8_final.v
+}
+
+# Released cells may not be resized or removed by a repair, and keep their places
+set released [dict create]
+set start [odb::dbDatabase_create]
+odb::read_db $start $release_dir/7_eco.odb
+foreach inst [[[$start getChip] getBlock] getInsts] { dict set released [$inst getName] 1 }
+odb::dbDatabase_destroy $start
+set released_cells [dict keys $released]
+foreach name $released_cells {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} { $inst setDoNotTouch 1 }
+}
+
+for {set round 1} {1} {incr round} {
+    set setup_slack [worst_slack -max]
+    unset_case_analysis [get_ports {test_mode scan_en}]
+    set hold_slack [worst_slack -min]
+    set_case_analysis 0 [get_ports {test_mode scan_en}]
+    set antennas [check_antennas]
+    utl::teeStringBegin
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+    set electrical [regexp -all {VIOLATED} [utl::teeStringEnd]]
+    puts [format "eco: routed setup %.3f ns, hold %.3f ns with the test controls free, %d slew, capacitance or fanout violations, antenna violations: %s" \
+        $setup_slack $hold_slack $electrical $antennas]
+    if {$setup_slack >= 0.05 && $hold_slack >= 0.05 && !$electrical && !$antennas} {
+        if {$round == 1} {
+            puts "eco: nothing to repair; the routed ECO is the final layout"
+            foreach suffix {odb def v} {
+                file copy -force $build_dir/8_2_route.$suffix $build_dir/8_final.$suffix
+                file mtime $build_dir/8_final.$suffix [clock seconds]
+            }
+            exit
+        }
+        puts "eco: nothing left to repair after [expr {$round - 1}] rounds"
+        break
+    }
+    if {$round > 3} {
+        puts "eco: misses left after three rounds"
+        break
+    }
+
+    set filler_places [record_fillers]
+    remove_fillers
+    global_route -start_incremental
+    repair_design -slew_margin 10 -cap_margin 10
+    repair_timing -setup -setup_margin 0.05 -repair_tns 100
+    unset_case_analysis [get_ports {test_mode scan_en}]
+    if {[catch {repair_timing -hold -hold_margin 0.05 -max_buffer_percent 1} message]} {
+        puts "eco: hold repair stopped: $message"
+    }
+    set_case_analysis 0 [get_ports {test_mode scan_en}]
+
+    # Only new cells move
+    foreach inst [$block getInsts] {
+        if {[$inst isFixed]} continue
+        if {[dict exists $released [$inst getName]]} { $inst setPlacementStatus LOCKED }
+    }
+    detailed_placement
+    check_placement -verbose
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+    }
+    global_connect
+    global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/reports/congestion_final.rpt
+    restore_fillers $filler_places $released
+    detailed_route -output_drc $build_dir/reports/final_drc.rpt -verbose 1 -droute_end_iter 10
+    check_antennas -report_file $build_dir/reports/final_antenna.rpt
+
+    write_final
+    extract_and_read $build_dir/8_final.odb eco_round_$round
+}
+report_timing_summary $build_dir/reports/eco_final.rpt "ECO final"
+report_worst_slack -min

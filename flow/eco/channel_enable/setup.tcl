@@ -1,0 +1,102 @@
+# Channel enable ECO setup
+
+source [file join [file dirname [info script]] .. .. dbbc_bank setup.tcl]
+
+# The release 1.0 top is the start; the ECO writes only under its own folder
+set release_dir $build_dir
+set build_dir $root_dir/build/eco/channel_enable
+file mkdir $build_dir/reports
+
+set fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set tuners 4
+
+# Names of the new registers, as synthesis of the patched RTL gives them, so that the
+# equivalence proof pairs them by name. Each holds the inverse of its bit, since the library's
+# scan flop resets to 0 and both registers reset to 1.
+proc enable_register {partition tuner} {
+    return "u_block_path.gen_part\\\[$partition\\\].gen_tuner\\\[$tuner\\\].u_packer.enable_reg"
+}
+proc active_register {partition tuner} {
+    return "u_block_path.gen_part\\\[$partition\\\].gen_tuner\\\[$tuner\\\].active_reg"
+}
+proc channel_prefix {partition tuner} {
+    return "u_block_path.gen_part\\\[$partition\\\].gen_tuner\\\[$tuner\\\]"
+}
+
+proc find_inst {name} {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} { utl::error ECO 1 "no instance $name" }
+    return $inst
+}
+
+proc pin_net {inst pin} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        utl::error ECO 2 "[$inst getName]/$pin is not connected"
+    }
+    return [$iterm getNet]
+}
+
+proc input_loads {net} {
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { incr count }
+    }
+    return $count
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return NULL
+}
+
+proc inst_centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc record_fillers {} {
+    set places {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[lsearch -exact $::fillers $master] < 0} continue
+        lappend places [list [$inst getName] $master [$inst getLocation] [$inst getOrient]]
+    }
+    return $places
+}
+
+# Put back every recorded filler that no new cell covers, under its own name, so that the
+# released fill keeps its names, and fill what is left
+proc restore_fillers {filler_places released} {
+    set covered {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[dict exists $released [$inst getName]]} continue
+        set box [$inst getBBox]
+        lappend covered [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set restored 0
+    set dropped 0
+    foreach filler $filler_places {
+        lassign $filler name master location orient
+        set library_master [[ord::get_db] findMaster $master]
+        lassign $location x y
+        set x1 [expr {$x + [$library_master getWidth]}]
+        set y1 [expr {$y + [$library_master getHeight]}]
+        set overlap 0
+        foreach box $covered {
+            lassign $box bx0 by0 bx1 by1
+            if {$x < $bx1 && $x1 > $bx0 && $y < $by1 && $y1 > $by0} { set overlap 1; break }
+        }
+        if {$overlap} { incr dropped; continue }
+        set inst [odb::dbInst_create [ord::get_db_block] $library_master $name]
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        incr restored
+    }
+    puts "eco: $restored fillers put back, $dropped taken out where new cells stand"
+    filler_placement -prefix ECO_FILLER_ $::fillers
+    global_connect
+}
