@@ -200,7 +200,7 @@ ci: ci-unit ci-sign-if ci-sign-bank ci-sign-eco ci-xprop ci-place ci-early-if ci
 ci-sign-bank ci-sign-eco ci-xprop ci-place ci-early-if ci-early-bank: | ci-sign-if
 
 ci-unit: cell-list
-	$(PYTHON) -m pytest -q tests/test_model.py tests/test_cell_list.py tests/unit tb/test_bench_checks.py
+	$(PYTHON) -m pytest -q tests/test_model.py tests/test_case_files.py tests/test_cell_list.py tests/unit tb/test_bench_checks.py
 
 ci-sign-if:
 	signoff run signoff/dbbc_if.toml --only lock,design,bench,coverage,mutants --out $(CI)/signoff_dbbc_if
@@ -209,7 +209,7 @@ ci-sign-bank:
 	signoff run signoff/dbbc_bank.toml --only lock,design,bench,coverage,mutants --out $(CI)/signoff_dbbc_bank
 
 # Release 1.1: the channel enable ECO's function checks on the patched RTL and testbench
-ci-sign-eco: eco-src
+ci-sign-eco: eco-src eco-probe
 	signoff run signoff/dbbc_bank_eco1.toml --only lock,design,bench,coverage,mutants --out $(CI)/signoff_dbbc_bank_eco1
 
 ci-xprop:

@@ -293,3 +293,46 @@ and the project's own checks on them.
        buffers into the west strip than its routing took.
      - ``make flat-timing`` with both Liberties, M3 (run record "Closure
        for hand-off", runs E1 to E4)
+
+Release 1.1
+-----------
+
+The plan of the channel enable ECO was reviewed against the requirements,
+the plan and the release 1.0 RTL before the patch was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 8 28 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-28
+     - The first plan stopped a disabled channel's writes at
+       ``write_request`` in the packer. In the released netlist
+       ``write_request``, ``sram_write`` and the word address have the same
+       inputs in all four packers of a partition and are merged into one
+       set of flops that drives four SRAMs. With ``0x09`` at
+       ``16'hFFFD`` the patched RTL keeps channel (0,1)'s ``A_WEN`` high and
+       its address on the read side, while an ECO on the shared flops
+       writes the word into it, so the equivalence proof fails, or the ECO
+       must clone about 120 flops and rewire 110 SRAM pins in the
+       pin-access strips.
+     - high
+     - The write is stopped only at each channel's own ``sram_enable``
+       register (``A_MEN``), through one gate beside it. The shared
+       registers keep their release 1.0 function.
+     - ECO sign-off ``equiv`` and ``rtl`` (R18); the ECO bench's
+       neighbour case and the SRAM probe (``make eco-probe``)
+   * - DR-29
+     - The release was shown to repeat exactly only at eight threads, and
+       the Makefile's default was four, so ``make signoff`` with no
+       argument built a different top from the one that the ECO was
+       written on.
+     - medium
+     - The flow's stages run at a pinned eight threads; ``THREADS`` sets
+       only the checks.
+     - ``[frozen]`` in the ECO sign-off, on the start database rebuilt by
+       ``make signoff`` with no argument from a clean clone (M4)

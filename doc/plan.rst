@@ -544,3 +544,45 @@ Yield engineering approved a subset of the standard cells. The script
 On this library that is 23 cells. Synthesis, repair, the clock tree, hold
 fixing, fill and every ECO read the same list, and an audit of each level's
 final netlist must find no removed cell.
+
+Release 1.1: channel enable
+---------------------------
+
+Release 1.1 adds the channel enable register (``0x09``, see
+:doc:`interface`) as a functional ECO on the routed top of release 1.0. The
+partition is not touched, and the release 1.0 RTL, testbench and flow
+scripts stay as they are, so that make rebuilds the release's top exactly.
+The change is a patch in ``eco/channel_enable/`` that make applies to a
+copy of the RTL and the testbench under ``build/``, and a script in
+``flow/eco/channel_enable/`` that edits the rebuilt routed top.
+
+Each packer gains an ``active`` flop, which takes the channel's enable bit
+at every block start (the cycle of the block's first channel sample, which
+the partition's ``timebase`` already marks) and resets to 1. ``active``
+gates the block's completion inside the packer, so that a disabled block
+does not swap the SRAM halves, is not made ready and starts no stamp load,
+and it gates the discard pulse, so that neither a full nor a cut disabled
+block is counted. The ``timebase`` is not changed, so block positions,
+sequence numbers and stamps keep counting.
+
+The SRAM write of a disabled block is stopped only at the channel's own
+``sram_enable`` register (the macro's ``A_MEN``), through one gate beside
+it. Synthesis gives ``write_request``, ``sram_write`` and the word address
+the same inputs in all four packers of a partition and merges them into one
+set of flops that drives four SRAMs. Gating any of those would either
+change the other three channels or need about 120 cloned flops and new
+wires to 110 SRAM pins in the pin-access strips. The shared registers
+therefore keep their release 1.0 function: a disabled channel's SRAM still
+sees ``A_WEN`` and the address move, with ``A_MEN`` low.
+
+The layout ECO adds 32 flops (16 enable bits beside the top's write
+registers, 16 ``active`` flops beside the packers), a write decode of five
+cells, a multiplexer per flop and three AND gates per channel. The new
+flops hang on existing clock leaves that have a spare load, or on a new
+leaf buffer driven from the same tree net as the nearest full leaf. They
+take their reset and scan enable from nearby nets of the same trees, and
+each is stitched into its scan chain ahead of the nearest flop of the
+sample clock. The cells go into free sites found by legalising only them,
+the fill is put back under its own names except where a new cell stands,
+and only the nets that the edit touched are routed again.
+

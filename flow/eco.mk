@@ -24,6 +24,13 @@ $(ECO_SRC)/done: $(ECO_SRC)/stamp
 
 eco-src: $(ECO_SRC)/done
 
+# The disabled SRAMs' enable pins and contents, which the ports cannot show, probed in the patched
+# RTL; the probe must also fail on the release 1.0 RTL, where the register does not exist
+.PHONY: eco-probe
+eco-probe: eco-src
+	$(PYTHON) $(ECO_DIR)/probe/run_probe.py
+	$(PYTHON) $(ECO_DIR)/probe/run_probe.py --rtl rtl --expect-fail
+
 # The patched RTL synthesised afresh: the netlist that the ECO's equivalence proof compares with
 ECO_RTL = $(sort $(wildcard $(ECO_SRC)/rtl/common/*.sv $(ECO_SRC)/rtl/top/*.sv))
 
@@ -64,13 +71,16 @@ $(ECO_BUILD)/8_final.gds: $(ECO_BUILD)/8_final.odb flow/lib/stream_gds.py $(IF)/
 $(ECO_BUILD)/final.png: $(ECO_BUILD)/8_final.odb
 	$(PYTHON_EXE) flow/lib/picture.py $(ECO_BUILD)/8_final.def $@ --lef $(CELL_LEFS) $(BANK)/dbbc_if.lef
 
+$(ECO_BUILD)/eco_area.png: $(ECO_BUILD)/8_final.odb $(ECO_FLOW)/picture.py
+	$(PYTHON_EXE) $(ECO_FLOW)/picture.py $(ECO_BUILD)/8_final.def $@ --width 1200 --lef $(CELL_LEFS) $(BANK)/dbbc_if.lef
+
 .PHONY: eco-synth eco-route eco-final eco-gds eco-picture eco
 
 eco-synth: $(ECO_BUILD)/1_synth.v
 eco-route: $(ECO_BUILD)/8_2_route.odb
 eco-final: $(ECO_BUILD)/8_final.odb
 eco-gds: $(ECO_BUILD)/8_final.gds
-eco-picture: $(ECO_BUILD)/final.png
+eco-picture: $(ECO_BUILD)/final.png $(ECO_BUILD)/eco_area.png
 eco: eco-synth eco-gds eco-picture
 
 # Views for chip integration from the ECO's final database, written by the release's view
@@ -105,8 +115,7 @@ ECO_SIGNED := $(SIGNOFF_ECO)/layout/final.v $(SIGNOFF_ECO)/layout/final.def $(SI
 ECO_CHAINS := $(ECO_BUILD)/scan_chains.txt
 ECO_RUN := R18
 
-ECO_STEPS := signoff-eco eco-flat-timing eco-clock-targets eco-audit eco-scan-sim eco-xprop eco-outline
-SIGNOFF_STEPS += $(ECO_STEPS)
+ECO_STEPS := eco-probe signoff-eco eco-flat-timing eco-clock-targets eco-audit eco-scan-sim eco-xprop eco-outline
 .PHONY: $(ECO_STEPS)
 
 signoff: $(ECO_FINAL)

@@ -61,10 +61,13 @@ Bank::
                              changes=[c0, c1, c2, c3], top_writes=[(n, address, data)],
                              stat_release=None, overflow=None)
 
-``top_writes`` are top register writes made at sample n, which affect the
-markers after n. ``overflow`` maps a tag to the sequence numbers of blocks
-that the run discarded as complete blocks with the other half unsent (none
-while ``m_axis_tready`` is high).
+``top_writes`` are top register writes made at sample n. Epoch presets and
+loads affect the markers after n. A channel enable write (``TOP_ENABLE``, bit
+``4p + t``) affects the blocks whose first channel sample has its last input
+sample after n. A block that starts disabled is not written, not sent and not
+counted as discarded, and its sequence number is used up. ``overflow`` maps a
+tag to the sequence numbers of blocks that the run discarded as complete
+blocks with the other half unsent (none while ``m_axis_tready`` is high).
 
 .. list-table::
    :header-rows: 1
@@ -78,7 +81,9 @@ while ``m_axis_tready`` is high).
    * - ``discarded[tag]``
      - {sequence: sample index at which the block was discarded}
    * - ``partial[tag]``
-     - the block still open at the end of the samples, or None
+     - the enabled block still open at the end of the samples, or None
+   * - ``enabled[tag][sequence]``
+     - the enable that every started block took at its first sample
    * - ``stats[p]``
      - statistics packets of partition p in order, as (header, payload)
    * - ``epoch_count[p][k]``
@@ -119,6 +124,8 @@ REG_TUNER = 0x10
 REG_RESTART = 0x30
 TOP_PRESET = 0x00
 TOP_LOAD = 0x08
+TOP_ENABLE = 0x09
+ENABLE_RESET = 0xFFFF
 
 
 # Arithmetic
@@ -624,6 +631,7 @@ class Bank:
         out.complete = {}
         out.discarded = {}
         out.partial = {}
+        out.enabled = {}
         out.stats = []
         writes = sorted(top_writes, key=lambda item: item[0])
         for p in range(self.partitions):
@@ -631,7 +639,9 @@ class Bank:
             out.partitions.append(result)
             counts = self._epoch_counts(p, result, writes)
             out.epoch_count.append(counts)
-            self._pack(p, result, counts, out, overflow)
+            enables = [(when, data & ENABLE_RESET) for when, addr, data in writes
+                       if addr == TOP_ENABLE]
+            self._pack(p, result, counts, out, overflow, enables)
 
             # statistics packets
             packets = []
@@ -675,7 +685,7 @@ class Bank:
                 counts.append((counts[-1] + 1) & MASK32)
         return counts
 
-    def _pack(self, p, result, counts, out, overflow):
+    def _pack(self, p, result, counts, out, overflow, enables=()):
         tuners = self.tuners
         tags = [8 * p + t for t in range(tuners)]
         for tag in tags:
@@ -683,6 +693,21 @@ class Bank:
             out.complete[tag] = {}
             out.discarded[tag] = {}
             out.partial[tag] = None
+            out.enabled[tag] = {}
+
+        # enable register as seen by a block whose first sample ends at n_last
+        def enable_mask(n_last):
+            mask = ENABLE_RESET
+            for when, data in enables:
+                if when < n_last:
+                    mask = data
+            return mask
+
+        def take_enables(first, sequence):
+            mask = enable_mask(int(result.n_last[first]))
+            for t, tag in enumerate(tags):
+                out.enabled[tag][sequence] = bool(mask >> (4 * p + t) & 1)
+
         starts = np.flatnonzero(result.restart).tolist() + [len(result.restart)]
         sequence = 0
         for number in range(len(starts) - 1):
@@ -692,9 +717,12 @@ class Bank:
             # complete blocks
             for block in range(full):
                 first = lo + block * BLOCK_SAMPLES
+                take_enables(first, sequence)
                 marker = int(result.marker_of[first])
                 done = int(result.n_last[first + BLOCK_SAMPLES - 1])
                 for t, tag in enumerate(tags):
+                    if not out.enabled[tag][sequence]:
+                        continue
                     if sequence in overflow.get(tag, ()):
                         out.discarded[tag][sequence] = done
                         continue
@@ -709,13 +737,17 @@ class Bank:
             if (hi - lo) % BLOCK_SAMPLES == 0:
                 continue
             first = lo + full * BLOCK_SAMPLES
+            take_enables(first, sequence)
             if hi < len(result.restart):
                 restart_sample = result.markers[int(result.marker_of[hi])]["sample"]
                 for tag in tags:
-                    out.discarded[tag][sequence] = restart_sample
+                    if out.enabled[tag][sequence]:
+                        out.discarded[tag][sequence] = restart_sample
             else:
                 marker = int(result.marker_of[first])
                 for t, tag in enumerate(tags):
+                    if not out.enabled[tag][sequence]:
+                        continue
                     out.partial[tag] = {
                         "sequence": sequence, "epoch_count": counts[marker],
                         "offset": int(result.offset[first]),

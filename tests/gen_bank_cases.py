@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Channel bank testbench cases"""
 
+import argparse
 import pathlib
 import random
 import sys
@@ -57,6 +58,7 @@ class Segment:
         self.end = (END_RUN, 0, ALIGN_NONE, 0, 0, 0)
         self.options = 0
         self.tail = 6000
+        self.overflow = {}
 
     # Add a link packet
     def packet(self, send_at, words, flags=0, probe=0):
@@ -123,7 +125,8 @@ class Segment:
                 merged.setdefault(marker, []).extend(writes)
             changes.append(sorted(merged.items()))
         markers = [sorted(m) for m in self.markers]
-        self.result = model.Bank(TUNERS).run(samples, markers, changes, self.top_writes)
+        self.result = model.Bank(TUNERS).run(samples, markers, changes, self.top_writes,
+                                             overflow=self.overflow)
         return self.result
 
 
@@ -207,8 +210,8 @@ def encode_segment(segment):
                 n_last = int(result.n_last[first + model.BLOCK_SAMPLES - 1])
                 record(REC_BLOCK, [tag, sequence, header[3], header[4], n_last] + payload)
                 blocks += 1
-            for sequence in out.discarded[tag]:
-                record(REC_DISCARD, [tag, sequence, discard_sample(result, sequence)])
+            for sequence, sample in out.discarded[tag].items():
+                record(REC_DISCARD, [tag, sequence, sample])
 
     # expected statistics snapshots
     snapshots = 0
@@ -240,12 +243,7 @@ def block_first(result, sequence):
     return block_spans(result)[sequence][0]
 
 
-def discard_sample(result, sequence):
-    _, _, hi = block_spans(result)[sequence]
-    return result.markers[int(result.marker_of[hi])]["sample"]
-
-
-def write_case(name, segments, flags=0):
+def write_case(name, segments, flags=0, out=OUT):
     words = [(REC_RUN << 24) | 1, flags]
     blocks = snapshots = 0
     for number, segment in enumerate(segments):
@@ -255,8 +253,9 @@ def write_case(name, segments, flags=0):
         snapshots += s
     words.append(REC_EOF << 24)
     words = [MAGIC, len(words) + 2] + words
-    OUT.mkdir(parents=True, exist_ok=True)
-    path = OUT / (name + ".hex")
+    out = pathlib.Path(out)
+    out.mkdir(parents=True, exist_ok=True)
+    path = out / (name + ".hex")
     path.write_text("".join("%08x\n" % w for w in words))
     print("%-14s %2d segments %4d blocks %4d snapshots %7d words" % (
         name, len(segments), blocks, snapshots, len(words)))
@@ -540,11 +539,21 @@ CASES = {
 }
 
 
-def main(argv):
-    names = argv[1:] or list(CASES)
-    for name in names:
+def generate(names=None, out=OUT):
+    for name in names or list(CASES):
         segments, flags = CASES[name]()
-        write_case(name, segments, flags)
+        write_case(name, segments, flags, out)
+
+
+def main(argv):
+    parser = argparse.ArgumentParser(description="Write the bank testbench cases")
+    parser.add_argument("names", nargs="*", metavar="NAME", help="cases to write (default: all)")
+    parser.add_argument("--out", default=str(OUT), help="folder to write (default: %(default)s)")
+    args = parser.parse_args(argv[1:])
+    unknown = [name for name in args.names if name not in CASES]
+    if unknown:
+        parser.error("unknown case %s" % ", ".join(unknown))
+    generate(args.names, args.out)
 
 
 if __name__ == "__main__":

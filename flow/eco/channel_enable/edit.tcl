@@ -354,15 +354,10 @@ foreach flop $new_flops {
 # back every filler that no new cell covers, under its own name
 set filler_places [record_fillers]
 remove_fillers
-foreach inst [$block getInsts] {
-    if {[lsearch -exact $new_cells $inst] >= 0 || [$inst isFixed]} continue
-    $inst setPlacementStatus LOCKED
-}
+lock_released $released
 detailed_placement
 check_placement -verbose
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
-}
+unlock_released
 
 restore_fillers $filler_places $released
 
@@ -419,21 +414,10 @@ set handle [open $build_dir/scan_chains.txt w]
 puts $handle [join $chain_lines \n]
 close $handle
 
-# Count what changed against the release
-set moved 0
-set resized 0
-set removed 0
-dict for {name record} $released {
-    lassign $record master location
-    if {[lsearch -exact $fillers $master] >= 0} continue
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} { incr removed; continue }
-    if {[[$inst getMaster] getName] ne $master} { incr resized }
-    if {[$inst getLocation] ne $location} { incr moved }
-}
+# Nothing released may have moved, changed size or gone
 set touched [lsort -unique [lmap net $touched_nets { $net getName }]]
-puts "eco: [llength $new_cells] cells added, $moved moved, $resized resized, $removed removed; [llength $touched] nets touched"
-if {$moved || $resized || $removed} { utl::error ECO 14 "released cells were moved, resized or removed" }
+puts "eco: [llength $new_cells] cells added; [llength $touched] nets touched"
+check_released $released
 
 save_stage $build_dir/8_1_edit.odb
 
@@ -445,12 +429,15 @@ detailed_route -output_drc $build_dir/reports/edit_drc.rpt -verbose 1 -droute_en
 set rounds 0
 while {[check_antennas] && $rounds < 3} {
     remove_fillers
+    lock_released $released
     repair_antennas sg13g2_antennanp -iterations 5 -allow_congestion
+    unlock_released
     restore_fillers $filler_places $released
     detailed_route -output_drc $build_dir/reports/edit_drc.rpt -verbose 1 -droute_end_iter 10
     incr rounds
 }
 check_antennas -report_file $build_dir/reports/edit_antenna.rpt
+check_released $released
 
 save_stage $build_dir/8_2_route.odb
 write_def $build_dir/8_2_route.def

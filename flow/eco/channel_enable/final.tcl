@@ -20,22 +20,28 @@ set_propagated_clock [all_clocks]
 report_timing_summary $build_dir/reports/eco_routed.rpt "ECO routed"
 
 proc write_final {} {
-    foreach inst [[ord::get_db_block] getInsts] { $inst setDoNotTouch 0 }
+    foreach net [[ord::get_db_block] getNets] { $net setDoNotTouch 0 }
     save_stage $::build_dir/8_final.odb
     write_def $::build_dir/8_final.def
     write_verilog -remove_cells $::fillers $::build_dir/8_final.v
 }
 
-# Released cells may not be resized or removed by a repair, and keep their places
+# Repairs may buffer and size only the ECO's own nets and cells: every net of the release is
+# held, and a released cell that changes master or place stops the stage
 set released [dict create]
+set released_nets {}
 set start [odb::dbDatabase_create]
 odb::read_db $start $release_dir/7_eco.odb
-foreach inst [[[$start getChip] getBlock] getInsts] { dict set released [$inst getName] 1 }
+set start_block [[$start getChip] getBlock]
+foreach inst [$start_block getInsts] {
+    dict set released [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+foreach net [$start_block getNets] { lappend released_nets [$net getName] }
 odb::dbDatabase_destroy $start
-set released_cells [dict keys $released]
-foreach name $released_cells {
-    set inst [$block findInst $name]
-    if {$inst ne "NULL"} { $inst setDoNotTouch 1 }
+foreach name $released_nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    $net setDoNotTouch 1
 }
 
 for {set round 1} {1} {incr round} {
@@ -69,29 +75,31 @@ for {set round 1} {1} {incr round} {
     set filler_places [record_fillers]
     remove_fillers
     global_route -start_incremental
-    repair_design -slew_margin 10 -cap_margin 10
-    repair_timing -setup -setup_margin 0.05 -repair_tns 100
-    unset_case_analysis [get_ports {test_mode scan_en}]
-    if {[catch {repair_timing -hold -hold_margin 0.05 -max_buffer_percent 1} message]} {
-        puts "eco: hold repair stopped: $message"
-    }
-    set_case_analysis 0 [get_ports {test_mode scan_en}]
+    # Only new cells move, in the repairs too, which legalise what they insert
+    lock_released $released
 
-    # Only new cells move
-    foreach inst [$block getInsts] {
-        if {[$inst isFixed]} continue
-        if {[dict exists $released [$inst getName]]} { $inst setPlacementStatus LOCKED }
+    # Repair on placement estimates of the ECO's nets; the released ones are held
+    estimate_parasitics -placement
+    repair_design -slew_margin 10 -cap_margin 10
+    if {$setup_slack < 0.05} { repair_timing -setup -setup_margin 0.05 -repair_tns 100 }
+    if {$hold_slack < 0.05} {
+        unset_case_analysis [get_ports {test_mode scan_en}]
+        if {[catch {repair_timing -hold -hold_margin 0.05 -max_buffer_percent 1} message]} {
+            puts "eco: hold repair stopped: $message"
+        }
+        set_case_analysis 0 [get_ports {test_mode scan_en}]
     }
+
     detailed_placement
     check_placement -verbose
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
-    }
+    unlock_released
+    check_released $released
     global_connect
     global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/reports/congestion_final.rpt
     restore_fillers $filler_places $released
     detailed_route -output_drc $build_dir/reports/final_drc.rpt -verbose 1 -droute_end_iter 10
     check_antennas -report_file $build_dir/reports/final_antenna.rpt
+    check_released $released
 
     write_final
     extract_and_read $build_dir/8_final.odb eco_round_$round

@@ -100,3 +100,36 @@ proc restore_fillers {filler_places released} {
     filler_placement -prefix ECO_FILLER_ $::fillers
     global_connect
 }
+
+# Hold the released cells in place while new ones are legalised; the released dictionary maps
+# each name to its master and place in the start database
+proc lock_released {released} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst isFixed]} continue
+        if {[dict exists $released [$inst getName]]} { $inst setPlacementStatus LOCKED }
+    }
+}
+
+proc unlock_released {} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+    }
+}
+
+proc check_released {released} {
+    set changed 0
+    dict for {name record} $released {
+        lassign $record master location
+        if {[lsearch -exact $::fillers $master] >= 0} continue
+        set inst [[ord::get_db_block] findInst $name]
+        if {$inst eq "NULL" || [[$inst getMaster] getName] ne $master || [$inst getLocation] ne $location} {
+            if {$changed < 20} {
+                set now [expr {$inst eq "NULL" ? "removed" : "[[$inst getMaster] getName] at [$inst getLocation]"}]
+                puts "eco: released cell $name is $now, was $master at $location"
+            }
+            incr changed
+        }
+    }
+    if {$changed} { utl::error ECO 20 "$changed released cells were moved, resized or removed" }
+    puts "eco: no released cell moved, resized or removed"
+}
