@@ -253,7 +253,7 @@ Release 1.1 adds the channel enable, so that an observation that records
 fewer than sixteen channels can stop the others and lower the formatter's
 data rate. Each channel takes its enable bit at the first channel sample of
 every block, including the first block after reset and the block that
-starts after a cut block (see Data packet below). The bit then holds for
+starts after a cut block (see :doc:`plan`, Blocks). The bit then holds for
 that whole block:
 
 * A block that starts enabled is filled, written and sent exactly as in
@@ -454,6 +454,9 @@ Where requests meet
      - no snapshot, the overrun count goes up
    * - epoch load write and a marker in one cycle
      - the load waits for the following marker
+   * - channel enable write and a channel's block start in one cycle
+     - the block takes the old bit, and the new bit acts from the next
+       block (release 1.1)
    * - statistics packets of several partitions
      - in partition order at each packet boundary; the order across
        boundaries follows the markers

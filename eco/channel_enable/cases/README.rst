@@ -69,7 +69,9 @@ Cases
        sixteen channels are then cleared and channel (2, 0) alone set. IF 2
        cuts a block with every channel off, and 1,505 samples later cuts a
        block with only (2, 0) on, at an off-phase marker that takes a
-       configuration change. The next block of (2, 0) is sent whole.
+       configuration change. The next block of (2, 0) is sent whole. A
+       second segment after a sample reset aims two snapshots of IF 3 at
+       its statistics reader's wait (see Statistics spacing below).
    * - ``enable_resets``
      - ``0x5A5A`` is written, then ``lnk_rst_n`` is pulsed for 128 ns before
        the first marker, and block 0 is sent on exactly the eight channels
@@ -87,14 +89,68 @@ and counted as discarded fails the run.
 Testbench changes
 -----------------
 
-``tb.patch`` adds the ``+cases`` folder, record ``0B`` with its check, and
-one fix. The release testbench ends a segment as soon as its sample count
+``tb.patch`` adds the ``+cases`` folder, record ``0B`` with its check,
+record ``0C`` with the statistics spacing check, and one fix. The release testbench ends a segment as soon as its sample count
 reaches the segment's length, but it clears the count only at the first
 sample of the next segment. When a segment was shorter than the end sample
 of the one before, the main loop could see the old count and end the new
 segment at once. The patch clears the count at the release of the reset.
 No release case depends on this, and all nine give the same cycle counts
 with and without it.
+
+Statistics spacing
+------------------
+
+The partition may hold ``stat_valid`` high for up to 16 cycles after
+``stat_done``, so the top's statistics reader must not look at it again
+before those 16 cycles have passed, or it could send the same snapshot
+twice. A snapshot taken in that wait is therefore requested only once the
+wait ends. The partition in this bank drops ``stat_valid`` after 4 cycles,
+so a shorter wait sends nothing twice here, and it shows at the ports only
+as a statistics packet that starts sooner.
+
+The second segment of ``enable_pressure`` holds a statistics packet of IF 3
+with ``m_axis_tready`` low until the next snapshot of IF 3 is due. When
+``m_axis_tready`` rises at the sample given by ``SPACING_LEADS`` after the
+next marker, the held packet ends just before that snapshot, which then
+comes inside the wait. No other packet is sent in that segment, because
+IF 0 to 2 take only their first marker and no block completes.
+Record ``0C`` (words: IF, least spacing, aimed packets) makes the testbench
+measure, for every two statistics packets of that IF with
+``m_axis_tready`` high between them, the cycles from the last word of the
+first to the sync word of the next. It fails the run if a spacing is below
+the least, and at the end of the segment if fewer packets than aimed came
+at exactly the least, which shows that the snapshots landed in the wait.
+A trial segment aimed 7 samples early fails with "IF 3: 0 statistics
+packets came at the end of the reader's wait, expected 1".
+
+The least spacing, 20 cycles, was measured on the RTL with the testbench,
+as the lead of the aimed writes was. A sweep of the rise of
+``m_axis_tready`` from 8 samples before to 8 samples after the marker gave
+the spacings below. Leads of 6 and more leave the held snapshot locked at
+the marker, and the run then fails on a missing epoch, as it must.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lead (samples)
+     - Spacing, patched RTL (cycles)
+     - Spacing, reader waiting 8 cycles (cycles)
+   * - -8 to -5
+     - 24 to 21
+     - 24 to 21
+   * - -4
+     - 20
+     - 20
+   * - -3 to 5
+     - 20
+     - 19 to 12
+
+The case uses leads of -1 and 2, which put the snapshot 3 and 6 cycles
+before the end of the wait. The check rests on the bank's fixed latency
+from ``stat_done`` to the ports. A change of the RTL that moves that
+latency moves the least spacing too, and the run then fails until the
+case is measured again.
 
 Release bench on the patched RTL
 --------------------------------
@@ -145,11 +201,17 @@ The SRAM of a channel that is off cannot be seen at the ports, because the
 partition's channels share the write strobe and address after synthesis and
 only ``A_MEN`` keeps the write out. The probe in ``probe/`` wraps the
 testbench, runs ``enable_blocks`` and reads the SRAM pins and contents
-through the hierarchy. During block 0 it requires ``A_MEN`` of channel
-(p, p) to stay low and its 512 words to stay as they were, while the three
-other channels of the IF each write at least 250 words. On RTL with the
-register it also checks that both aimed writes change the register at the
-edge of a block start. You run it with::
+through the hierarchy. It opens a window at every block start of an IF and
+closes it at the next, which holds every write of that block. A block is
+off when the case has no record of it on that channel while another
+channel completes it. In the window of such a block, ``A_MEN`` must be low
+in every cycle with ``A_WEN`` high, the channel's 512 words must be the
+same at both ends, and ``A_WEN`` must be high in at least 250 cycles, so
+that the shared strobe is seen to run. A block aimed by a write that the
+bench accepts sent or not is judged in the same way at the end of the run,
+if it was not sent. On RTL with the register the probe also checks that
+both aimed writes change the register at the edge of a block start. You
+run it with::
 
    python3 eco/channel_enable/probe/run_probe.py
 
@@ -159,12 +221,15 @@ edge of a block start. You run it with::
    * - RTL
      - Result
    * - patched copy
-     - PROBE PASS; A_MEN low and contents kept on channels (0, 0), (1, 1),
-       (2, 2) and (3, 3), 254 words written by each neighbour, both aimed
-       writes at the edge of IF 0's block start
+     - PROBE PASS; 8 blocks off by the case, block 0 of channels (0, 0),
+       (1, 1), (2, 2) and (3, 3) and block 1 of IF 3, and 4 aimed blocks
+       not sent, block 2 of (1, 3), (2, 0) and (3, 1) and block 3 of (0, 2),
+       each with ``A_WEN`` in 256 cycles, ``A_MEN`` low in each and its
+       contents kept, so every channel that is off in the case is covered;
+       both aimed writes at the edge of IF 0's block start
    * - release 1.0 (``--rtl rtl --expect-fail``)
-     - PROBE FAIL A_MEN of channel (0, 0) is 1 at sample 969, while its
-       block is off
+     - PROBE FAIL A_MEN of channel (0, 0) is 1 with A_WEN at sample 969,
+       while its block 0 is off
 
 Faults planted in the patched RTL
 ---------------------------------
@@ -198,16 +263,25 @@ cases were run on it with the ECO bench (Verilator, seed 1).
      - ``enable_resets``: channel 0 block 0 never sent
    * - ``A_MEN`` not gated by ``active`` (the release 1.0 form)
      - no case fails; the probe fails, as on the release 1.0 RTL
+   * - the statistics reader of IF 3 waits 8 cycles after ``stat_done``
+       instead of 16 (bit 3 of its timer inverted before the decrement)
+     - ``enable_pressure``: statistics of IF 3 sent 17 cycles after the
+       previous one, within the reader's wait of 20
 
 Mutants that no case catches
 ----------------------------
 
 Sign-off draws the same mutants from the patched RTL as from the release,
-apart from the lines that the patch touched. Four of its survivors are
+apart from the lines that the patch touched. Three of its survivors are
 those of the release (the sample count saturating at ``32'hFFEFFFFF``,
-``u_if2.reg_wdata_pin`` never reset, the statistics timer of IF 3 and the
-statistics word register of the arbiter), for the reasons given in "Test
-cases", section "Mutants that no case catches". One is new:
+``u_if2.reg_wdata_pin`` never reset and the statistics word register of the
+arbiter), for the reasons given in "Test cases", section "Mutants that no
+case catches". The release's fourth, bit 3 of the statistics timer of IF 3
+inverted in ``timer[p] - 5'd1`` (``stats.sv`` line 187), shortens the
+reader's wait to 8 cycles, and the statistics spacing check of
+``enable_pressure`` now catches it ("statistics of IF 3 sent 17 cycles
+after the previous one, within the reader's wait of 20"). One survivor is
+new:
 
 .. list-table::
    :header-rows: 1
@@ -227,4 +301,5 @@ cases", section "Mutants that no case catches". One is new:
        band multiplexer passes the word only when the arbiter selects the
        channel. Nothing reaches the ports. This is the hazard of the shared
        write strobe that the design review raised, and the SRAM probe
-       checks it on channels (0, 0) to (3, 3).
+       checks it on every channel that is off in ``enable_blocks``, channel
+       (3, 0) among them.

@@ -4,18 +4,14 @@
 
 module probe_enable;
 
-  localparam int FIRST_MARKER = 800;
-  localparam int BLOCK_SAMPLES = 32768;
-  localparam int WINDOW_START = FIRST_MARKER;
-  localparam int WINDOW_END = FIRST_MARKER + BLOCK_SAMPLES - 200;
-  localparam int LAST_SAMPLE = 99400;
-  localparam int MIN_WRITES = 250;
+  localparam int LAST_SAMPLE = 138500;
+  localparam int MAX_BLOCKS = 8;
+  localparam int MIN_STROBES = 250;
 
   tb_bank bench ();
 
   bit failed = 1'b0;
-  bit window_open = 1'b0;
-  bit window_done = 1'b0;
+  bit passed = 1'b0;
 
   task automatic fail(input string reason);
     if (!failed) begin
@@ -25,68 +21,155 @@ module probe_enable;
     end
   endtask
 
-  // SRAM pins and contents of every channel, read through the hierarchy
-  logic        sram_enable [4][4];
-  logic        sram_write [4][4];
-  logic [31:0] memory [4][4][512];
-  logic [31:0] kept [4][512];
-  int          writes [4][4];
-  logic [3:0]  block_start;
+  // Expected state of block k of a channel from the case tables. A block that no channel
+  // completes within the case is not judged.
+  localparam int BLOCK_ON = 0, BLOCK_OFF = 1, BLOCK_EITHER = 2, BLOCK_OPEN = 3;
+
+  function automatic int expected(input int p, input int t, input int k);
+    bit complete;
+    complete = 1'b0;
+    for (int b = 0; b < bench.block_total; b++) begin
+      if (bench.block_tag[b] == 8 * p + t && bench.block_seq[b] == k)
+        return bench.block_either[b] ? BLOCK_EITHER : BLOCK_ON;
+      if (bench.block_seq[b] == k) complete = 1'b1;
+    end
+    return complete ? BLOCK_OFF : BLOCK_OPEN;
+  endfunction
+
+  int off_windows = 0;
+
+  // Block starts of each partition
+  logic [3:0] block_start;
+  int         block_index [4];
+
+  initial for (int p = 0; p < 4; p++) block_index[p] = -1;
 
   for (genvar p = 0; p < 4; p++) begin : gen_part
     assign block_start[p] = bench.dut.u_block_path.gen_part[p].u_timebase.block_start
                             && bench.dut.u_block_path.gen_part[p].packer_valid;
+
+    always @(posedge bench.smp_clk) begin
+      if (bench.driving && block_start[p] === 1'b1) block_index[p] <= block_index[p] + 1;
+    end
+
+    // One window per block, from its start to the next. The write of the block's last word
+    // comes before the next start, and its first word 128 cycles after its own.
     for (genvar t = 0; t < 4; t++) begin : gen_tuner
-      assign sram_enable[p][t] = bench.dut.u_block_path.gen_part[p].gen_tuner[t].u_sram.u_macro.A_MEN;
-      assign sram_write[p][t] = bench.dut.u_block_path.gen_part[p].gen_tuner[t].u_sram.u_macro.A_WEN;
+      logic        enable_pin;
+      logic        write_pin;
+      logic [31:0] kept [512];
+      int          state [MAX_BLOCKS];
+      int          writes [MAX_BLOCKS];
+      int          strobes [MAX_BLOCKS];
+      bit          changed [MAX_BLOCKS];
+      bit          closed [MAX_BLOCKS];
+
+      assign enable_pin = bench.dut.u_block_path.gen_part[p].gen_tuner[t].u_sram.u_macro.A_MEN;
+      assign write_pin = bench.dut.u_block_path.gen_part[p].gen_tuner[t].u_sram.u_macro.A_WEN;
+
+      initial begin
+        for (int k = 0; k < MAX_BLOCKS; k++) begin
+          writes[k] = 0;
+          strobes[k] = 0;
+          changed[k] = 1'b0;
+          closed[k] = 1'b0;
+        end
+      end
+
       always @(posedge bench.smp_clk) begin
-        if (window_open && !window_done) begin
-          for (int w = 0; w < 512; w++)
-            memory[p][t][w] = bench.dut.u_block_path.gen_part[p].gen_tuner[t].u_sram.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[w];
+        int k;
+        k = block_index[p];
+        if (bench.driving && k >= 0 && k < MAX_BLOCKS) begin
+          if (write_pin === 1'b1) strobes[k]++;
+          if (enable_pin === 1'b1 && write_pin === 1'b1) writes[k]++;
+          if (state[k] == BLOCK_OFF && enable_pin !== 1'b0 && write_pin === 1'b1)
+            fail($sformatf("A_MEN of channel (%0d, %0d) is %b with A_WEN at sample %0d, while its block %0d is off",
+                           p, t, enable_pin, bench.now_n, k));
+        end
+
+        // close the window of the block before and open the next
+        if (bench.driving && block_start[p] === 1'b1) begin
+          if (k >= 0 && k < MAX_BLOCKS) begin
+            for (int w = 0; w < 512; w++) begin
+              if (bench.dut.u_block_path.gen_part[p].gen_tuner[t].u_sram.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[w] !== kept[w])
+                changed[k] = 1'b1;
+            end
+            closed[k] = 1'b1;
+            if (state[k] == BLOCK_OFF) begin
+              if (changed[k])
+                fail($sformatf("SRAM of channel (%0d, %0d) changed during its block %0d, which is off", p, t, k));
+              if (strobes[k] < MIN_STROBES)
+                fail($sformatf("channel (%0d, %0d) saw A_WEN in only %0d cycles of its block %0d", p, t, strobes[k], k));
+              off_windows++;
+              $display("probe: channel (%0d, %0d) block %0d off: A_WEN in %0d cycles, A_MEN low in each, contents kept",
+                       p, t, k, strobes[k]);
+            end
+          end
+          if (k + 1 < MAX_BLOCKS) begin
+            state[k + 1] = expected(p, t, k + 1);
+            for (int w = 0; w < 512; w++)
+              kept[w] = bench.dut.u_block_path.gen_part[p].gen_tuner[t].u_sram.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[w];
+          end
         end
       end
     end
   end
 
-  // Channel (p, p) is off for block 0 of every IF, its three neighbours write theirs
-  always @(posedge bench.smp_clk) begin
-    int n;
-    n = bench.now_n;
-    if (!window_open && bench.driving && n >= WINDOW_START) begin
-      window_open = 1'b1;
-      for (int p = 0; p < 4; p++) begin
-        for (int t = 0; t < 4; t++) writes[p][t] = 0;
-        for (int w = 0; w < 512; w++) kept[p][w] = memory[p][p][w];
-      end
-      $display("probe: block 0 window opens at sample %0d", n);
-    end else if (window_open && !window_done) begin
-      for (int p = 0; p < 4; p++) begin
-        for (int t = 0; t < 4; t++) begin
-          if (sram_enable[p][t] === 1'b1 && sram_write[p][t] === 1'b1) writes[p][t]++;
-        end
-        if (sram_enable[p][p] !== 1'b0)
-          fail($sformatf("A_MEN of channel (%0d, %0d) is %b at sample %0d, while its block is off",
-                         p, p, sram_enable[p][p], n));
-      end
-      if (n >= WINDOW_END) begin
-        window_done = 1'b1;
-        for (int p = 0; p < 4; p++) begin
-          for (int w = 0; w < 512; w++) begin
-            if (memory[p][p][w] !== kept[p][w])
-              fail($sformatf("SRAM of channel (%0d, %0d) word %0d changed from %08h to %08h",
-                             p, p, w, kept[p][w], memory[p][p][w]));
-          end
-          for (int t = 0; t < 4; t++) begin
-            if (t != p && writes[p][t] < MIN_WRITES)
-              fail($sformatf("channel (%0d, %0d) wrote only %0d words beside the channel that is off",
-                             p, t, writes[p][t]));
-          end
-          $display("probe: IF %0d: channel %0d kept A_MEN low and its contents, neighbours wrote %0d, %0d and %0d words",
-                   p, p, writes[p][(p + 1) % 4], writes[p][(p + 2) % 4], writes[p][(p + 3) % 4]);
-        end
+  // Judge every closed window once the blocks are sent
+  task automatic judge();
+    int aimed_off;
+    aimed_off = 0;
+    for (int b = 0; b < bench.block_total; b++) begin
+      if (bench.block_either[b] && !bench.block_received[b] && bench.block_seq[b] < MAX_BLOCKS) begin
+        int p;
+        int t;
+        int k;
+        p = bench.block_tag[b] / 8;
+        t = bench.block_tag[b] % 8;
+        k = bench.block_seq[b];
+        check_either(p, t, k);
+        aimed_off++;
       end
     end
-  end
+    $display("probe: %0d blocks off by the case and %0d aimed blocks not sent kept A_MEN low in every write",
+             off_windows, aimed_off);
+    if (off_windows == 0 || aimed_off == 0) fail("no block was off");
+  endtask
+
+  // Reach a channel's counters by constant indices
+  task automatic check_either(input int p, input int t, input int k);
+    int writes;
+    int strobes;
+    bit changed;
+    bit closed;
+    case ({p[1:0], t[1:0]})
+      4'h0: begin writes = gen_part[0].gen_tuner[0].writes[k]; strobes = gen_part[0].gen_tuner[0].strobes[k]; changed = gen_part[0].gen_tuner[0].changed[k]; closed = gen_part[0].gen_tuner[0].closed[k]; end
+      4'h1: begin writes = gen_part[0].gen_tuner[1].writes[k]; strobes = gen_part[0].gen_tuner[1].strobes[k]; changed = gen_part[0].gen_tuner[1].changed[k]; closed = gen_part[0].gen_tuner[1].closed[k]; end
+      4'h2: begin writes = gen_part[0].gen_tuner[2].writes[k]; strobes = gen_part[0].gen_tuner[2].strobes[k]; changed = gen_part[0].gen_tuner[2].changed[k]; closed = gen_part[0].gen_tuner[2].closed[k]; end
+      4'h3: begin writes = gen_part[0].gen_tuner[3].writes[k]; strobes = gen_part[0].gen_tuner[3].strobes[k]; changed = gen_part[0].gen_tuner[3].changed[k]; closed = gen_part[0].gen_tuner[3].closed[k]; end
+      4'h4: begin writes = gen_part[1].gen_tuner[0].writes[k]; strobes = gen_part[1].gen_tuner[0].strobes[k]; changed = gen_part[1].gen_tuner[0].changed[k]; closed = gen_part[1].gen_tuner[0].closed[k]; end
+      4'h5: begin writes = gen_part[1].gen_tuner[1].writes[k]; strobes = gen_part[1].gen_tuner[1].strobes[k]; changed = gen_part[1].gen_tuner[1].changed[k]; closed = gen_part[1].gen_tuner[1].closed[k]; end
+      4'h6: begin writes = gen_part[1].gen_tuner[2].writes[k]; strobes = gen_part[1].gen_tuner[2].strobes[k]; changed = gen_part[1].gen_tuner[2].changed[k]; closed = gen_part[1].gen_tuner[2].closed[k]; end
+      4'h7: begin writes = gen_part[1].gen_tuner[3].writes[k]; strobes = gen_part[1].gen_tuner[3].strobes[k]; changed = gen_part[1].gen_tuner[3].changed[k]; closed = gen_part[1].gen_tuner[3].closed[k]; end
+      4'h8: begin writes = gen_part[2].gen_tuner[0].writes[k]; strobes = gen_part[2].gen_tuner[0].strobes[k]; changed = gen_part[2].gen_tuner[0].changed[k]; closed = gen_part[2].gen_tuner[0].closed[k]; end
+      4'h9: begin writes = gen_part[2].gen_tuner[1].writes[k]; strobes = gen_part[2].gen_tuner[1].strobes[k]; changed = gen_part[2].gen_tuner[1].changed[k]; closed = gen_part[2].gen_tuner[1].closed[k]; end
+      4'hA: begin writes = gen_part[2].gen_tuner[2].writes[k]; strobes = gen_part[2].gen_tuner[2].strobes[k]; changed = gen_part[2].gen_tuner[2].changed[k]; closed = gen_part[2].gen_tuner[2].closed[k]; end
+      4'hB: begin writes = gen_part[2].gen_tuner[3].writes[k]; strobes = gen_part[2].gen_tuner[3].strobes[k]; changed = gen_part[2].gen_tuner[3].changed[k]; closed = gen_part[2].gen_tuner[3].closed[k]; end
+      4'hC: begin writes = gen_part[3].gen_tuner[0].writes[k]; strobes = gen_part[3].gen_tuner[0].strobes[k]; changed = gen_part[3].gen_tuner[0].changed[k]; closed = gen_part[3].gen_tuner[0].closed[k]; end
+      4'hD: begin writes = gen_part[3].gen_tuner[1].writes[k]; strobes = gen_part[3].gen_tuner[1].strobes[k]; changed = gen_part[3].gen_tuner[1].changed[k]; closed = gen_part[3].gen_tuner[1].closed[k]; end
+      4'hE: begin writes = gen_part[3].gen_tuner[2].writes[k]; strobes = gen_part[3].gen_tuner[2].strobes[k]; changed = gen_part[3].gen_tuner[2].changed[k]; closed = gen_part[3].gen_tuner[2].closed[k]; end
+      default: begin writes = gen_part[3].gen_tuner[3].writes[k]; strobes = gen_part[3].gen_tuner[3].strobes[k]; changed = gen_part[3].gen_tuner[3].changed[k]; closed = gen_part[3].gen_tuner[3].closed[k]; end
+    endcase
+    if (!closed) fail($sformatf("window of block %0d of channel (%0d, %0d) never closed", k, p, t));
+    if (writes != 0)
+      fail($sformatf("A_MEN of channel (%0d, %0d) was high with A_WEN in %0d cycles of its aimed block %0d, which was not sent",
+                     p, t, writes, k));
+    if (changed) fail($sformatf("SRAM of channel (%0d, %0d) changed during its aimed block %0d, which was not sent", p, t, k));
+    if (strobes < MIN_STROBES)
+      fail($sformatf("channel (%0d, %0d) saw A_WEN in only %0d cycles of its aimed block %0d", p, t, strobes, k));
+    $display("probe: channel (%0d, %0d) block %0d aimed and not sent: A_WEN in %0d cycles, A_MEN low in each, contents kept",
+             p, t, k, strobes);
+  endtask
 
 `ifdef CHANNEL_ENABLE
   // The aimed writes must update the register at the edge at which some IF takes its block
@@ -121,15 +204,16 @@ module probe_enable;
   end
 `endif
 
-  // Report once the windows have passed
+  // Report once every block of the case is sent
   always @(posedge bench.smp_clk) begin
     if (!failed && bench.driving && bench.now_n >= LAST_SAMPLE) begin
-      if (!window_done) fail("the block 0 window never closed");
+      judge();
 `ifdef CHANNEL_ENABLE
       if (aimed != 2 || exact != 2)
         fail($sformatf("%0d aimed writes seen, %0d of them at the edge of a block start", aimed, exact));
 `endif
       if (!failed) begin
+        passed = 1'b1;
         $display("PROBE PASS");
         $finish(0);
       end
@@ -137,7 +221,7 @@ module probe_enable;
   end
 
   final begin
-    if (!failed && !window_done) $display("PROBE FAIL the run ended before the probe's windows");
+    if (!failed && !passed) $display("PROBE FAIL the run ended before the probe's report");
   end
 
 endmodule

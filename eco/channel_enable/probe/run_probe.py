@@ -36,6 +36,7 @@ def main(argv):
                         help="RTL folder (default: the patched copy)")
     parser.add_argument("--work", help="build folder (default: build/eco/channel_enable/probe/"
                                         "patched or release)")
+    parser.add_argument("--jobs", type=int, default=4, help="build threads (default: %(default)s)")
     parser.add_argument("--expect-fail", action="store_true",
                         help="pass only if the probe fails at the SRAM of a channel that is off")
     args = parser.parse_args(argv[1:])
@@ -58,7 +59,7 @@ def main(argv):
     if args.work:
         work = ROOT / args.work
     work.mkdir(parents=True, exist_ok=True)
-    command = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-j", "4",
+    command = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-j", str(args.jobs),
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT", "-DFUNCTIONAL",
                "--x-initial", "unique", "--x-assign", "unique", "--top-module", "probe_enable",
                "-Mdir", str(work / "obj"), "-o", "probe"]

@@ -359,7 +359,7 @@ detailed_placement
 check_placement -verbose
 unlock_released
 
-restore_fillers $filler_places $released
+restore_fillers $filler_places $released ECO_EDIT_FILLER_
 
 
 # Report how far each new cell landed from its anchor
@@ -432,7 +432,7 @@ while {[check_antennas] && $rounds < 3} {
     lock_released $released
     repair_antennas sg13g2_antennanp -iterations 5 -allow_congestion
     unlock_released
-    restore_fillers $filler_places $released
+    restore_fillers $filler_places $released ECO_EDIT_FILLER_
     detailed_route -output_drc $build_dir/reports/edit_drc.rpt -verbose 1 -droute_end_iter 10
     incr rounds
 }

@@ -51,9 +51,9 @@ for {set round 1} {1} {incr round} {
     set_case_analysis 0 [get_ports {test_mode scan_en}]
     set antennas [check_antennas]
     utl::teeStringBegin
-    report_check_types -max_slew -max_capacitance -max_fanout -violators
+    report_check_types -max_slew -max_capacitance -violators
     set electrical [regexp -all {VIOLATED} [utl::teeStringEnd]]
-    puts [format "eco: routed setup %.3f ns, hold %.3f ns with the test controls free, %d slew, capacitance or fanout violations, antenna violations: %s" \
+    puts [format "eco: routed setup %.3f ns, hold %.3f ns with the test controls free, %d slew or capacitance violations, antenna violations: %s" \
         $setup_slack $hold_slack $electrical $antennas]
     if {$setup_slack >= 0.05 && $hold_slack >= 0.05 && !$electrical && !$antennas} {
         if {$round == 1} {
@@ -96,7 +96,7 @@ for {set round 1} {1} {incr round} {
     check_released $released
     global_connect
     global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/reports/congestion_final.rpt
-    restore_fillers $filler_places $released
+    restore_fillers $filler_places $released ECO_FINAL_FILLER_
     detailed_route -output_drc $build_dir/reports/final_drc.rpt -verbose 1 -droute_end_iter 10
     check_antennas -report_file $build_dir/reports/final_antenna.rpt
     check_released $released

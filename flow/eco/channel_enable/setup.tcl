@@ -68,16 +68,18 @@ proc record_fillers {} {
 }
 
 # Put back every recorded filler that no new cell covers, under its own name, so that the
-# released fill keeps its names, and fill what is left
-proc restore_fillers {filler_places released} {
+# released fill keeps its names, and fill what is left by hand: the placer's own fill ignores
+# fillers made here and covers them again
+proc restore_fillers {filler_places released prefix} {
+    set block [ord::get_db_block]
     set covered {}
-    foreach inst [[ord::get_db_block] getInsts] {
+    foreach inst [$block getInsts] {
         if {[dict exists $released [$inst getName]]} continue
         set box [$inst getBBox]
         lappend covered [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
     set restored 0
-    set dropped 0
+    set gaps [dict create]
     foreach filler $filler_places {
         lassign $filler name master location orient
         set library_master [[ord::get_db] findMaster $master]
@@ -89,17 +91,70 @@ proc restore_fillers {filler_places released} {
             lassign $box bx0 by0 bx1 by1
             if {$x < $bx1 && $x1 > $bx0 && $y < $by1 && $y1 > $by0} { set overlap 1; break }
         }
-        if {$overlap} { incr dropped; continue }
-        set inst [odb::dbInst_create [ord::get_db_block] $library_master $name]
+        if {$overlap} {
+            dict lappend gaps [list $y $orient] [list $x $x1]
+            continue
+        }
+        set inst [odb::dbInst_create $block $library_master $name]
         $inst setOrient $orient
         $inst setLocation $x $y
         $inst setPlacementStatus PLACED
         incr restored
     }
-    puts "eco: $restored fillers put back, $dropped taken out where new cells stand"
-    filler_placement -prefix ECO_FILLER_ $::fillers
+
+    # Fill what the new cells leave of the dropped fillers, widest cells first
+    set widths {}
+    foreach master $::fillers {
+        lappend widths [list [[[ord::get_db] findMaster $master] getWidth] $master]
+    }
+    set widths [lsort -integer -decreasing -index 0 $widths]
+    set added 0
+    dict for {row spans} $gaps {
+        lassign $row y orient
+        set cells {}
+        foreach box $covered {
+            lassign $box bx0 by0 bx1 by1
+            if {$by0 <= $y && $by1 > $y} { lappend cells [list $bx0 $bx1] }
+        }
+        foreach span $spans {
+            lassign $span x x1
+            set free [list [list $x $x1]]
+            foreach cell $cells {
+                lassign $cell cx0 cx1
+                set next {}
+                foreach piece $free {
+                    lassign $piece px0 px1
+                    if {$cx1 <= $px0 || $cx0 >= $px1} { lappend next $piece; continue }
+                    if {$cx0 > $px0} { lappend next [list $px0 $cx0] }
+                    if {$cx1 < $px1} { lappend next [list $cx1 $px1] }
+                }
+                set free $next
+            }
+            foreach piece $free {
+                lassign $piece px0 px1
+                while {$px0 < $px1} {
+                    set placed 0
+                    foreach entry $widths {
+                        lassign $entry width master
+                        if {$px0 + $width > $px1} continue
+                        set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${prefix}[incr ::eco_filler_count]]
+                        $inst setOrient $orient
+                        $inst setLocation $px0 $y
+                        $inst setPlacementStatus PLACED
+                        set px0 [expr {$px0 + $width}]
+                        incr added
+                        set placed 1
+                        break
+                    }
+                    if {!$placed} { utl::error ECO 21 "a gap of [expr {$px1 - $px0}] DBU at y $y takes no filler" }
+                }
+            }
+        }
+    }
+    puts "eco: $restored fillers put back, [dict size $gaps] rows with fillers taken out where new cells stand, $added new fillers in what is left"
     global_connect
 }
+set eco_filler_count 0
 
 # Hold the released cells in place while new ones are legalised; the released dictionary maps
 # each name to its master and place in the start database
