@@ -16,6 +16,23 @@ dbbc_bank,setup_slack_ns,0.46911
 dbbc_bank,synth_cells,16908
 dbbc_bank,timed_endpoints,40317
 dbbc_bank,wire_length_um,2.63136e+06
+dbbc_bank_eco1,bench_cycles,105525
+dbbc_bank_eco1,bench_cycles_per_payload_word,8
+dbbc_bank_eco1,bench_window_end_ns,826587
+dbbc_bank_eco1,bench_window_start_ns,280410
+dbbc_bank_eco1,cell_area_um2,747663
+dbbc_bank_eco1,core_area_um2,8.78387e+06
+dbbc_bank_eco1,die_area_um2,8.81676e+06
+dbbc_bank_eco1,excepted_endpoints,12987
+dbbc_bank_eco1,exceptions,11
+dbbc_bank_eco1,hold_slack_ns,0.06257
+dbbc_bank_eco1,max_delays_ns,48.333
+dbbc_bank_eco1,period_ns,8.333
+dbbc_bank_eco1,power_mw,316.94
+dbbc_bank_eco1,setup_slack_ns,0.467058
+dbbc_bank_eco1,synth_cells,17106
+dbbc_bank_eco1,timed_endpoints,40509
+dbbc_bank_eco1,wire_length_um,2.68852e+06
 dbbc_if,bench_latency_cycles,44
 dbbc_if,cell_area_um2,896573
 dbbc_if,core_area_um2,1.31727e+06

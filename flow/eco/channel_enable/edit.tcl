@@ -28,9 +28,9 @@ set touched_nets {}
 
 proc add_cell {name master near} {
     set library_master [[ord::get_db] findMaster $master]
-    if {$library_master eq "NULL"} { utl::error ECO 3 "no master $master" }
+    if {$library_master eq "NULL"} { utl::error FLOW 23 "no master $master" }
     set inst [odb::dbInst_create [ord::get_db_block] $library_master $name]
-    if {$inst eq "NULL"} { utl::error ECO 4 "cannot create $name" }
+    if {$inst eq "NULL"} { utl::error FLOW 24 "cannot create $name" }
     $inst setLocation {*}$near
     $inst setPlacementStatus PLACED
     lappend ::new_cells $inst
@@ -41,13 +41,13 @@ proc add_cell {name master near} {
 # otherwise give one index to a net and a cell of the same name
 proc add_net {name} {
     set net [odb::dbNet_create [ord::get_db_block] ${name}_net]
-    if {$net eq "NULL"} { utl::error ECO 5 "cannot create net $name" }
+    if {$net eq "NULL"} { utl::error FLOW 25 "cannot create net $name" }
     return $net
 }
 
 proc connect {inst pin net} {
     set iterm [$inst findITerm $pin]
-    if {$iterm eq "NULL"} { utl::error ECO 6 "[$inst getName] has no pin $pin" }
+    if {$iterm eq "NULL"} { utl::error FLOW 26 "[$inst getName] has no pin $pin" }
     if {[$iterm getNet] ne "NULL"} {
         lappend ::touched_nets [$iterm getNet]
         $iterm disconnect
@@ -77,7 +77,7 @@ proc net_source {net} {
             return [list [$inst getName]/[[$driver getMTerm] getName] $inversions]
         }
     }
-    utl::error ECO 7 "net [$net getName] has no source within 64 buffers"
+    utl::error FLOW 27 "net [$net getName] has no source within 64 buffers"
 }
 
 # Pick the net that drives PIN of released flops near a point, from the same source as the
@@ -155,11 +155,11 @@ proc spare_net {pin reference point} {
     set full [nearby_net_any $pin $reference $point]
     set full_driver [[net_driver $full] getInst]
     if {![string match sg13g2_buf_* [[$full_driver getMaster] getName]]} {
-        utl::error ECO 16 "[$full getName] is not driven by a buffer"
+        utl::error FLOW 216 "[$full getName] is not driven by a buffer"
     }
     set parent [pin_net $full_driver A]
     if {[input_loads $parent] >= 8} {
-        utl::error ECO 17 "the net [$parent getName] above [$full getName] has no spare load"
+        utl::error FLOW 217 "the net [$parent getName] above [$full getName] has no spare load"
     }
     set index [llength $::eco_buffers]
     set buffer [add_cell eco_ce_buffer_$index [[$full_driver getMaster] getName] [list $x $y]]
@@ -249,7 +249,7 @@ proc block_start_net {p} {
             return [pin_net $inst X]
         }
     }
-    utl::error ECO 9 "no AND of packer valid and block start in partition $p"
+    utl::error FLOW 29 "no AND of packer valid and block start in partition $p"
 }
 
 # Input of a two-input OR that does not come from the given register
@@ -260,7 +260,7 @@ proc other_input {inst register} {
         if {[lindex [net_source [pin_net $inst $pin]] 0] ne $source} { lappend found $pin }
     }
     if {[llength $found] != 1} {
-        utl::error ECO 10 "[$inst getName]: [llength $found] inputs not from [$register getName]"
+        utl::error FLOW 210 "[$inst getName]: [llength $found] inputs not from [$register getName]"
     }
     return [lindex $found 0]
 }
@@ -297,12 +297,12 @@ for {set p 0} {$p < 4} {incr p} {
         # Gate the kept block: its select of the fill half, its ready flag and its stamp gate
         set half_select [[net_driver [pin_net $fill_half D]] getInst]
         if {![string match sg13g2_mux2_* [[$half_select getMaster] getName]]} {
-            utl::error ECO 11 "[$fill_half getName] is not fed by a multiplexer"
+            utl::error FLOW 211 "[$fill_half getName] is not fed by a multiplexer"
         }
         set kept [pin_net $half_select S]
         set gate_driver [[net_driver [pin_net $stamp_gate GATE]] getInst]
         if {[lsearch -exact [list [pin_net $gate_driver A] [pin_net $gate_driver B]] $kept] < 0} {
-            utl::error ECO 12 "the kept block of channel $k does not open its stamp gate"
+            utl::error FLOW 212 "the kept block of channel $k does not open its stamp gate"
         }
         set kept_gate [add_cell eco_ce_kept_$k sg13g2_and2_1 $near]
         set kept_active [add_net eco_ce_kept_$k]
@@ -330,7 +330,7 @@ for {set p 0} {$p < 4} {incr p} {
         # Stop the write at the channel's own SRAM enable; the read keeps its path
         set enable_or [[net_driver [pin_net $sram_enable_reg D]] getInst]
         if {![string match sg13g2_or2_* [[$enable_or getMaster] getName]]} {
-            utl::error ECO 13 "[$sram_enable_reg getName] is not fed by an OR"
+            utl::error FLOW 213 "[$sram_enable_reg getName] is not fed by an OR"
         }
         set write_pin [other_input $enable_or $read_enable_reg]
         set write_request [pin_net $enable_or $write_pin]
@@ -404,7 +404,7 @@ foreach flop $new_flops {
     lappend stitched $best
     set flop_name [string map {\\[ [ \\] ]} [$flop getName]]
     set index [lsearch -regexp $chain_lines "^\\d+ flop [string map {[ \\[ ] \\] . \\.} $best] "]
-    if {$index < 0} { utl::error ECO 15 "$best is not in $chain_file" }
+    if {$index < 0} { utl::error FLOW 215 "$best is not in $chain_file" }
     lassign [lindex $chain_lines $index] chain
     set chain_lines [linsert $chain_lines $index [format "%s flop %s smp_clk %.2f %.2f" $chain $flop_name \
         [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]]

@@ -25,14 +25,14 @@ proc channel_prefix {partition tuner} {
 
 proc find_inst {name} {
     set inst [[ord::get_db_block] findInst $name]
-    if {$inst eq "NULL"} { utl::error ECO 1 "no instance $name" }
+    if {$inst eq "NULL"} { utl::error FLOW 21 "no instance $name" }
     return $inst
 }
 
 proc pin_net {inst pin} {
     set iterm [$inst findITerm $pin]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-        utl::error ECO 2 "[$inst getName]/$pin is not connected"
+        utl::error FLOW 22 "[$inst getName]/$pin is not connected"
     }
     return [$iterm getNet]
 }
@@ -146,7 +146,7 @@ proc restore_fillers {filler_places released prefix} {
                         set placed 1
                         break
                     }
-                    if {!$placed} { utl::error ECO 21 "a gap of [expr {$px1 - $px0}] DBU at y $y takes no filler" }
+                    if {!$placed} { utl::error FLOW 221 "a gap of [expr {$px1 - $px0}] DBU at y $y takes no filler" }
                 }
             }
         }
@@ -185,6 +185,6 @@ proc check_released {released} {
             incr changed
         }
     }
-    if {$changed} { utl::error ECO 20 "$changed released cells were moved, resized or removed" }
+    if {$changed} { utl::error FLOW 220 "$changed released cells were moved, resized or removed" }
     puts "eco: no released cell moved, resized or removed"
 }
