@@ -1,5 +1,126 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 adds the channel enable register (top address ``0x09``, see
+:doc:`interface`) as a functional ECO on the routed top of release 1.0. A
+channel takes its bit at each block start; a block that starts disabled is
+not written, not sent and not counted as discarded, while block positions,
+sequence numbers and stamps keep counting. With no write to ``0x09`` the
+bank behaves exactly as release 1.0, and the release 1.0 benches pass
+unchanged on the patched RTL.
+
+The partition is release 1.0's: RTL, GDS, abstract and views. The release
+1.0 RTL, benches, test cases and flow scripts stay as they are, so make
+rebuilds the release 1.0 top exactly; the flow's stages now run at a pinned
+eight threads, at which the release repeats (review row DR-29). The change
+is the patch in ``eco/channel_enable/``, applied by make to a copy under
+``build/``, and the ECO script in ``flow/eco/channel_enable/`` on the
+rebuilt routed top (run record "Channel enable ECO").
+
+Sign-off
+~~~~~~~~
+
+.. code-block:: text
+
+   SIGNOFF PASS dbbc_bank_eco1: 31 passed; not applicable: rebuilt, faults, record
+
+The ECO top's whole run R18 passed with ``lock``, ``[frozen]`` (the pins,
+the outline and the placement of the release 1.0 top), ``equiv`` against
+the patched RTL synthesised afresh, ``rtl`` against the patched RTL, the
+locked goals and the ECO's own goals. Every own check passed on the ECO
+top. ``make signoff`` rebuilds the partition, the release 1.0 top and the
+ECO and runs all three sign-off runs and every own check; its run from a
+clean clone of the release commit is recorded in the run record "make
+signoff from a clean checkout".
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Figure
+     - Run
+   * - ECO cells added, moved
+     - <= 150, 0
+     - 134 (120 from the edit, 14 repair buffers), 0; none resized or
+       removed, 601 nets rerouted
+     - R18
+   * - setup, slow corner
+     - slack >= 0
+     - ECO top +0.467 ns; flat +0.164 ns (sign-off's Liberty) and
+       +0.001 ns (the kit's)
+     - R18, own check
+   * - hold, both corners and modes
+     - slack >= 0
+     - ECO top +0.063 ns; flat +0.174 ns and +0.063 ns (sign-off's
+       Liberty), +0.114 ns and +0.034 ns (the kit's)
+     - R18, own check
+   * - insertion delay, skew, flat
+     - <= 5.1 ns, <= 0.7 ns
+     - 4.765 ns, 0.539 ns
+     - own check
+   * - port-register skew, clock-pin slew
+     - <= 0.5 ns, <= 150 ps
+     - 0.221 ns, 78 ps
+     - R18
+   * - static IR drop, top
+     - 2.0%
+     - 0.212%
+     - R18
+   * - DRC, LVS, routing, antennas, electrical
+     - clean
+     - clean
+     - R18
+   * - throughput, all channels enabled
+     - <= 8.0 cycles per payload word
+     - 8.0
+     - R18
+   * - mutants, all and control draws
+     - 85% and 70%
+     - 90% and 95%
+     - R18
+   * - line and branch coverage
+     - 90%
+     - 98.8% and 97.4%
+     - R18
+   * - scan shift through the lengthened chains, four-state check, audit,
+       outline
+     - pass
+     - 888,690 bits shifted with no mismatch; no unknown output; no
+       removed cell in the functional ECO's 172 cells; nothing past the
+       outline
+     - own checks
+   * - power, workload, typical corner
+     - reported
+     - 316.9 mW
+     - R18
+
+Weaknesses
+~~~~~~~~~~
+
+The weaknesses of release 1.0 below stay. Release 1.1 adds these:
+
+* The ECO's mutant draw passes with one mutant to spare (27 of 30). The
+  spare comes from a bench check on the spacing of one partition's
+  statistics packets, whose 20-cycle figure was measured on the RTL and is
+  not in the specification. The locked notes of the release test cases
+  still call that mutant uncaught.
+* Channel (3,0)'s SRAM enable stuck at 1 survives. It changes only writes
+  into a half that is rewritten before it is read; the SRAM probe checks
+  every disabled channel's enable pin instead.
+* By reasoning on the model, an off-phase marker 8 to 15 samples after
+  another marker can put a snapshot into the statistics reader's blank
+  time, so that its packet carries the next epoch's count. Such epochs are
+  far below the minimum of 1,024 samples. This is not reproduced in RTL.
+* The release 1.0 bench ends a segment at once when it is shorter than the
+  previous one's end sample. The ECO bench's patch corrects it; no release
+  case meets it.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 is the four-IF digital baseband converter channel bank of the
 VLBI backend chip, ``dbbc_bank``, built on IHP SG13G2 with the approved
@@ -16,7 +137,7 @@ the kit's cell Liberty; commit 6c46fec changes only the top's routed ECO
 (run record "Closure for hand-off", runs E1 to E4).
 
 Sign-off
---------
+~~~~~~~~
 
 Both levels gave ``SIGNOFF PASS``, with ``lock`` and the locked outline
 goals passing:
@@ -33,7 +154,7 @@ ended ``signoff: PASS``: the design is signed off by the project's own
 definition (both levels ``SIGNOFF PASS`` and every own check passing).
 
 Targets
--------
+~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -127,7 +248,7 @@ about 128,000 cells at ``TUNERS`` = 4 (127,753 logic cells in sign-off's
 count), for the reason given in the plan's floorplan section.
 
 Pending list
-------------
+~~~~~~~~~~~~
 
 Empty. The one row of M2, flat timing with the kit's cell Liberty (hold
 -0.035 ns at six of the top's IF input registers), is closed: the top's
@@ -137,7 +258,7 @@ In M3 flat timing with the kit's Liberty meets hold by +0.113 ns at the
 slow corner and +0.034 ns at the fast one.
 
 Weaknesses
-----------
+~~~~~~~~~~
 
 * Setup with the kit's Liberty in flat timing is met by 1 ps, at the
   partitions' ``u_requant`` count paths. The hand-off read-back with the

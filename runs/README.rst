@@ -329,6 +329,61 @@ means the stage does not give the figure.
      - 0
      - -
      - :doc:`make_signoff`, :doc:`closure`
+   * - F1
+     - ECO top
+     - channel enable ECO on M3's top, routed clean; its timing stage read
+       6,303 drivers without parasitics (net and cell names shared in the
+       SPEF)
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - :doc:`eco_channel_enable`
+   * - F2
+     - ECO top
+     - the edit's antenna repair moved 18 released cells; the timing
+       stage's check stopped it
+     - +0.327
+     - 0
+     - +0.054
+     - -
+     - 0
+     - -
+     - :doc:`eco_channel_enable`
+   * - F3
+     - ECO top
+     - the placer's fill covered the die a second time (172,759 fillers)
+     - +0.333
+     - 0
+     - +0.054
+     - -
+     - 0
+     - -
+     - :doc:`eco_channel_enable`
+   * - F4
+     - ECO top
+     - ECO as committed: 120 cells and 38 diodes from the edit, 14 repair
+       buffers, no released cell moved
+     - +0.341
+     - 0
+     - +0.054
+     - -
+     - 0
+     - -
+     - :doc:`eco_channel_enable`
+   * - R18
+     - ECO top
+     - whole sign-off of F4: SIGNOFF PASS, 31 checks, ``frozen`` and goals
+       (134 cells added, 0 moved)
+     - +0.467
+     - 0
+     - +0.063
+     - -
+     - 0
+     - 747,663
+     - :doc:`eco_channel_enable`
 
 Areas of synthesis runs are cell areas from Yosys, those of placement are
 the placed cell area with macros (the top counts its partitions and
@@ -352,3 +407,7 @@ ECO alone on M2's clock-stage database: their DRC count is the ECO's
 detailed route's at its end, and E3's and E4's slack OpenROAD's after the
 ECO on extracted wires (hold at either corner with the test controls
 free). M2's and M3's figures are their whole sign-off runs' (the top's).
+F2 to F4's slack is the ECO timing stage's on extracted wires before (F2,
+F3) or after (F4) its repair, hold at either corner with the test controls
+free; their DRC count is the ECO's detailed route's at its end. R18's
+figures are its whole sign-off run's, its area the top's own cells.

@@ -21,46 +21,57 @@ release notes in [doc/release.rst](doc/release.rst).
 
 ## Status
 
-Release 1.0 is commit 6c46fec, and it is signed off. `make THREADS=8
-signoff` on a fresh clone of 6c46fec rebuilt both levels to GDS and ran
-both whole sign-off runs and every own check, and ended `signoff: PASS`
-(run M3, [runs/make_signoff.rst](runs/make_signoff.rst)). The partition
-`dbbc_if` gave `SIGNOFF PASS` with 28 checks passed (run R16,
-[runs/signoff_dbbc_if.txt](runs/signoff_dbbc_if.txt)) and the top
-`dbbc_bank`, routed to GDS with the partitions' GDS merged in, gave
-`SIGNOFF PASS` with 30 checks passed in both modes (run R17,
-[runs/signoff_dbbc_bank.txt](runs/signoff_dbbc_bank.txt)), both with
-`lock` and the locked outline goals. Flat timing passed with both cell
-Liberties, the sign-off one and the kit's, and the pending list is empty.
-The first release run, M2 on commit 4ef28e5, had failed flat timing with
-the kit's Liberty (hold -0.035 ns at six IF input registers); the top's
-routed ECO now chooses the port budgets' reference register on the
-extracted wires, as sign-off does ([runs/closure.rst](runs/closure.rst),
-runs E1 to E4). Every figure below is from run M3 unless another run is
-named.
+Release 1.1 is release 1.0 with the channel enable register (top address
+`0x09`, one bit a channel) added as a functional ECO on the routed top.
+Observations that record fewer than sixteen channels clear bits, and the
+bank then neither writes nor sends those channels' blocks, so the
+formatter's data rate drops with them; with no write to `0x09` the bank
+behaves exactly as release 1.0. The partition is not touched. The release
+1.0 RTL, benches and flow scripts stay as they were, so `make` rebuilds the
+release 1.0 top exactly (the flow's stages now run at a pinned eight
+threads), and the change is a patch in `eco/channel_enable/` applied to a
+copy under `build/` plus a script in `flow/eco/channel_enable/` that edits
+the rebuilt routed top ([doc/plan.rst](doc/plan.rst), "Release 1.1:
+channel enable"; [runs/eco_channel_enable.rst](runs/eco_channel_enable.rst)).
+
+The ECO top gave `SIGNOFF PASS` with 31 checks passed in both modes (run
+R18), with `lock`, the `[frozen]` check (pins, outline and placement of
+the release 1.0 top), `equiv` against the patched RTL synthesised afresh,
+`rtl` against the patched RTL, and its goals: 134 cells added (limit 150,
+under 1% of the top's 31,559 cells) and none moved, resized or removed.
+Every own check passed on the ECO top: flat timing with both cell
+Liberties, the clock targets, scan shift through the lengthened chains,
+the four-state check, the audit (no removed cell in the functional ECO's
+group) and the outline check. The partition (R16) and the release 1.0 top
+(R17) are those of release 1.0, which `make signoff` rebuilds and signs off
+again. The run of `make signoff` from a clean clone of the release commit
+is recorded in [runs/make_signoff.rst](runs/make_signoff.rst) once it has
+ended; until then release 1.1 rests on R18 and the checks below. Figures of
+release 1.0 are from its release run M3 on commit 6c46fec.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| setup, `smp_clk` 120 MHz, slow corner, 5% OCV, 250 ps | slack >= 0 | partition +0.138 ns; top +0.469 ns; flat +0.164 ns with sign-off's Liberty, +0.001 ns with the kit's | R16, R17, own check |
-| hold, slow and fast, 50 ps, both modes | slack >= 0 | partition +0.067 ns; top +0.062 ns; flat +0.173 ns (slow) and +0.062 ns (fast) with sign-off's Liberty, +0.113 ns and +0.034 ns with the kit's | R16, R17, own check |
-| insertion delay to every flop and SRAM clock pin | <= 5.1 ns | 4.765 ns flat | own check |
-| skew across both levels (aim 0.60 ns) | <= 0.7 ns | 0.546 ns flat; partition alone 0.209 ns from its pin | own check, R16 |
-| port-register skew (sign-off, with macros) | <= 0.5 ns | partition 0.090 ns; top 0.265 ns | R16, R17 |
-| clock-pin slew, typical corner | <= 150 ps | partition 108 ps; top 78 ps | R16, R17 |
-| IF input delay / stream in and out / link in and out | 3.3 / 3.75 / 8.0 ns | in the SDC; `sdc`, `constrained` and `exceptions` pass at both levels | R16, R17 |
-| partition utilisation | 58% | 58.40% at floorplan, 68.06% routed | own check |
-| channels between partitions | <= 30 um | 29.82 um | own check |
-| outline (locked goals) | partition <= 1,327,600 um2; top <= 8,816,800 um2 | 2,438.88 x 544.32 um; 3,756.00 x 2,347.38 um (1.600); `goals` pass | R16, R17 |
+| setup, `smp_clk` 120 MHz, slow corner, 5% OCV, 250 ps | slack >= 0 | partition +0.138 ns; ECO top +0.467 ns (release top +0.469 ns); flat with the ECO top +0.164 ns with sign-off's Liberty, +0.001 ns with the kit's | R16, R18, own check |
+| hold, slow and fast, 50 ps, both modes | slack >= 0 | partition +0.067 ns; ECO top +0.063 ns; flat +0.174 ns (slow) and +0.063 ns (fast) with sign-off's Liberty, +0.114 ns and +0.034 ns with the kit's | R16, R18, own check |
+| insertion delay to every flop and SRAM clock pin | <= 5.1 ns | 4.765 ns flat with the ECO top | own check |
+| skew across both levels (aim 0.60 ns) | <= 0.7 ns | 0.539 ns flat with the ECO top (release 0.546 ns) | own check |
+| port-register skew (sign-off, with macros) | <= 0.5 ns | partition 0.090 ns; ECO top 0.221 ns | R16, R18 |
+| clock-pin slew, typical corner | <= 150 ps | partition 108 ps; ECO top 78 ps | R16, R18 |
+| IF input delay / stream in and out / link in and out | 3.3 / 3.75 / 8.0 ns | in the SDC; `sdc`, `constrained` and `exceptions` pass at both levels | R16, R18 |
+| partition utilisation | 58% | 58.40% at floorplan, 68.06% routed | M3 |
+| channels between partitions | <= 30 um | 29.82 um | M3 |
+| outline (locked goals) | partition <= 1,327,600 um2; top <= 8,816,800 um2 | 2,438.88 x 544.32 um; 3,756.00 x 2,347.38 um (1.600); `goals` pass | R16, R18 |
 | shapes past the outline | none | none in either level's GDS or LEF | own check |
-| static IR drop per rail | 3% (partition 1.0%, top 2.0%) | partition 0.101%; top 0.178% and 0.212% at the 736 feed points a net | R16, R17 |
-| removed cells in final layouts | 0 | 0 in every stage group of both levels ([runs/audit](runs/audit)) | own check |
-| DRC, LVS, antennas, routing, electrical | clean | clean at both levels; the top's antenna check covers the partition inputs | R16, R17 |
-| throughput, `TUNERS` = 4 | <= 8.0 cycles per payload word | 8.0 (goal passes) | R17 |
+| static IR drop per rail | 3% (partition 1.0%, top 2.0%) | partition 0.101%; ECO top 0.212% at the 736 feed points a net | R16, R18 |
+| removed cells in final layouts | 0 | 0 in every stage group of both levels, the functional ECO's 172 cells included ([runs/audit](runs/audit)) | own check |
+| DRC, LVS, antennas, routing, electrical | clean | clean at both levels | R16, R18 |
+| throughput, `TUNERS` = 4, all channels enabled | <= 8.0 cycles per payload word | 8.0 (goal passes) | R18 |
 | latency, input register to requantized sample | <= 64 cycles, equal in all channels | 44 cycles | R16 |
-| mutants caught | 85% of 30, 70% of 20 | partition 93% and 90%; top 90% and 95% | R16, R17 |
-| coverage, lines and branches | 90% | partition 98.3% and 96.4%; top 98.8% and 97.4% | R16, R17 |
-| power, workload, typical corner | - | top 316.7 mW; partition 68.0 mW | R17, R16 |
-| cells | about 83,000 (estimate) | 127,753 logic cells over both levels in sign-off's count; 177,679 placed with buffers and clock cells | R16, R17 |
+| mutants caught | 85% of 30, 70% of 20 | partition 93% and 90%; ECO top 90% and 95% | R16, R18 |
+| coverage, lines and branches | 90% | partition 98.3% and 96.4%; ECO top 98.8% and 97.4% | R16, R18 |
+| ECO cells added / moved | <= 150 / 0 | 134 / 0 (0 resized, 0 removed, 601 nets rerouted) | R18 |
+| power, workload, typical corner | - | ECO top 316.9 mW; partition 68.0 mW | R18, R16 |
+| cells | about 83,000 (estimate) | 127,953 logic cells over both levels in sign-off's count | R18 |
 
 The cell count is well over the estimate of 83,000. The corrected planned
 size is about 128,000 cells at `TUNERS` = 4, against about 122,000 cells
@@ -69,18 +80,41 @@ synthesis; [doc/plan.rst](doc/plan.rst) gives the reason and the run
 record [runs/tuners.rst](runs/tuners.rst) the weighing.
 
 Closed: the specification, the bit-exact model, the RTL of both levels
-(frozen at 62a9b44), the two self-checking benches with coverage and
-mutants, the cell-list script and its audit by stage, constraints in both
-modes, the floorplans, scan chains stitched and simulated through at both
-levels, the four-state check on both final netlists, both levels routed
-to GDS and signed off, nothing past either outline, antenna figures in
-both abstracts, the clock balanced on the routed trees of both levels, and
-the hand-off package with its read-back. How the closure runs came about
-is in [runs/closure.rst](runs/closure.rst); the run table is
+(frozen at 62a9b44) and the release 1.1 patch, the two self-checking
+benches with the ECO's three enable runs, coverage and mutants, the
+cell-list script and its audit by stage, constraints in both modes, the
+floorplans, scan chains stitched and simulated through at both levels,
+the four-state check on both final netlists, both levels routed to GDS and
+signed off, the channel enable ECO on the routed top signed off with its
+`[frozen]` check, nothing past either outline, antenna figures in both
+abstracts, the clock balanced on the routed trees of both levels, and the
+hand-off package with its read-back. How the closure runs came about is in
+[runs/closure.rst](runs/closure.rst); the run table is
 [runs/README.rst](runs/README.rst).
 
 Open points and weaknesses:
 
+- The ECO's mutant draw passes with one mutant to spare (27 of 30). The
+  mutant that gives the spare, the statistics reader's blank timer, is
+  caught by a bench check on the spacing of one partition's statistics
+  packets (at least 20 cycles) whose figure was measured on the RTL, not
+  taken from the specification; a change of that latency would need the
+  case measured again. The locked release notes on the test cases still
+  call that mutant uncaught. The ECO's own survivor, channel (3,0)'s SRAM
+  enable stuck at 1, changes only writes into a half that is rewritten
+  before it is read, and the SRAM probe (`make eco-probe`) checks the
+  enable pins of every disabled channel instead.
+- The release 1.0 bench ends a segment at once when the segment is shorter
+  than the previous one's end sample. The ECO bench's patch corrects this;
+  no release case meets it, and the locked bench keeps it.
+- A statistics snapshot can, by reading the model, be taken in the
+  reader's blank time when an off-phase marker follows another marker by 8
+  to 15 samples, far below the 1,024-sample minimum epoch; the packet would
+  then carry the next epoch's count. This was found by reasoning and is not
+  reproduced in RTL.
+- Two of the 32 new flops hang on two new clock leaf buffers, driven from
+  the tree nets above full leaves, because no leaf with a spare load lay
+  within 150 um of the enable register.
 - The kit's newer cell Liberty (0.1.4) reads the partition slower than
   sign-off's (0.1.3): flat setup with it is met by 1 ps, at the
   partitions' `u_requant` count paths, and the hand-off read-back with it,
@@ -99,34 +133,41 @@ Open points and weaknesses:
   longer than detailed route does. The routed clock stage takes the spread
   from 0.730 to 0.528 ns; without it the top would miss the 0.7 ns skew
   limit ([runs/clock_balance.rst](runs/clock_balance.rst)).
-- Six mutants survive at the two levels. For each, the test cases' notes
-  argue why no in-spec input shows it at the ports; the top's sample-count
-  saturation would need about 23 days of simulation.
+- Six mutants survive at the two levels of release 1.0. For each, the test
+  cases' notes argue why no in-spec input shows it at the ports; the top's
+  sample-count saturation would need about 23 days of simulation.
 - The top's antenna check reads only the gate and diffusion areas of the
   partition pins: OpenROAD's `check_antennas` ignores the partial metal
   areas that the abstract also carries, so the partition's own metal on a
   pin net is not counted at the top.
 - No timing mode covers scan capture (`test_mode` 1, `scan_en` 0); the
   shift mode is timed.
+- A GDS stream is not byte for byte repeatable (it carries its date), so a
+  partition GDS streamed again after its sign-off run no longer matches
+  that run, and the top's `lvs` then asks for the partition to be signed
+  off again, as it did once while the ECO was tried.
 
 ## Hand-off
 
-`make handoff` writes each level's views into `build/handoff`: GDS, LEF
-with antenna figures, Liberty at slow, typical and fast, netlist, SPEF for
-each corner and SDC for each mode, with a manifest of checksums tied to the
-commit and the sign-off runs. `make handoff-check` reads them back in
-KLayout and OpenSTA ([runs/handoff_readback.rst](runs/handoff_readback.rst)).
-`make audit` writes the cell-list audit of each level by stage; the
-release run's reports are in [runs/audit](runs/audit).
+`make handoff` writes the views of release 1.1 into `build/handoff`: the
+partition's of release 1.0 and the ECO top's, each with GDS, LEF with
+antenna figures, Liberty at slow, typical and fast, netlist, SPEF for each
+corner and SDC for each mode, and a manifest of checksums tied to the
+commit and the sign-off runs (R16 and R18). `make handoff-check` reads them
+back in KLayout and OpenSTA
+([runs/handoff_readback.rst](runs/handoff_readback.rst)). `make audit` and
+`make eco-audit` write the cell-list audit of each level by stage; the
+release runs' reports are in [runs/audit](runs/audit).
 
 ## Layout
 
 | Path | Contents |
 |---|---|
-| `rtl/` | SystemVerilog: `if/` partition, `top/` top level, `common/` wrappers |
+| `rtl/` | SystemVerilog of release 1.0: `if/` partition, `top/` top level, `common/` wrappers |
+| `eco/channel_enable/` | release 1.1: the RTL and bench patches, the enable cases and their generator, the SRAM probe |
 | `model/` | bit-exact Python model of the bank |
 | `tb/`, `tests/` | self-checking benches, test cases and their generators, unit tests, four-state and scan checks |
-| `flow/` | synthesis, constraints, floorplan, power grid, placement, clock and ECO scripts per level, the cell-list scripts and the own checks |
+| `flow/` | synthesis, constraints, floorplan, power grid, placement, clock and ECO scripts per level, the channel enable ECO (`flow/eco/`), the cell-list scripts and the own checks |
 | `signoff/` | sign-off configuration per level, locked limits, pending list |
 | `designs/` | design descriptions for sign-off |
 | `doc/` | specification, interface, integration notes, design review, release notes |
@@ -146,9 +187,12 @@ command, which this project needs and does not contain: only its
     make ci
 
 It runs the unit, model and cell-list tests (with the outline, antenna,
-audit and read-back checks failing on bad inputs, and the bench checks on
-faulty RTL), `signoff run --only lock,design,bench,coverage,mutants` and
+audit and read-back checks failing on bad inputs, the bench checks on
+faulty RTL, and every locked test case regenerated bit for bit from the
+model), `signoff run --only lock,design,bench,coverage,mutants` at both
+levels and on the channel enable ECO's patched RTL and bench, the SRAM
+probe of the ECO (which must also fail on the release 1.0 RTL),
 `signoff run --early` at both levels, the four-state check, synthesis and
 placement of `dbbc_if`, and the floorplan check. `.ci/run` calls it on a
 clean clone; it passed without a home folder on a clean clone of 9e5492a
-(the release record) in 13 minutes.
+(the release 1.0 record) in 13 minutes.
