@@ -43,7 +43,7 @@ def run_report(folder, level):
         items = {item["name"]: item["text"] for item in report["checks"]["clocks"]["items"]}
     except (ValueError, KeyError) as error:
         fail(f"cannot read {report_path}: {error}")
-    if report.get("name") != level or report.get("verdict") != "PASS":
+    if report.get("top") != level or report.get("verdict") != "PASS":
         fail(f"{report_path} is not a passing run of {level}")
     return report_path, figures, items
 

@@ -69,12 +69,14 @@ def run_state(level, folder, label):
         report = json.loads(report_path.read_text())
         verdict = report["verdict"]
         name = report["name"]
+        top = report["top"]
         checks = report["checks"]
         inputs = report["inputs"]
     except (ValueError, KeyError) as error:
         fail(f"cannot read {report_path}: {error}")
-    if name != level:
-        fail(f"{report_path} is the run of {name}, expected {level}")
+    # A configuration of its own, such as an ECO's, signs off the same top under another name
+    if top != level:
+        fail(f"{report_path} is the run of {name} on {top}, expected a run of {level}")
     passed = [check for check, entry in checks.items() if entry.get("status") == "pass"]
     not_applicable = [check for check, entry in checks.items() if entry.get("status") == "n/a"]
     line = f"SIGNOFF {verdict} {name}: {len(passed)} passed"
