@@ -180,3 +180,11 @@ eco-outline: $(IF)/6_final.gds $(IF)/dbbc_if.lef $(ECO_BUILD)/8_final.gds $(ECO_
 		--level dbbc_bank $(ECO_BUILD)/8_final.def $(ECO_BUILD)/8_final.gds $(ECO_VIEWS)/dbbc_bank.lef $(BANK)/dbbc_if.lef \
 		2>&1 | tee $(CHECKS)/eco_outline.log; \
 	exit $${PIPESTATUS[0]}
+
+# Worst paths into and through the ECO's cells, on the ECO top's sign-off run
+.PHONY: eco-paths
+eco-paths: $(ECO_SIGNED)
+	@mkdir -p $(CHECKS)
+	for corner in slow_1p08V_125C fast_1p32V_m40C; do \
+		ECO_OUT=$(SIGNOFF_ECO) CORNER=$$corner $(OPENROAD) -log $(CHECKS)/eco_paths_$$corner.log $(ECO_FLOW)/paths.tcl || exit 1; \
+	done

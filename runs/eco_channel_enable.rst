@@ -110,18 +110,73 @@ second reading was clean::
    eco: routed setup 0.341 ns, hold 0.054 ns with the test controls free, 0 slew or capacitance violations, antenna violations: 0
    eco: no released cell moved, resized or removed
 
+R18, the ECO top's whole sign-off
+---------------------------------
+
+The ECO top's whole run gave ``SIGNOFF PASS dbbc_bank_eco1: 31 passed``
+(``runs/signoff_dbbc_bank_eco1.txt``). Its ``[frozen]`` check found the
+release 1.0 top's pins, outline and placement unchanged, ``equiv`` proved
+the ECO netlist equal to the patched RTL synthesised afresh, and ``rtl``
+matched it with the patched RTL. Run again from its stamps, the ECO wrote
+the same final DEF and netlist byte for byte.
+
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Release 1.0 top (M3)
-     - ECO top
-   * - setup, flow's reading on extracted wires
-     - +0.469 ns (sign-off)
-     - +0.341 ns
-   * - insertion delay, flat
-     - 4.765 ns
-     - 4.765 ns
-   * - skew, flat
-     - 0.546 ns
-     - 0.539 ns
+     - Release 1.0 top (R17, M3)
+     - ECO top (R18)
+   * - cells added, moved, resized, removed
+     - -
+     - 134, 0, 0, 0 (diodes and fill not counted)
+   * - nets rerouted
+     - -
+     - 601
+   * - setup, slow corner
+     - +0.469 ns
+     - +0.467 ns
+   * - hold, fast corner
+     - +0.062 ns
+     - +0.063 ns
+   * - port-register skew, clock-pin slew
+     - 0.265 ns, 78 ps
+     - 0.221 ns, 78 ps
+   * - insertion delay and skew, flat, slow corner
+     - 4.765 ns, 0.546 ns
+     - 4.765 ns, 0.539 ns
+   * - flat timing, kit's Liberty: setup, hold slow, hold fast
+     - +0.001, +0.113, +0.034 ns
+     - +0.001, +0.114, +0.034 ns
+   * - IR drop, power
+     - 0.212%, 316.7 mW
+     - 0.212%, 316.9 mW
+   * - scan bits shifted over the eight chains
+     - 887,746
+     - 888,690 (chains 0, 1, 3 and 4 longer by 12, 4, 13 and 3 flops)
+
+The own checks on the ECO top (``make eco-flat-timing eco-clock-targets
+eco-audit eco-scan-sim eco-xprop eco-outline``) all passed; the audit
+counts 172 cells in the functional ECO's group (with the 38 diodes) and no
+removed cell.
+
+Worst paths of the ECO
+----------------------
+
+The worst paths of the ECO top as a whole are those of the release top
+(``runs/paths_worst.txt``). ``make eco-paths`` reports the paths into the
+new flops and through the new gates on R18's layout. The tightest setup
+path through a new gate runs through a channel's kept-block AND into its
+stamp clock gate, with 1.986 ns to spare::
+
+   u_block_path.gen_part[0].gen_tuner[0].u_packer.sample_valid_reg/Q (sg13g2_sdfrbp_1)   5.172
+   _26836_/X (sg13g2_and2_1)                                                           6.893
+   _26929_/Y (sg13g2_nor2b_2)                                                          8.000
+   eco_ce_kept_1/X (sg13g2_and2_1)                                                     8.431
+   _26931_/X (sg13g2_or2_1)                                                            9.214
+   u_block_path.gen_part[0].gen_tuner[1].u_packer.u_stamp_gate.u_cell/GATE             9.255
+   1.986   slack (MET)
+
+Into the new flops, the worst setup slack is +2.883 ns (recovery from the
+sample reset) and +5.248 ns on data; the worst hold slack at the fast
+corner is +0.130 ns, on the scan input of an enable flop stitched behind a
+parser register, and +1.205 ns on removal.

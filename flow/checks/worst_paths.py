@@ -1,8 +1,8 @@
 #!/usr/bin/env python3
 """Write the worst path of each mode and level from the whole sign-off runs' timing reports.
 
-Writes runs/paths_worst.txt: for each level, mode and report (setup at the slow corner, hold at
-the fast corner), the path with the least slack in the report. A missing report or one with no
+Writes runs/paths_worst.txt: for the ECO top and each level, mode and report (setup at the slow
+corner, hold at the fast corner), the path with the least slack in the report. A missing report or one with no
 path that parses is written as such, and makes the script fail.
 """
 
@@ -10,7 +10,8 @@ import re
 import sys
 from pathlib import Path
 
-LEVELS = (("dbbc_bank", "build/signoff_full_bank"), ("dbbc_if", "build/signoff_full_if"))
+LEVELS = (("dbbc_bank_eco1", "build/signoff_full_eco1"), ("dbbc_bank", "build/signoff_full_bank"),
+          ("dbbc_if", "build/signoff_full_if"))
 REPORTS = (("slow_1p08V_125C", "setup"), ("fast_1p32V_m40C", "hold"))
 PATH = re.compile(r"Startpoint:.*?\n\s*(-?\d+\.\d+)\s+slack \((?:MET|VIOLATED)\)", re.S)
 
@@ -18,7 +19,8 @@ PATH = re.compile(r"Startpoint:.*?\n\s*(-?\d+\.\d+)\s+slack \((?:MET|VIOLATED)\)
 def main():
     out = ["Worst path of each mode and level, from the whole sign-off runs: the path with the least slack\n",
            "in each setup report (slow corner) and hold report (fast corner). Written by\n",
-           "flow/checks/worst_paths.py from the reports in build/signoff_full_bank and build/signoff_full_if.\n\n"]
+           "flow/checks/worst_paths.py from the reports in build/signoff_full_eco1 (the channel enable ECO top),\n",
+           "build/signoff_full_bank and build/signoff_full_if.\n\n"]
     missing = 0
     for level, base in LEVELS:
         for mode in ("func", "shift"):
