@@ -576,8 +576,9 @@ therefore keep their release 1.0 function: a disabled channel's SRAM still
 sees ``A_WEN`` and the address move, with ``A_MEN`` low.
 
 The layout ECO adds 32 flops (16 enable bits beside the top's write
-registers, 16 ``active`` flops beside the packers), a write decode of five
-cells, a multiplexer per flop and three AND gates per channel. The new
+registers, 16 ``active`` flops beside the packers), a write decode of four
+gates and two buffers, a multiplexer per flop and three AND gates per
+channel, 118 cells in all, and the repair then buffers the long new nets. The new
 flops hang on existing clock leaves that have a spare load, or on a new
 leaf buffer driven from the same tree net as the nearest full leaf. They
 take their reset and scan enable from nearby nets of the same trees, and
