@@ -335,4 +335,7 @@ the plan and the release 1.0 RTL before the patch was written.
      - The flow's stages run at a pinned eight threads; ``THREADS`` sets
        only the checks.
      - ``[frozen]`` in the ECO sign-off, on the start database rebuilt by
-       ``make signoff`` with no argument from a clean clone (M4)
+       ``make signoff`` with no argument from a clean clone (M4). M4 showed
+       the pin needed but not enough: the partition's routed clock round
+       gave 51 nets other wires than in M3, and the top built on it
+       differed (run record "make signoff from a clean checkout")

@@ -31,10 +31,19 @@ The ECO top's whole run R18 passed with ``lock``, ``[frozen]`` (the pins,
 the outline and the placement of the release 1.0 top), ``equiv`` against
 the patched RTL synthesised afresh, ``rtl`` against the patched RTL, the
 locked goals and the ECO's own goals. Every own check passed on the ECO
-top. ``make signoff`` rebuilds the partition, the release 1.0 top and the
-ECO and runs all three sign-off runs and every own check; its run from a
-clean clone of the release commit is recorded in the run record "make
-signoff from a clean checkout".
+top. R18 ran on the workspace's build of the release 1.0 top, whose
+databases are those of M3.
+
+``make signoff`` rebuilds the partition, the release 1.0 top and the ECO
+and runs all three sign-off runs and every own check. Its run from a clean
+clone of the release commit f1825f7 (M4, run record "make signoff from a
+clean checkout") did not rebuild release 1.0 exactly: the partition's
+routed clock round gave 51 of its 43,678 nets other wires than in M3, the
+top built on it differed from its first repair on, and the top's routed
+ECO ended with one antenna violation and one SRAM output at 0.07 pF
+against a 0.06 pF limit, which the channel enable ECO inherits. Release
+1.1 is therefore signed off only on the workspace's build, by R18 and the
+own checks, and not by a clean-clone run.
 
 .. list-table::
    :header-rows: 1
@@ -103,6 +112,9 @@ Weaknesses
 
 The weaknesses of release 1.0 below stay. Release 1.1 adds these:
 
+* The release does not rebuild exactly from a clean clone, although the
+  flow's stages run at a pinned eight threads: the partition's routed
+  clock round is not repeatable in its wires (M4).
 * The ECO's mutant draw passes with one mutant to spare (27 of 30). The
   spare comes from a bench check on the spacing of one partition's
   statistics packets, whose 20-cycle figure was measured on the RTL and is

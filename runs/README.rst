@@ -384,6 +384,19 @@ means the stage does not give the figure.
      - 0
      - 747,663
      - :doc:`eco_channel_enable`
+   * - M4
+     - all
+     - ``make signoff`` from a clean clone of f1825f7: the partition's
+       routed clock round gave 51 nets other wires than in M3; the
+       rebuilt release top's routed ECO left one antenna violation and
+       one SRAM output capacitance miss
+     - +0.187
+     - 0
+     - +0.052
+     - -
+     - 0
+     - -
+     - :doc:`make_signoff`
 
 Areas of synthesis runs are cell areas from Yosys, those of placement are
 the placed cell area with macros (the top counts its partitions and
@@ -410,4 +423,5 @@ free). M2's and M3's figures are their whole sign-off runs' (the top's).
 F2 to F4's slack is the ECO timing stage's on extracted wires before (F2,
 F3) or after (F4) its repair, hold at either corner with the test controls
 free; their DRC count is the ECO's detailed route's at its end. R18's
-figures are its whole sign-off run's, its area the top's own cells.
+figures are its whole sign-off run's, its area the top's own cells. M4's
+slack is the rebuilt release top's routed ECO's at its end.

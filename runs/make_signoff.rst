@@ -147,3 +147,37 @@ partition and 887,746 at the top with no mismatch, the four-state run saw
 no unknown at an output, and the outline check found nothing past either
 die box. The partition's final DEF and netlist equal M2's, and the top's
 final DEF equals E4's.
+
+Release run M4, commit f1825f7
+------------------------------
+
+Release 1.1 was cloned afresh beside the workspace and ``make signoff``
+ran with no argument in its empty build folder, from 21:35. The flow's
+stages ran at the pinned eight threads, as M3's did.
+
+The partition matched M3 through its routing stage and its first clock
+round: synthesis netlist, placement, ``6_route`` and ``clock_eco_1`` DEFs
+equal byte for byte, and the clock stage's log gave the same figures (200
+changes, registers from 2.090 to 2.298 ns). Its final DEF then differed
+from M3's in the wires of 51 of its 43,678 nets, with the same cells in
+the same places and the same netlist; the incremental route after the
+clock round is not repeatable. The partition's timing views moved by tens
+of femtoseconds, and the top built on them differed from the first
+repair on. One buffer of the top's placement was flipped, the routed
+ECO's first reading was setup +0.219 ns and hold -0.153 ns where M3 read
+-0.015 and -0.163 ns, and the ECO's three rounds ended with misses::
+
+   eco: routed setup 0.187 ns, hold 0.052 ns with the test controls free, 1 slew or capacitance violations, antenna violations: 1
+   eco: misses left after three rounds
+
+The miss is the SRAM output ``u_block_path.gen_part[1].gen_tuner[3].u_sram.u_macro/A_DOUT[3]``
+at 0.07 pF against its 0.06 pF limit, and one antenna violation on the scan
+enable net ``scan_enable_tree_0_448_net``. Pinning the thread count is
+therefore needed but not enough for the release to rebuild exactly, and
+the rebuilt release top of M4 is not the one that M3 signed off.
+
+The channel enable ECO ran on that rebuilt top as on M3's: the edit found
+every object it queries, added its 120 cells and touched 294 nets, moved
+no released cell, and its timing stage then repaired the new nets, leaving
+the two inherited misses on released nets, which the ECO may not change.
+

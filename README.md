@@ -42,12 +42,21 @@ under 1% of the top's 31,559 cells) and none moved, resized or removed.
 Every own check passed on the ECO top: flat timing with both cell
 Liberties, the clock targets, scan shift through the lengthened chains,
 the four-state check, the audit (no removed cell in the functional ECO's
-group) and the outline check. The partition (R16) and the release 1.0 top
-(R17) are those of release 1.0, which `make signoff` rebuilds and signs off
-again. The run of `make signoff` from a clean clone of the release commit
-is recorded in [runs/make_signoff.rst](runs/make_signoff.rst) once it has
-ended; until then release 1.1 rests on R18 and the checks below. Figures of
-release 1.0 are from its release run M3 on commit 6c46fec.
+group) and the outline check. R18 ran on the workspace's build of the release 1.0
+top, whose databases are those of release 1.0's run M3 (commit 6c46fec),
+and the ECO run again from its stamps wrote the same layout byte for byte.
+Figures of release 1.0 are from M3.
+
+Release 1.1 is not signed off by a clean-clone run. `make signoff` with no
+argument on a fresh clone of the release commit f1825f7 (run M4,
+[runs/make_signoff.rst](runs/make_signoff.rst)) rebuilt the partition
+equal to M3's up to its routed clock round, whose incremental route then
+gave 51 of 43,678 nets other wires. The release 1.0 top built on it
+differed from M3's from its first repair on, and its routed ECO ended its
+three rounds with one antenna violation and one SRAM output at 0.07 pF
+against its 0.06 pF limit, which the channel enable ECO, holding every
+released net, inherits. Pinning the flow at eight threads (review row
+DR-29) is needed for a repeatable rebuild but not enough.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -94,6 +103,12 @@ hand-off package with its read-back. How the closure runs came about is in
 
 Open points and weaknesses:
 
+- The release does not rebuild exactly from a clean clone (run M4): the
+  partition's routed clock round is not repeatable in its wires, and the
+  release top built on it missed one antenna rule and one SRAM output
+  capacitance limit in its routed ECO. Release 1.1's sign-off therefore
+  rests on R18 on the workspace's build of M3's databases, and the
+  clean-clone run of release 1.1 is not signed off.
 - The ECO's mutant draw passes with one mutant to spare (27 of 30). The
   mutant that gives the spare, the statistics reader's blank timer, is
   caught by a bench check on the spacing of one partition's statistics
