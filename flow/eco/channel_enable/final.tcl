@@ -38,11 +38,14 @@ foreach inst [$start_block getInsts] {
 }
 foreach net [$start_block getNets] { lappend released_nets [$net getName] }
 odb::dbDatabase_destroy $start
-foreach name $released_nets {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [$net isSpecial]} continue
-    $net setDoNotTouch 1
+proc hold_released_nets {flag} {
+    foreach name $::released_nets {
+        set net [$::block findNet $name]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        $net setDoNotTouch $flag
+    }
 }
+hold_released_nets 1
 
 for {set round 1} {1} {incr round} {
     set setup_slack [worst_slack -max]
@@ -55,7 +58,11 @@ for {set round 1} {1} {incr round} {
     set electrical [regexp -all {VIOLATED} [utl::teeStringEnd]]
     puts [format "eco: routed setup %.3f ns, hold %.3f ns with the test controls free, %d slew or capacitance violations, antenna violations: %s" \
         $setup_slack $hold_slack $electrical $antennas]
-    if {$setup_slack >= 0.05 && $hold_slack >= 0.05 && !$electrical && !$antennas} {
+    # Sign-off's bars, not the release's margins: a released path that kept only its margin is
+    # not the ECO's to repair, and on a rebuilt top (run M4) repairing it to the margin made
+    # the reset recovery of the IF input registers miss by 0.023 ns
+    set misses [list [expr {$setup_slack < 0}] [expr {$hold_slack < 0}] $electrical $antennas]
+    if {$misses eq {0 0 0 0}} {
         if {$round == 1} {
             puts "eco: nothing to repair; the routed ECO is the final layout"
             foreach suffix {odb def v} {
@@ -71,6 +78,11 @@ for {set round 1} {1} {incr round} {
         puts "eco: misses left after three rounds"
         break
     }
+    if {$round > 1 && $misses eq $last_misses} {
+        puts "eco: a round changed no miss; what is left lies where the ECO holds the release"
+        break
+    }
+    set last_misses $misses
 
     set filler_places [record_fillers]
     remove_fillers
@@ -81,8 +93,8 @@ for {set round 1} {1} {incr round} {
     # Repair on placement estimates of the ECO's nets; the released ones are held
     estimate_parasitics -placement
     repair_design -slew_margin 10 -cap_margin 10
-    if {$setup_slack < 0.05} { repair_timing -setup -setup_margin 0.05 -repair_tns 100 }
-    if {$hold_slack < 0.05} {
+    if {$setup_slack < 0} { repair_timing -setup -setup_margin 0.05 -repair_tns 100 }
+    if {$hold_slack < 0} {
         unset_case_analysis [get_ports {test_mode scan_en}]
         if {[catch {repair_timing -hold -hold_margin 0.05 -max_buffer_percent 1} message]} {
             puts "eco: hold repair stopped: $message"
@@ -98,6 +110,21 @@ for {set round 1} {1} {incr round} {
     global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/reports/congestion_final.rpt
     restore_fillers $filler_places $released ECO_FINAL_FILLER_
     detailed_route -output_drc $build_dir/reports/final_drc.rpt -verbose 1 -droute_end_iter 10
+
+    # Rerouted nets can break the antenna rule; a diode may join a released net too
+    set antenna_rounds 0
+    while {[check_antennas] && $antenna_rounds < 3} {
+        set filler_places [record_fillers]
+        remove_fillers
+        lock_released $released
+        hold_released_nets 0
+        repair_antennas sg13g2_antennanp -iterations 5 -allow_congestion
+        hold_released_nets 1
+        unlock_released
+        restore_fillers $filler_places $released ECO_FINAL_FILLER_
+        detailed_route -output_drc $build_dir/reports/final_drc.rpt -verbose 1 -droute_end_iter 10
+        incr antenna_rounds
+    }
     check_antennas -report_file $build_dir/reports/final_antenna.rpt
     check_released $released
 
