@@ -338,4 +338,5 @@ the plan and the release 1.0 RTL before the patch was written.
        ``make signoff`` with no argument from a clean clone (M4). M4 showed
        the pin needed but not enough: the partition's routed clock round
        gave 51 nets other wires than in M3, and the top built on it
-       differed (run record "make signoff from a clean checkout")
+       differed and failed ``antenna`` and ``electrical`` (run record
+       "make signoff from a clean checkout"; pending list)

@@ -40,10 +40,13 @@ clone of the release commit f1825f7 (M4, run record "make signoff from a
 clean checkout") did not rebuild release 1.0 exactly: the partition's
 routed clock round gave 51 of its 43,678 nets other wires than in M3, the
 top built on it differed from its first repair on, and the top's routed
-ECO ended with one antenna violation and one SRAM output at 0.07 pF
-against a 0.06 pF limit, which the channel enable ECO inherits. Release
-1.1 is therefore signed off only on the workspace's build, by R18 and the
-own checks, and not by a clean-clone run.
+ECO ended with one antenna violation and one SRAM output at 69.43 fF
+against a 64 fF limit. The partition passed sign-off again; the rebuilt
+release top failed ``antenna`` and ``electrical``, and the channel enable
+ECO on it inherited both and added three antenna misses of its own. The
+four misses stand in the pending list. Release 1.1 is therefore signed off
+only on the workspace's build, by R18 and the own checks, and not by a
+clean-clone run.
 
 .. list-table::
    :header-rows: 1

@@ -386,10 +386,10 @@ means the stage does not give the figure.
      - :doc:`eco_channel_enable`
    * - M4
      - all
-     - ``make signoff`` from a clean clone of f1825f7: the partition's
-       routed clock round gave 51 nets other wires than in M3; the
-       rebuilt release top's routed ECO left one antenna violation and
-       one SRAM output capacitance miss
+     - ``make signoff`` from a clean clone of f1825f7: partition SIGNOFF
+       PASS; its routed clock round gave 51 nets other wires than in M3,
+       and the rebuilt release top and the ECO top failed ``antenna`` and
+       ``electrical``
      - +0.187
      - 0
      - +0.052

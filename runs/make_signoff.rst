@@ -177,7 +177,32 @@ therefore needed but not enough for the release to rebuild exactly, and
 the rebuilt release top of M4 is not the one that M3 signed off.
 
 The channel enable ECO ran on that rebuilt top as on M3's: the edit found
-every object it queries, added its 120 cells and touched 294 nets, moved
-no released cell, and its timing stage then repaired the new nets, leaving
-the two inherited misses on released nets, which the ECO may not change.
+every object it queries, added its 120 cells and touched 294 nets, and
+moved no released cell. Its timing stage then buffered the new nets, but
+it also repaired hold towards the release's 0.05 ns margin (the rebuilt
+top read +0.050 ns), found 275 endpoints it could not change, and ended
+three rounds with the IF input registers' reset recovery at -0.023 ns in
+its own reading and four antenna violations, three of them on new nets.
+
+The partition's sign-off passed (``signoff-if: PASS``). The rebuilt release
+top's and the ECO top's runs failed in ``antenna`` and ``electrical``,
+while ``slack``, ``equiv``, ``frozen`` (ECO), ``clocks`` and the rest that
+had reported by then passed::
+
+   release | FAIL  antenna      0 of 1 items passed, 54 s
+   release |         fail nets: 1 nets break an antenna rule: scan_enable_tree_0_448_net on Metal2 at u_block_path.gen_part[1].read_data[37]_reg/SCE (ratio 201.91, at most 200.00)
+   release | FAIL  electrical   17 of 19 items passed, 85 s
+   release |         fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_block_path.gen_part[1].gen_tuner[3].u_sram.u_macro/A_DOUT[3] 69.43 fF (at most 64)
+   eco | FAIL  antenna      0 of 1 items passed, 90 s
+   eco |         fail nets: 4 nets break an antenna rule: scan_enable_tree_0_448_net on Metal2 at u_block_path.gen_part[1].read_data[37]_reg/SCE (ratio 201.91, at most 200.00), net18411 on Metal3 at eco_ce_active_select_13/A1 (ratio 368.68, at most 200.00), ...
+   eco | FAIL  electrical   17 of 19 items passed, 111 s
+
+The ECO's timing stage was changed after M4 (commit 164e1ad): it repairs to
+sign-off's bars, not the release's margins, repairs antennas after each
+reroute, and stops when a round changes no miss. On the workspace build it
+writes R18's layout byte for byte. A trial on M4's rebuilt top, at four
+threads, did not repeat the recovery miss, but its antenna repair went
+from 4 to 1 to 2 violations in three rounds and did not converge. The
+misses stand in ``signoff/pending``. The run's own checks were still
+running when this record was written.
 

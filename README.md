@@ -51,12 +51,18 @@ Release 1.1 is not signed off by a clean-clone run. `make signoff` with no
 argument on a fresh clone of the release commit f1825f7 (run M4,
 [runs/make_signoff.rst](runs/make_signoff.rst)) rebuilt the partition
 equal to M3's up to its routed clock round, whose incremental route then
-gave 51 of 43,678 nets other wires. The release 1.0 top built on it
-differed from M3's from its first repair on, and its routed ECO ended its
-three rounds with one antenna violation and one SRAM output at 0.07 pF
-against its 0.06 pF limit, which the channel enable ECO, holding every
-released net, inherits. Pinning the flow at eight threads (review row
-DR-29) is needed for a repeatable rebuild but not enough.
+gave 51 of 43,678 nets other wires. The partition passed sign-off again.
+The release 1.0 top built on it differed from M3's from its first repair
+on, and its routed ECO ended its three rounds with one antenna violation
+(ratio 201.91 against 200) and one SRAM output at 69.43 fF against its
+64 fF limit, so its sign-off failed `antenna` and `electrical`. The
+channel enable ECO, which holds every released net, inherited both, and
+its timing stage added three antenna misses of its own; that stage now
+repairs antennas and keeps to sign-off's bars, and reproduces R18 on the
+workspace build, but on M4's top its antenna repair did not converge in a
+trial. These four misses stand in `signoff/pending`. Pinning the flow at
+eight threads (review row DR-29) is needed for a repeatable rebuild but not
+enough.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -105,8 +111,9 @@ Open points and weaknesses:
 
 - The release does not rebuild exactly from a clean clone (run M4): the
   partition's routed clock round is not repeatable in its wires, and the
-  release top built on it missed one antenna rule and one SRAM output
-  capacitance limit in its routed ECO. Release 1.1's sign-off therefore
+  release top built on it failed sign-off's `antenna` (one net) and
+  `electrical` (one SRAM output) checks, which the ECO top inherited. The
+  pending list holds these four rows. Release 1.1's sign-off therefore
   rests on R18 on the workspace's build of M3's databases, and the
   clean-clone run of release 1.1 is not signed off.
 - The ECO's mutant draw passes with one mutant to spare (27 of 30). The
