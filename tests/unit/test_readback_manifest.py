@@ -108,6 +108,28 @@ def test_failing_run_fails(tmp_path):
     assert "SIGNOFF OPEN dbbc_if" in result.stdout
 
 
+def test_run_of_the_same_top_under_another_name_passes(tmp_path):
+    package = make_package(tmp_path)
+    report_path = tmp_path / "signoff_dbbc_bank" / "report.json"
+    report = json.loads(report_path.read_text())
+    report["name"] = "dbbc_bank_eco1"
+    report_path.write_text(json.dumps(report))
+    result = write(package)
+    assert result.returncode == 0
+    assert "SIGNOFF PASS dbbc_bank_eco1" in (package / "MANIFEST").read_text()
+
+
+def test_run_of_another_top_fails(tmp_path):
+    package = make_package(tmp_path)
+    report_path = tmp_path / "signoff_dbbc_bank" / "report.json"
+    report = json.loads(report_path.read_text())
+    report["top"] = "dbbc_if"
+    report_path.write_text(json.dumps(report))
+    result = write(package)
+    assert result.returncode == 1
+    assert "expected a run of dbbc_bank" in result.stdout
+
+
 def test_changed_file_fails_check(tmp_path):
     package = make_package(tmp_path)
     assert write(package).returncode == 0

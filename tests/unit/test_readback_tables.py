@@ -76,7 +76,7 @@ def make_inputs(root):
         figures["clock_skew_ns"] = 0.3
         items = [{"name": f"port_skew/func/{corner}/{clock}", "status": "pass", "text": "0.1 ns (at most 0.5), r/CLK"}
                  for clock in clocks for corner in CORNERS]
-        report = {"name": level, "verdict": "PASS", "figures": figures, "checks": {"clocks": {"items": items}}}
+        report = {"name": level, "top": level, "verdict": "PASS", "figures": figures, "checks": {"clocks": {"items": items}}}
         (run_folder / "report.json").write_text(json.dumps(report))
     log = [f"clock_targets: partition from {root / 'dbbc_if'}", f"clock_targets: top from {root / 'dbbc_bank'}",
            "clock_targets:   top     10 sinks from 3.000 to 3.500 ns",
