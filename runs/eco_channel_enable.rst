@@ -180,3 +180,32 @@ Into the new flops, the worst setup slack is +2.883 ns (recovery from the
 sample reset) and +5.248 ns on data; the worst hold slack at the fast
 corner is +0.130 ns, on the scan input of an enable flop stitched behind a
 parser register, and +1.205 ns on removal.
+
+The ECO on a rebuilt top (M4)
+-----------------------------
+
+In the release run M4 the release 1.0 top rebuilt differently from M3's
+(run record "make signoff from a clean checkout"). The edit stage found
+every object it queries on that top as well, added the same 120 cells,
+touched 294 nets and moved no released cell. Its timing stage, as committed
+in f1825f7, also repaired hold towards the release's 0.05 ns margin, since
+the rebuilt top read +0.050 ns; it could not change the 275 released
+endpoints under that margin, and after three rounds read the IF input
+registers' reset recovery at -0.023 ns and four antenna violations, three
+on new nets::
+
+   eco: routed setup -0.023 ns, hold 0.052 ns with the test controls free, 1 slew or capacitance violations, antenna violations: 4
+   eco: misses left after three rounds
+
+The timing stage now repairs to sign-off's bars only, repairs antennas
+after every reroute, and stops when a round changes no miss. It writes
+R18's layout byte for byte on the workspace build. A trial on M4's
+rebuilt top, at four threads, kept the recovery path met. Its antenna
+repair went from 4 to 1 to 2 violations within its first round, and the
+round then read only the two misses inherited from the release top::
+
+   eco: routed setup 0.108 ns, hold 0.052 ns with the test controls free, 1 slew or capacitance violations, antenna violations: 1
+
+The antenna miss left is ``scan_enable_tree_0_448_net`` and the capacitance
+miss ``A_DOUT[3]``, both on released nets. The trial was not signed off.
+

@@ -201,8 +201,8 @@ The ECO's timing stage was changed after M4 (commit 164e1ad): it repairs to
 sign-off's bars, not the release's margins, repairs antennas after each
 reroute, and stops when a round changes no miss. On the workspace build it
 writes R18's layout byte for byte. A trial on M4's rebuilt top, at four
-threads, did not repeat the recovery miss, but its antenna repair went
-from 4 to 1 to 2 violations in three rounds and did not converge. The
+threads, did not repeat the recovery miss and left only the two misses
+inherited from the release top (run record "Channel enable ECO"). The
 misses stand in ``signoff/pending``. The run's own checks were still
 running when this record was written.
 

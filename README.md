@@ -59,8 +59,8 @@ on, and its routed ECO ended its three rounds with one antenna violation
 channel enable ECO, which holds every released net, inherited both, and
 its timing stage added three antenna misses of its own; that stage now
 repairs antennas and keeps to sign-off's bars, and reproduces R18 on the
-workspace build, but on M4's top its antenna repair did not converge in a
-trial. These four misses stand in `signoff/pending`. Pinning the flow at
+workspace build, and in a trial on M4's top it left only the two
+inherited misses (not signed off). These four misses stand in `signoff/pending`. Pinning the flow at
 eight threads (review row DR-29) is needed for a repeatable rebuild but not
 enough.
 
