@@ -44,7 +44,9 @@ ECO ended with one antenna violation and one SRAM output at 69.43 fF
 against a 64 fF limit. The partition passed sign-off again; the rebuilt
 release top failed ``antenna`` and ``electrical``, and the channel enable
 ECO on it inherited both and added three antenna misses of its own. The
-four misses stand in the pending list. Release 1.1 is therefore signed off
+both top runs also failed ``record`` (setup met, but by +0.263 ns and
++0.053 ns against the recorded +0.469 ns and +0.467 ns). These six misses
+stand in the pending list. Release 1.1 is therefore signed off
 only on the workspace's build, by R18 and the own checks, and not by a
 clean-clone run.
 

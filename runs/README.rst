@@ -388,8 +388,8 @@ means the stage does not give the figure.
      - all
      - ``make signoff`` from a clean clone of f1825f7: partition SIGNOFF
        PASS; its routed clock round gave 51 nets other wires than in M3,
-       and the rebuilt release top and the ECO top failed ``antenna`` and
-       ``electrical``
+       and the rebuilt release top and the ECO top failed ``antenna``,
+       ``electrical`` and ``record``
      - +0.187
      - 0
      - +0.052

@@ -197,6 +197,16 @@ had reported by then passed::
    eco |         fail nets: 4 nets break an antenna rule: scan_enable_tree_0_448_net on Metal2 at u_block_path.gen_part[1].read_data[37]_reg/SCE (ratio 201.91, at most 200.00), net18411 on Metal3 at eco_ce_active_select_13/A1 (ratio 368.68, at most 200.00), ...
    eco | FAIL  electrical   17 of 19 items passed, 111 s
 
+Both top runs ended in ``SIGNOFF FAIL``. Setup was met, but by less than
+the runs that ``runs/signoff.csv`` records, so ``record`` failed too::
+
+   release | SIGNOFF FAIL dbbc_bank (not signed off): 28 passed; failed: antenna, electrical, record; not applicable: frozen, rebuilt, faults
+   release |         fail setup_slack_ns: 0.26348, recorded as 0.46911 (within 0.167)
+   eco | SIGNOFF FAIL dbbc_bank_eco1 (not signed off): 29 passed; failed: antenna, electrical, record; not applicable: rebuilt, faults
+   eco |         fail setup_slack_ns: 0.053315, recorded as 0.46706 (within 0.167)
+
+The partition's run gave ``SIGNOFF PASS dbbc_if: 29 passed``, with ``lock``.
+
 The ECO's timing stage was changed after M4 (commit 164e1ad): it repairs to
 sign-off's bars, not the release's margins, repairs antennas after each
 reroute, and stops when a round changes no miss. On the workspace build it
@@ -204,5 +214,5 @@ writes R18's layout byte for byte. A trial on M4's rebuilt top, at four
 threads, did not repeat the recovery miss and left only the two misses
 inherited from the release top (run record "Channel enable ECO"). The
 misses stand in ``signoff/pending``. The run's own checks were still
-running when this record was written.
+running when this record was written, and are not recorded.
 

@@ -55,12 +55,15 @@ gave 51 of 43,678 nets other wires. The partition passed sign-off again.
 The release 1.0 top built on it differed from M3's from its first repair
 on, and its routed ECO ended its three rounds with one antenna violation
 (ratio 201.91 against 200) and one SRAM output at 69.43 fF against its
-64 fF limit, so its sign-off failed `antenna` and `electrical`. The
+64 fF limit, so its sign-off failed `antenna`, `electrical` and `record`
+(setup +0.263 ns, met, against the +0.469 ns recorded from M3). The
 channel enable ECO, which holds every released net, inherited both, and
 its timing stage added three antenna misses of its own; that stage now
 repairs antennas and keeps to sign-off's bars, and reproduces R18 on the
 workspace build, and in a trial on M4's top it left only the two
-inherited misses (not signed off). These four misses stand in `signoff/pending`. Pinning the flow at
+inherited misses (not signed off). The ECO top's run of M4 also failed
+`record` (setup +0.053 ns, met, against R18's +0.467 ns). These six misses
+stand in `signoff/pending`. Pinning the flow at
 eight threads (review row DR-29) is needed for a repeatable rebuild but not
 enough.
 
@@ -112,8 +115,9 @@ Open points and weaknesses:
 - The release does not rebuild exactly from a clean clone (run M4): the
   partition's routed clock round is not repeatable in its wires, and the
   release top built on it failed sign-off's `antenna` (one net) and
-  `electrical` (one SRAM output) checks, which the ECO top inherited. The
-  pending list holds these four rows. Release 1.1's sign-off therefore
+  `electrical` (one SRAM output) checks, which the ECO top inherited, and
+  both tops' setup fell outside the recorded figures. The pending list
+  holds these six rows. Release 1.1's sign-off therefore
   rests on R18 on the workspace's build of M3's databases, and the
   clean-clone run of release 1.1 is not signed off.
 - The ECO's mutant draw passes with one mutant to spare (27 of 30). The
