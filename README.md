@@ -220,6 +220,6 @@ levels and on the channel enable ECO's patched RTL and bench, the SRAM
 probe of the ECO (which must also fail on the release 1.0 RTL),
 `signoff run --early` at both levels, the four-state check, synthesis and
 placement of `dbbc_if`, and the floorplan check. `.ci/run` calls it on a
-clean clone; it passed without a home folder on a clean clone of f1825f7
-(the release 1.1 commit) in 19 minutes, on a machine shared with the
+clean clone; it passed without a home folder on a clean clone of a404973
+(after the release run's fixes) in 19 minutes, on a machine shared with the
 release run.
