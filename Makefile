@@ -24,12 +24,19 @@ BANK := build/dbbc_bank
 
 FLOW_LIB := flow/lib/flow.tcl $(LIB)/dont_use.txt
 IF_RTL := $(sort $(wildcard rtl/common/*.sv rtl/if/*.sv))
-BANK_RTL := $(sort $(wildcard rtl/common/*.sv rtl/top/*.sv))
+
+# The top is built from a copy of the released RTL and testbench with the patches of release 1.1
+# (channel enable) and release 1.2 (repairs of the top) applied in that order. The released
+# files stay as they are; the patches add no file, so the copy's names follow the released ones.
+SRC := build/src
+SRC_PATCHES := eco/channel_enable/rtl.patch eco/channel_enable/tb.patch eco/top_repairs/rtl.patch \
+	$(wildcard eco/top_repairs/tb.patch) eco/top_repairs/tb_reset.patch
+BANK_RTL := $(patsubst rtl/%,$(SRC)/rtl/%,$(sort $(wildcard rtl/common/*.sv rtl/top/*.sv)))
 SYNTH_FILES := $(sort $(wildcard flow/synth/*))
 IF_SDC := $(wildcard flow/constraints/dbbc_if_*.sdc)
 BANK_SDC := $(wildcard flow/constraints/dbbc_bank_*.sdc)
 
-.PHONY: all cell-list test \
+.PHONY: all cell-list test src \
 	if-synth if-floorplan if-pdn if-place if-cts if-eco if-abstract if-latency if-picture if-check if-early dbbc_if \
 	bank-synth bank-floorplan bank-pdn bank-place bank-cts bank-balance bank-route bank-clock bank-eco bank-gds bank-picture bank-final-picture bank-check bank-early dbbc_bank \
 	ci-place clean-if clean-bank FORCE
@@ -49,12 +56,27 @@ $(LIB)/dont_use.txt: $(LIB)/cell_list.stamp
 test: cell-list
 	$(PYTHON) -m pytest -q tests/test_cell_list.py
 
+# Patched copy, made afresh whenever a released file or a patch changes
+$(SRC)/stamp: FORCE
+	@$(STAMP) $@ $(sort $(wildcard rtl/*/*.sv tb/*.sv tb/cells/*.v)) $(SRC_PATCHES)
+
+$(SRC)/done: $(SRC)/stamp
+	rm -rf $(SRC)/rtl $(SRC)/tb
+	mkdir -p $(SRC)
+	cp -r rtl tb $(SRC)/
+	for patch in $(SRC_PATCHES); do \
+		echo "src: applying $$patch"; \
+		patch -p1 --no-backup-if-mismatch -d $(SRC) < $$patch || exit 1; \
+	done
+	touch $@
+
+src: $(SRC)/done
+
 # Stages of each level
 
 include flow/dbbc_if/rules.mk
 include flow/dbbc_bank/rules.mk
 include flow/signoff.mk
-include flow/eco.mk
 
 # Hand-off package: each level's views, copied from the build as the levels' targets and
 # bank-views leave them, with constraints written for each mode and a manifest
@@ -65,16 +87,14 @@ HANDOFF_MODES := func shift
 KLAYOUT_MAP := $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
 
 # Names of the sign-off runs in the run table; renew them with each whole run
-IF_RUN := R16
-BANK_RUN := R17
+IF_RUN := R19
+BANK_RUN := R20
 
-# The top of release 1.1 is the channel enable ECO on the release 1.0 top; the partition is
-# release 1.0's
-TOP_GDS := $(ECO_BUILD)/8_final.gds
-TOP_NETLIST := $(ECO_BUILD)/8_final.v
-TOP_VIEWS := $(ECO_VIEWS)
-TOP_SIGNOFF := $(SIGNOFF_ECO)
-TOP_RUN := $(ECO_RUN)
+TOP_GDS := $(BANK)/7_eco.gds
+TOP_NETLIST := $(BANK)/7_eco.v
+TOP_VIEWS := $(BANK)
+TOP_SIGNOFF := $(SIGNOFF_BANK)
+TOP_RUN := $(BANK_RUN)
 
 IF_HANDOFF := $(IF)/6_final.gds $(IF)/6_final.v $(IF)/dbbc_if.lef \
 	$(foreach corner,$(HANDOFF_CORNERS),$(IF)/dbbc_if_$(corner).lib $(IF)/abstract_$(corner)_scaled.spef)
@@ -85,12 +105,12 @@ BANK_HANDOFF := $(TOP_GDS) $(TOP_NETLIST) $(TOP_VIEWS)/dbbc_bank.lef \
 
 # Each corner's SPEF is the one its Liberty view was written from: the nominal extraction with
 # the capacitance scaled as sign-off scales it (1.12 slow, 0.88 fast)
-handoff: dbbc_if eco-gds eco-views
+handoff: dbbc_if dbbc_bank bank-views
 	@missing=0; \
 	for file in $(IF_HANDOFF) $(BANK_HANDOFF); do \
 		if [ ! -s $$file ]; then echo "handoff: missing or empty $$file"; missing=1; fi; \
 	done; \
-	if [ $$missing -ne 0 ]; then echo "handoff: FAIL: build the missing views first (make dbbc_if eco-gds eco-views)"; exit 1; fi
+	if [ $$missing -ne 0 ]; then echo "handoff: FAIL: build the missing views first (make dbbc_if dbbc_bank bank-views)"; exit 1; fi
 	rm -rf $(HANDOFF)/dbbc_if $(HANDOFF)/dbbc_bank $(HANDOFF)/MANIFEST $(HANDOFF)/manifest.json $(HANDOFF)/SHA256SUMS
 	mkdir -p $(HANDOFF)/dbbc_if $(HANDOFF)/dbbc_bank
 	cp $(IF)/6_final.gds $(HANDOFF)/dbbc_if/dbbc_if.gds
@@ -171,8 +191,8 @@ handoff-check-faults:
 handoff-doc:
 	$(PYTHON) flow/checks/pin_table.py $(HANDOFF)/dbbc_bank/dbbc_bank.lef doc/pins_dbbc_bank.rst
 	$(PYTHON) flow/checks/integration_figures.py --run dbbc_if $(SIGNOFF_IF) $(IF_RUN) --run dbbc_bank $(TOP_SIGNOFF) $(TOP_RUN) \
-		--partition-latency $(IF)/clock_latency.txt --clock-targets $(CHECKS)/eco_clock_targets/clock_targets.log \
-		--chains $(ECO_CHAINS) --partition-chains $(IF)/scan_chains.txt --out doc
+		--partition-latency $(IF)/clock_latency.txt --clock-targets $(CHECKS)/clock_targets/clock_targets.log \
+		--chains $(BANK_CHAINS) --partition-chains $(IF)/scan_chains.txt --out doc
 
 # Continuous integration: synthesis and global placement of the partition
 
@@ -190,14 +210,14 @@ FORCE:
 # and placement of the partition with its floorplan check
 CI := build/ci
 
-.PHONY: ci ci-unit ci-sign-if ci-sign-bank ci-sign-eco ci-early-if ci-early-bank ci-xprop
+.PHONY: ci ci-unit ci-sign-if ci-sign-bank ci-probe ci-tuners ci-early-if ci-early-bank ci-xprop
 
-ci: ci-unit ci-sign-if ci-sign-bank ci-sign-eco ci-xprop ci-place ci-early-if ci-early-bank
-	@echo "ci: 8 passed, 0 failed"
+ci: ci-unit ci-sign-if ci-sign-bank ci-probe ci-tuners ci-xprop ci-place ci-early-if ci-early-bank
+	@echo "ci: 9 passed, 0 failed"
 
 # The mutation check of the partition runs first and alone: its equivalence proofs have a time
 # limit, and a loaded machine leaves more of them undecided
-ci-sign-bank ci-sign-eco ci-xprop ci-place ci-early-if ci-early-bank: | ci-sign-if
+ci-sign-bank ci-probe ci-tuners ci-xprop ci-place ci-early-if ci-early-bank: | ci-sign-if
 
 ci-unit: cell-list
 	$(PYTHON) -m pytest -q tests/test_model.py tests/test_case_files.py tests/test_cell_list.py tests/unit tb/test_bench_checks.py
@@ -205,15 +225,21 @@ ci-unit: cell-list
 ci-sign-if:
 	signoff run signoff/dbbc_if.toml --only lock,design,bench,coverage,mutants --out $(CI)/signoff_dbbc_if
 
-ci-sign-bank:
+ci-sign-bank: $(SRC)/done
 	signoff run signoff/dbbc_bank.toml --only lock,design,bench,coverage,mutants --out $(CI)/signoff_dbbc_bank
 
-# Release 1.1: the channel enable ECO's function checks on the patched RTL and testbench
-ci-sign-eco: eco-src eco-probe
-	signoff run signoff/dbbc_bank_eco1.toml --only lock,design,bench,coverage,mutants --out $(CI)/signoff_dbbc_bank_eco1
+# The disabled channels' SRAM enables and contents, which the ports cannot show; the probe must
+# also fail on the release 1.0 RTL, which has no channel enable
+ci-probe: $(SRC)/done
+	$(PYTHON) eco/channel_enable/probe/run_probe.py
+	$(PYTHON) eco/channel_enable/probe/run_probe.py --rtl rtl --expect-fail
 
-ci-xprop:
-	$(PYTHON) tests/xprop/run_xprop.py --build $(CI)/xprop
+# The top at every allowed TUNERS, which the bench at TUNERS 4 cannot show
+ci-tuners: $(SRC)/done
+	$(PYTHON) tests/tuners/run_tuners.py --rtl $(SRC)/rtl
+
+ci-xprop: $(SRC)/done
+	$(PYTHON) tests/xprop/run_xprop.py --rtl $(SRC)/rtl --build $(CI)/xprop
 
 ci-early-if: $(IF)/4_place.odb
 	signoff run signoff/dbbc_if.toml --early $(IF)/4_place.odb --out $(CI)/early_dbbc_if

@@ -1,12 +1,12 @@
 {
   "top": "dbbc_bank",
   "files": [
-    "rtl/common/clock_gate.sv",
-    "rtl/common/reset_sync.sv",
-    "rtl/common/sync_2ff.sv",
-    "rtl/common/sram_512x32.sv",
-    "rtl/if/*.sv",
-    "rtl/top/*.sv"
+    "build/src/rtl/common/clock_gate.sv",
+    "build/src/rtl/common/reset_sync.sv",
+    "build/src/rtl/common/sync_2ff.sv",
+    "build/src/rtl/common/sram_512x32.sv",
+    "build/src/rtl/if/*.sv",
+    "build/src/rtl/top/*.sv"
   ],
   "inc": [],
   "clocks": [
@@ -36,13 +36,15 @@
   "bench": {
     "top": "tb_bank",
     "files": [
-      "tb/tb_bank.sv"
+      "build/src/tb/tb_bank.sv"
     ],
     "inc": [],
     "data": [
-      "tests/cases/bank"
+      "tests/cases/bank",
+      "eco/channel_enable/cases",
+      "eco/top_repairs/cases"
     ],
-    "seconds": 30,
+    "seconds": 32,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
@@ -53,7 +55,13 @@
       "+test=reset_both",
       "+test=markers",
       "+test=cut",
-      "+test=bypass"
+      "+test=bypass",
+      "+test=enable_blocks +cases=eco/channel_enable/cases",
+      "+test=enable_pressure +cases=eco/channel_enable/cases",
+      "+test=enable_resets +cases=eco/channel_enable/cases",
+      "+test=stats_epoch +cases=eco/top_repairs/cases",
+      "+test=load_replace +cases=eco/top_repairs/cases",
+      "+test=load_meeting +cases=eco/top_repairs/cases"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1,4 +1,8 @@
 # Release 1.1: the channel enable ECO on the release 1.0 top
+#
+# Release 1.2 lays the top out afresh with the channel enable in its RTL, so the Makefile no
+# longer includes this file and CI does not run it. It builds and signs off release 1.1 at
+# commit a062f62, where the Makefile includes it.
 
 ECO_NAME := channel_enable
 ECO_DIR := eco/$(ECO_NAME)

@@ -28,28 +28,16 @@ SIGNOFF_STEPS := signoff-if signoff-bank clock-slew flat-timing clock-targets pa
 
 .PHONY: signoff $(SIGNOFF_STEPS)
 
-# Build every level to GDS, ECO included, then run each step and judge them together. The
-# partition's sign-off runs first and alone; then the release top's steps and the ECO top's
-# steps run side by side, since the ECO's flat checks need the partition's run.
+# Build both levels to GDS, then run each step and judge them together
 signoff: all $(IF_FINAL) $(BANK_FINAL)
-	@mkdir -p $(CHECKS); rm -f $(CHECKS)/signoff_steps_*.txt; \
-	run_steps() { \
-		lane=$$1; shift; \
-		for step in "$$@"; do \
-			echo "signoff: running $$step"; \
-			if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$step; then verdict=PASS; else verdict=FAIL; fi; \
-			echo "$$step $$verdict" >> $(CHECKS)/signoff_steps_$$lane.txt; \
-		done; \
-	}; \
-	run_steps first $(firstword $(SIGNOFF_STEPS)); \
-	run_steps release $(wordlist 2,$(words $(SIGNOFF_STEPS)),$(SIGNOFF_STEPS)) 2>&1 | sed -u 's/^/release | /' & \
-	run_steps eco $(ECO_STEPS) 2>&1 | sed -u 's/^/eco | /' & \
-	wait; \
+	@mkdir -p $(CHECKS); \
 	failed=""; \
-	for step in $(SIGNOFF_STEPS) $(ECO_STEPS); do \
-		verdict=$$(cat $(CHECKS)/signoff_steps_*.txt 2>/dev/null | awk -v step=$$step '$$1 == step { print $$2 }' | tail -1); \
-		[ "$$verdict" = PASS ] || { verdict=FAIL; failed="$$failed $$step"; }; \
-		echo "signoff:   $$step $$verdict"; \
+	for step in $(SIGNOFF_STEPS); do \
+		echo "signoff: running $$step"; \
+		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$step || failed="$$failed $$step"; \
+	done; \
+	for step in $(SIGNOFF_STEPS); do \
+		case " $$failed " in *" $$step "*) echo "signoff:   $$step FAIL";; *) echo "signoff:   $$step PASS";; esac; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL ($${failed# })"; exit 1; fi; \
 	echo "signoff: PASS"

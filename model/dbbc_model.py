@@ -706,7 +706,8 @@ class Bank:
         def take_enables(first, sequence):
             mask = enable_mask(int(result.n_last[first]))
             for t, tag in enumerate(tags):
-                out.enabled[tag][sequence] = bool(mask >> (4 * p + t) & 1)
+                # Bit 4p + t; a tuner from 4 on has no bit and is always enabled
+                out.enabled[tag][sequence] = t >= 4 or bool(mask >> (4 * p + t) & 1)
 
         starts = np.flatnonzero(result.restart).tolist() + [len(result.restart)]
         sequence = 0

@@ -3,13 +3,15 @@
 # The partition's timing views, read by every stage from the floorplan on
 BANK_VIEWS := $(IF)/dbbc_if_slow.lib $(IF)/dbbc_if_fast.lib $(IF)/dbbc_if_typ.lib
 
-$(BANK)/1_synth.stamp: $(IF)/1_synth.v FORCE
+$(BANK)/1_synth.stamp: $(SRC)/done $(IF)/1_synth.v FORCE
 	@$(STAMP) $@ $(BANK_RTL) $(IF)/1_synth.v $(SYNTH_FILES) $(LIB)/dont_use.txt $(LIB_SLOW) ABC_DELAY_PS=$(ABC_DELAY_PS)
 
+# The partition comes in as its netlist, which has no parameters, so the front end is told to
+# drop the TUNERS that the top passes to it; the netlist is built at the top's default of 4
 $(BANK)/1_synth.v: $(BANK)/1_synth.stamp
 	mkdir -p $(BANK)/reports
 	DESIGN=dbbc_bank OUT_DIR=$(BANK) LIB_DIR=$(LIB) FLOW_DIR=flow LIB_SLOW=$(LIB_SLOW) SRAM_LIB_SLOW=$(SRAM_LIB_SLOW) \
-	ABC_DELAY_PS=$(ABC_DELAY_PS) BLACKBOX_NETLISTS=$(IF)/1_synth.v RTL_FILES="$(BANK_RTL)" \
+	ABC_DELAY_PS=$(ABC_DELAY_PS) BLACKBOX_NETLISTS=$(IF)/1_synth.v RTL_FILES="-Wno-undefined-param-override $(BANK_RTL)" \
 	yosys -q -l $(BANK)/synth.log -c flow/synth/synth.tcl
 	mv $(BANK)/synth.v $@
 	$(PYTHON) flow/lib/audit_cells.py $@ --removed $(LIB)/removed_cells.txt

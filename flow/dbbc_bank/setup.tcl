@@ -81,3 +81,33 @@ proc set_wire_estimates {} {
         set_wire_rc -clock -layers {Metal4 Metal5} -corner $name
     }
 }
+
+# The raw resets reach the data pins of the configuration link's cross-domain reset
+# synchronisers, which only the ports' set_max_delay bounds. check_setup lists such an endpoint
+# as unconstrained, although the timer checks it against the maximum delay, so the top accepts
+# an endpoint that a max-delay path reaches and stops on any other.
+proc check_constraints {} {
+    utl::teeStringBegin
+    check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks
+    set said [string trim [utl::teeStringEnd]]
+    set left {}
+    set bounded 0
+    foreach line [split $said \n] {
+        set line [string trim $line]
+        if {$line eq "" || [regexp {^Warning: There (is|are) \d+ unconstrained endpoints?\.$} $line]} continue
+        set pin [get_pins -quiet $line]
+        if {[llength $pin] == 1} {
+            utl::redirectStringBegin
+            report_checks -to $pin -path_delay max -format end
+            if {[regexp {max_delay/setup group path delay} [utl::redirectStringEnd]]} {
+                incr bounded
+                continue
+            }
+        }
+        lappend left $line
+    }
+    if {[llength $left]} {
+        utl::error FLOW 2 "check_setup found unconstrained or unclocked timing: [join $left {, }]"
+    }
+    puts "flow: check_setup clean, $bounded endpoints bounded by a maximum delay only"
+}

@@ -13,7 +13,6 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[2]
 HARNESS = ROOT / "tests/xprop/xprop_bank.sv"
-RTL_DIRS = [ROOT / "rtl/common", ROOT / "rtl/if", ROOT / "rtl/top"]
 GATE_MODEL = ROOT / "tb/cells/sg13g2_slgcp_1.v"
 NOTES = {
     "constant selects in always_* processes are not fully supported":
@@ -46,7 +45,9 @@ def parse_arguments():
     parser.add_argument("--netlist", nargs="+", metavar="FILE",
                         help="gate-level netlists to simulate instead of the RTL")
     parser.add_argument("--fill-from-rtl", action="store_true",
-                        help="take modules that the netlists leave undefined from rtl/")
+                        help="take modules that the netlists leave undefined from the RTL")
+    parser.add_argument("--rtl", type=Path, default=ROOT / "rtl",
+                        help="RTL folder with common/, if/ and top/ (default: the released rtl/)")
     parser.add_argument("--cycles", type=int, default=4000,
                         help="smp_clk cycles to run after the resets are released")
     parser.add_argument("--seed", type=int, default=1)
@@ -60,6 +61,7 @@ def parse_arguments():
 
 def main():
     arguments = parse_arguments()
+    rtl_dirs = [arguments.rtl / "common", arguments.rtl / "if", arguments.rtl / "top"]
 
     # Check the tools and the kit models
     for tool in ("iverilog", "vvp"):
@@ -88,17 +90,17 @@ def main():
         modules = sorted({name for netlist in netlists for name in defined_modules(netlist)})
         print(f"xprop: netlist mode, {len(netlists)} files defining {', '.join(modules) or 'no module'}")
         if "dbbc_bank" not in modules and not arguments.fill_from_rtl:
-            fail("no netlist defines dbbc_bank (add --fill-from-rtl to take it from rtl/)")
+            fail("no netlist defines dbbc_bank (add --fill-from-rtl to take it from the RTL)")
         sources = [HARNESS] + netlists + cell_models + sram_models
         if arguments.fill_from_rtl:
-            for directory in RTL_DIRS:
+            for directory in rtl_dirs:
                 library_flags += ["-y", str(directory)]
             library_flags += ["-Y", ".sv"]
         label = "netlist"
     else:
-        rtl = sorted(path for directory in RTL_DIRS for path in directory.glob("*.sv"))
+        rtl = sorted(path for directory in rtl_dirs for path in directory.glob("*.sv"))
         if not rtl:
-            fail("no RTL under rtl/")
+            fail(f"no RTL under {arguments.rtl}")
         print(f"xprop: RTL mode, {len(rtl)} files")
         sources = [HARNESS] + rtl + [GATE_MODEL] + sram_models
         label = "rtl"
@@ -130,7 +132,7 @@ def main():
     print(f"xprop: compiled in {time.time() - started:.0f} s")
     if arguments.fill_from_rtl and depends.is_file():
         taken = sorted({Path(line.strip()).name for line in depends.read_text().splitlines()
-                        if any(line.strip().startswith(str(directory)) for directory in RTL_DIRS)})
+                        if any(line.strip().startswith(str(directory)) for directory in rtl_dirs)})
         print(f"xprop: taken from RTL: {', '.join(taken) if taken else 'nothing'}")
 
     # Simulate

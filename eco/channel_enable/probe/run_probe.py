@@ -12,7 +12,7 @@ ROOT = Path(__file__).resolve().parents[3]
 HERE = Path(__file__).resolve().parent
 PDK_ROOT = Path(os.environ.get("PDK_ROOT", "/opt/pdk"))
 SRAM_MODELS = PDK_ROOT / "ihp-sg13g2/libs.ref/sg13g2_sram/verilog"
-BENCH = ROOT / "build/eco/channel_enable/src/tb/tb_bank.sv"
+BENCH = ROOT / "build/src/tb/tb_bank.sv"
 CASES = "eco/channel_enable/cases"
 
 
@@ -32,10 +32,9 @@ def sources(rtl):
 
 def main(argv):
     parser = argparse.ArgumentParser(description="Probe the SRAM of a channel that is off")
-    parser.add_argument("--rtl", default="build/eco/channel_enable/src/rtl",
+    parser.add_argument("--rtl", default="build/src/rtl",
                         help="RTL folder (default: the patched copy)")
-    parser.add_argument("--work", help="build folder (default: build/eco/channel_enable/probe/"
-                                        "patched or release)")
+    parser.add_argument("--work", help="build folder (default: build/probe/patched or release)")
     parser.add_argument("--jobs", type=int, default=4, help="build threads (default: %(default)s)")
     parser.add_argument("--expect-fail", action="store_true",
                         help="pass only if the probe fails at the SRAM of a channel that is off")
@@ -55,7 +54,7 @@ def main(argv):
     say("probe: RTL in %s %s the channel enable register" % (rtl, "has" if patched else "lacks"))
 
     # build the probe around the bench
-    work = ROOT / "build/eco/channel_enable/probe" / ("patched" if patched else "release")
+    work = ROOT / "build/probe" / ("patched" if patched else "release")
     if args.work:
         work = ROOT / args.work
     work.mkdir(parents=True, exist_ok=True)
