@@ -163,7 +163,8 @@ The parser handles one packet at a time, in order:
   from the link. The link goes on accepting words until the FIFO is full.
 
 Each ARM and each cancel holds the parser for 16 sample cycles, the round
-trip of the register bus.
+trip of the register bus, and the parser takes one cycle for each word it
+reads.
 
 Partition registers
 -------------------
@@ -234,12 +235,16 @@ Top registers
      - 3:0
      - epoch load; a 1 in bit p loads the preset into the epoch count of
        the epoch that starts at partition p's next marker. The bit clears
-       when it is used, and a write replaces all four bits
+       when it is used. A write replaces all four pending bits, so a 0
+       withdraws a pending load. A marker that the next one cuts short
+       leaves the load for the marker that cuts it
      - 0
    * - ``0x09``
      - 15:0
-     - channel enable, bit ``4p + t`` for tuner t of partition p (added in
-       release 1.1)
+     - channel enable, bit ``4p + t`` for tuner t < 4 of partition p
+       (added in release 1.1). With ``TUNERS`` = 5, tuner 4 of each
+       partition has no enable bit and is always enabled. With ``TUNERS`` =
+       3, bits ``4p + 3`` are unused
      - ``16'hFFFF``
 
 Top registers take effect as soon as they are written. Writes to other top
@@ -323,7 +328,8 @@ is zero.
    * - ``2 + 9t + 8``
      - tuner t, power accumulator
    * - ``2 + 9 TUNERS + t``
-     - tuner t, blocks discarded since reset (16 bits, saturating)
+     - tuner t, blocks discarded since reset, counted up to the reading of
+       the packet (16 bits, saturating)
 
 Partition ports
 ---------------
@@ -435,11 +441,13 @@ Where requests meet
      - Outcome
    * - packer write and arbiter read on one SRAM in one cycle
      - the write is done, the read waits one cycle
-   * - statistics packet and data blocks waiting at a packet boundary
+   * - statistics packet and data blocks waiting when the arbiter has read
+       the last word of the current packet into its output buffer
      - statistics first, partitions in order 0 to 3, then data in
        round-robin order
    * - two channels with complete blocks
-     - round-robin order, starting after the last channel sent
+     - round-robin order, starting after the last channel sent. Channels
+       take turns in tag order, and after reset the turn starts at tag 0
    * - marker and arm in one cycle at ``if_align``
      - the arm is taken
    * - marker and cancel in one cycle
@@ -453,10 +461,34 @@ Where requests meet
    * - marker while the snapshot is locked
      - no snapshot, the overrun count goes up
    * - epoch load write and a marker in one cycle
-     - the load waits for the following marker
+     - the marker uses the load bits as they were before the write, and
+       the written bits wait for the following marker
    * - channel enable write and a channel's block start in one cycle
      - the block takes the old bit, and the new bit acts from the next
        block (release 1.1)
    * - statistics packets of several partitions
-     - in partition order at each packet boundary; the order across
-       boundaries follows the markers
+     - in partition order among those waiting when the arbiter has read
+       the last word of the current packet into its output buffer. From
+       one such moment to the next, the order follows the markers
+   * - ARM on the link and a marker
+     - the marker takes the arm if it comes 7 or more cycles after the ARM,
+       and not if it comes 5 or fewer cycles after it
+   * - cancel on the link (a WRITE to an armed partition) and a marker
+     - the cancel wins if the marker comes 7 or more cycles after the
+       WRITE, and the marker takes the arm if it comes 5 or fewer cycles
+       after it
+   * - epoch load write (``0x08``) on the link and a marker
+     - the write counts for the marker if the marker comes at most 46
+       cycles before the write, or after it, and not if it comes 48 or
+       more cycles before it
+   * - channel enable write (``0x09``) on the link and a block start
+     - the block takes the new bit if its first channel sample comes at
+       most 41 cycles before the write, or after it, and the old bit if it
+       comes 43 or more cycles before it
+
+In the last four rows, a packet on the link is placed at the ``lnk_clk``
+edge at which its last word is accepted, and a marker or a channel sample
+at its input edge (see :doc:`plan`, Latency). Cycles are ``smp_clk``
+cycles, counted with the link FIFO otherwise empty and the parser idle. Between the two
+fixed outcomes either can happen, because the FIFO's pointer synchroniser
+can take one cycle more.

@@ -215,6 +215,17 @@ counts of the epoch that it ends are lost. A restart takes no snapshot,
 counts no overrun and leaves a locked snapshot locked. The first marker
 after reset starts counting.
 
+The top releases the snapshot when it has read the last snapshot word
+(payload word ``1 + 9 x TUNERS``) into its output buffer, so the snapshot
+stays locked while its packet waits on a stalled stream. A marker is an
+overrun if its input edge (see Latency) comes 49 or more cycles before the
+release, and not if it comes 48 or fewer cycles before it. At ``TUNERS`` =
+4 the release comes after the transfer of the packet's 14th-last word and
+before that of its 5th-last word. Seen from the ports, a marker 49 or more
+cycles before the transfer of the 14th-last word is therefore an overrun,
+and a marker no more than 48 cycles before the transfer of the 5th-last
+word, or later, is not.
+
 Latency
 ~~~~~~~
 
@@ -225,6 +236,13 @@ sample is on ``ch_data`` with ``ch_valid``. The filters' group delay is not
 counted, because it lies in the formula. The limit is 64 cycles, and the
 latency is the same for every channel, because all ``TUNERS`` channels of
 one partition leave in the same cycle.
+
+An input sample's input edge is the ``smp_clk`` edge at which it is on the
+bank's IF pins, and a channel sample's input edge is that of its newest
+input sample. With the stream idle, a data packet's first word is valid on
+the stream 58 cycles after the input edge of its block's last channel
+sample, and a statistics packet's first word 65 cycles after the input edge
+of its marker, in every partition (``TUNERS`` = 4).
 
 Configuration
 -------------
@@ -242,9 +260,12 @@ an active copy, which the datapath uses. A change is made in three steps:
    sample for the requantizer.
 
 The arm is sampled only in the cycle of a marker. While a change is in
-flight (from that marker until the apply bit has left ``requant``, about
-140 cycles), the parser reads no more words from the link, so no shadow
-register changes while a change moves through the pipeline.
+flight, the parser reads no more words from the link, so no shadow register
+changes while a change moves through the pipeline. The partition reports
+the change in flight on ``reg_status`` until the apply bit has left
+``requant``, 55 cycles after the marker's input edge at ``TUNERS`` = 4. If
+the next marker cuts the marker's frame short, the 55 cycles count
+from the input edge of the marker that cuts it.
 
 A change is applied whole or not at all. Before the first shadow write to
 a partition after an ARM, the parser sends a cancel to that partition and
@@ -266,7 +287,8 @@ Blocks
 Each channel packs eight 4-bit samples into a 32-bit word, the first
 sample in bits 3:0. A block is 256 words (2,048 channel samples, 1 KB). A
 channel's SRAM holds two blocks: words 0 to 255 and 256 to 511. The packer
-fills one half while the arbiter sends the other.
+fills one half while the arbiter sends the other. A half counts as sent once
+the arbiter has read its last word into the output buffer.
 
 * After reset, a channel's first block starts with the first channel sample
   of its partition's first epoch.
@@ -298,10 +320,14 @@ the partition's next marker take the preset value.
 Arbitration
 ~~~~~~~~~~~
 
-The arbiter sends one packet at a time. At each packet boundary a waiting
-statistics packet goes first (partitions in order 0 to 3), then the data
-channels with a complete block in round-robin order, starting after the
-last channel sent. Packets never interleave.
+The arbiter sends one packet at a time, and packets never interleave. It
+takes the next packet when it has read the last word of the current one
+into its 8-word output buffer, up to nine words before that word leaves on
+the stream. A statistics packet waiting then goes first (partitions in
+order 0 to 3), then the data channels with a complete block in round-robin
+order, starting after the last channel sent. Channels take turns in tag
+order, and after reset the turn starts at tag 0. If no packet waits, the
+first packet to become ready goes next.
 
 Rates
 ~~~~~
@@ -327,7 +353,11 @@ Resets
 ------
 
 Each reset is asserted asynchronously and released through a two-flop
-synchroniser in its own domain. ``test_mode`` bypasses the synchronisers.
+synchroniser in its own domain. The configuration FIFO and the packet
+framing take their own side's reset at once. The other domain's reset
+reaches them through a two-flop synchroniser, so it asserts and releases
+there on an edge of that side's clock. ``test_mode`` bypasses the
+synchronisers.
 
 .. list-table::
    :header-rows: 1
@@ -338,19 +368,25 @@ synchroniser in its own domain. ``test_mode`` bypasses the synchronisers.
      - Every sample-domain register returns to its reset value, including
        the configuration, the time base and the packers. Blocks in progress
        are dropped. ``m_axis_tvalid`` is low during the reset. The
-       configuration FIFO is emptied on both sides.
+       configuration FIFO is emptied on both sides. Alone, it makes
+       ``cfg_ready`` fall within 3 ``lnk_clk`` cycles, and words that the
+       link takes in between are dropped with the packet in progress.
    * - ``lnk_rst_n``
      - The configuration FIFO is emptied on both sides and a packet in
-       progress is dropped. The datapath and the configuration it holds
-       are not touched.
+       progress is dropped. A packet whose last word the parser has read is
+       completed, and one of which it holds only the first word is dropped.
+       The datapath and the configuration it holds are not touched.
 
 ``cfg_ready`` stays low until both domains are out of reset. After either
 reset the parser discards words until one with ``cfg_first``. A port
-accepts no transfer while the logic behind it is in reset.
+accepts no transfer while the logic behind it is in reset. Samples and
+markers on the first two rising edges of ``smp_clk`` after ``smp_rst_n``
+rises are ignored. A release close to an edge can move this by one edge.
 
-Each reset must be held low for at least 8 ``lnk_clk`` cycles (128 ns),
-which covers the two-flop synchroniser of the other domain and its
-reset synchroniser, with margin.
+Each reset must be held low for at least 8 ``lnk_clk`` cycles (128 ns).
+This lets the two-flop synchroniser of the other domain take the reset, in
+three ``lnk_clk`` edges at most, before the reset's own domain leaves
+reset, with margin.
 
 Floorplan
 ---------
@@ -545,25 +581,27 @@ On this library that is 23 cells. Synthesis, repair, the clock tree, hold
 fixing, fill and every ECO read the same list, and an audit of each level's
 final netlist must find no removed cell.
 
-Release 1.1: channel enable
----------------------------
+Releases 1.1 and 1.2
+--------------------
 
-Release 1.1 adds the channel enable register (``0x09``, see
-:doc:`interface`) as a functional ECO on the routed top of release 1.0. The
-partition is not touched, and the release 1.0 RTL, testbench and flow
-scripts stay as they are, so that make rebuilds the release's top exactly.
-The change is a patch in ``eco/channel_enable/`` that make applies to a
-copy of the RTL and the testbench under ``build/``, and a script in
-``flow/eco/channel_enable/`` that edits the rebuilt routed top.
+Release 1.1 added the channel enable register (``0x09``, see
+:doc:`interface`), and release 1.2 repairs four faults of the top:
+the epoch count of a late-noticed statistics snapshot, the replacement of
+pending epoch loads, the channel enable numbering and ``TUNERS`` at the
+partitions, and the configuration link's reset crossing. The partition is
+not touched. The release 1.0 RTL and testbench stay as they are, and each
+change is a patch under ``eco/`` that make applies, release 1.1 first, to a
+copy of the RTL and the testbench under ``build/``. The top is laid out
+from that copy.
 
-Each packer gains an ``active`` flop, which takes the channel's enable bit
+Each packer has an ``active`` flop, which takes the channel's enable bit
 at every block start (the cycle of the block's first channel sample, which
 the partition's ``timebase`` already marks) and resets to 1. ``active``
 gates the block's completion inside the packer, so that a disabled block
 does not swap the SRAM halves, is not made ready and starts no stamp load,
 and it gates the discard pulse, so that neither a full nor a cut disabled
-block is counted. The ``timebase`` is not changed, so block positions,
-sequence numbers and stamps keep counting.
+block is counted. Block positions, sequence numbers and stamps keep
+counting.
 
 The SRAM write of a disabled block is stopped only at the channel's own
 ``sram_enable`` register (the macro's ``A_MEN``), through one gate beside
@@ -574,16 +612,3 @@ change the other three channels or need about 120 cloned flops and new
 wires to 110 SRAM pins in the pin-access strips. The shared registers
 therefore keep their release 1.0 function: a disabled channel's SRAM still
 sees ``A_WEN`` and the address move, with ``A_MEN`` low.
-
-The layout ECO adds 32 flops (16 enable bits beside the top's write
-registers, 16 ``active`` flops beside the packers), a write decode of four
-gates and two buffers, a multiplexer per flop and three AND gates per
-channel, 118 cells in all, and the repair then buffers the long new nets. The new
-flops hang on existing clock leaves that have a spare load, or on a new
-leaf buffer driven from the same tree net as the nearest full leaf. They
-take their reset and scan enable from nearby nets of the same trees, and
-each is stitched into its scan chain ahead of the nearest flop of the
-sample clock. The cells go into free sites found by legalising only them,
-the fill is put back under its own names except where a new cell stands,
-and only the nets that the edit touched are routed again.
-
