@@ -58,10 +58,7 @@
       "+test=bypass",
       "+test=enable_blocks +cases=eco/channel_enable/cases",
       "+test=enable_pressure +cases=eco/channel_enable/cases",
-      "+test=enable_resets +cases=eco/channel_enable/cases",
-      "+test=stats_epoch +cases=eco/top_repairs/cases",
-      "+test=load_replace +cases=eco/top_repairs/cases",
-      "+test=load_meeting +cases=eco/top_repairs/cases"
+      "+test=enable_repairs +cases=eco/top_repairs/cases"
     ]
   },
   "spec": "doc/plan.rst",

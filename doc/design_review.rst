@@ -340,3 +340,46 @@ the plan and the release 1.0 RTL before the patch was written.
        gave 51 nets other wires than in M3, and the top built on it
        differed and failed ``antenna`` and ``electrical`` (run record
        "make signoff from a clean checkout"; pending list)
+
+Release 1.2
+-----------
+
+The repairs of the top were checked against the plan, the interface and
+the reference model, and the repaired configuration link in a timing
+simulation of its netlist with each reset swept across the other clock's
+cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 8 28 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-30
+     - The first repair of the link's reset crossing still cleared the
+       FIFO's words at once on ``lnk_rst_n``, while the sample side, whose
+       reset now comes two ``smp_clk`` edges later, went on reading them.
+       A parser that held a WRITE's header took a cleared word and wrote
+       ``0x0000`` to ``0x09`` or to every partition.
+     - high
+     - The FIFO's words take no reset. The word that the link writes at
+       the edge at which its reset lands lies past the write pointer,
+       which that reset clears, so the sample side never reads it; the
+       other words stay as the link accepted them until the sample side's
+       reset arrives.
+     - the reset sweep (``eco/top_repairs/reset_sweep``), bench runs
+       ``reset_link`` and ``enable_repairs``
+   * - DR-31
+     - The release bench failed a transfer that ``cfg_ready`` took at the
+       first ``lnk_clk`` edge after ``smp_rst_n`` fell. Only a clear of
+       ``cfg_ready`` at any point of the ``lnk_clk`` cycle meets that, which
+       is the fault being repaired.
+     - medium
+     - The plan lets ``cfg_ready`` fall within 3 ``lnk_clk`` cycles
+       of a sample reset alone and drops the words taken in between. The
+       patched bench allows the two edges of the synchroniser and offers
+       such a word again after the reset.
+     - bench runs ``reset_sample`` and ``reset_both``, the reset sweep

@@ -356,7 +356,9 @@ Each reset is asserted asynchronously and released through a two-flop
 synchroniser in its own domain. The configuration FIFO and the packet
 framing take their own side's reset at once. The other domain's reset
 reaches them through a two-flop synchroniser, so it asserts and releases
-there on an edge of that side's clock. ``test_mode`` bypasses the
+there on an edge of that side's clock. The FIFO's words take no reset, so
+that after a link reset alone the sample side reads only words that the
+link accepted until its own reset arrives. ``test_mode`` bypasses the
 synchronisers.
 
 .. list-table::
@@ -384,9 +386,10 @@ markers on the first two rising edges of ``smp_clk`` after ``smp_rst_n``
 rises are ignored. A release close to an edge can move this by one edge.
 
 Each reset must be held low for at least 8 ``lnk_clk`` cycles (128 ns).
-This lets the two-flop synchroniser of the other domain take the reset, in
-three ``lnk_clk`` edges at most, before the reset's own domain leaves
-reset, with margin.
+A link reset reaches the sample side in three ``smp_clk`` edges at most,
+and a sample reset reaches the link side in three ``lnk_clk`` edges at
+most (48 ns), so the FIFO and the framing are cleared on both sides before
+either reset ends, with margin.
 
 Floorplan
 ---------

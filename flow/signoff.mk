@@ -24,7 +24,7 @@ FLAT_MODES := func shift
 FLAT_CORNERS := slow_1p08V_125C fast_1p32V_m40C
 
 SIGNOFF_STEPS := signoff-if signoff-bank clock-slew flat-timing clock-targets partition-targets \
-	audit scan-sim xprop-final outline
+	audit scan-sim xprop-final outline reset-sweep
 
 .PHONY: signoff $(SIGNOFF_STEPS)
 
@@ -159,3 +159,8 @@ outline: $(IF)/6_final.gds $(IF)/dbbc_if.lef $(BANK)/7_eco.gds $(BANK)/dbbc_bank
 		--level dbbc_bank $(BANK)/7_eco.def $(BANK)/7_eco.gds $(BANK)/dbbc_bank.lef $(BANK)/dbbc_if.lef \
 		2>&1 | tee $(CHECKS)/outline.log; \
 	exit $${PIPESTATUS[0]}
+
+# The configuration link's netlist on timed cells, with each reset alone swept across the other
+# clock's cycle: no register of the other domain may change off an edge of its own clock
+reset-sweep: $(SRC)/done
+	$(PYTHON) eco/top_repairs/reset_sweep/run_sweep.py --rtl $(SRC)/rtl --work $(CHECKS)/reset_sweep --jobs $(THREADS)

@@ -43,6 +43,28 @@
          .block_sequence  (block_sequence),
          .block_epoch     (block_epoch),
          .block_offset    (block_offset),
+--- a/rtl/top/cfg_fifo.sv
++++ b/rtl/top/cfg_fifo.sv
+@@ -75,13 +75,12 @@ module cfg_fifo (
+   assign write             = pin_valid & ready_last;
+   assign write_binary_next = write_binary + {3'b000, write};
+ 
+-  // Store the accepted word
+-  always_ff @(posedge lnk_clk or negedge lnk_rst_n) begin
+-    if (!lnk_rst_n) begin
+-      for (int i = 0; i < DEPTH; i++) begin
+-        storage[i] <= '0;
+-      end
+-    end else if (write) begin
++  // Store the accepted word. The words take no reset: after a link reset
++  // alone the sample side goes on reading them until its own reset arrives
++  // two edges later, and the reset write pointer keeps them out of reach after
++  // that.
++  always_ff @(posedge lnk_clk) begin
++    if (write) begin
+       storage[write_binary[2:0]] <= {pin_first, pin_data};
+     end
+   end
 --- a/rtl/top/cfg_link.sv
 +++ b/rtl/top/cfg_link.sv
 @@ -22,11 +22,14 @@ module cfg_link (
@@ -91,15 +113,17 @@
    );
  
    reset_sync u_sample_reset (
-@@ -69,6 +67,27 @@ module cfg_link (
+@@ -69,6 +67,29 @@ module cfg_link (
      .rst_out_n (sample_rst_n)
    );
  
++  // No reset: held in reset by the link reset, it would add its two edges to
++  // the link reset's release
 +  sync_2ff #(
 +    .WIDTH (1)
 +  ) u_sample_reset_link_sync (
 +    .clk   (lnk_clk),
-+    .rst_n (link_rst_sync_n),
++    .rst_n (1'b1),
 +    .d     (smp_rst_n),
 +    .q     (sample_up_link)
 +  );
@@ -119,7 +143,7 @@
    cfg_fifo u_fifo (
      .lnk_clk    (lnk_clk),
      .lnk_rst_n  (fifo_link_rst_n),
-@@ -132,6 +151,7 @@ module cfg_link (
+@@ -132,6 +153,7 @@ module cfg_link (
      .addr         (top_addr),
      .wdata        (top_wdata),
      .epoch_preset (epoch_preset),
