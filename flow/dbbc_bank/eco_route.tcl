@@ -20,6 +20,7 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signa
 
 set block [ord::get_db_block]
 set fillers {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+set approved_off [read_list $cell_list_dir/dont_use.txt]
 
 # The port budgets count from the register nearest the mean clock arrival, which the SDC chooses
 # when it is read. Read it on the extracted wires, as sign-off does. Read on the wire estimates,
@@ -56,7 +57,7 @@ proc copy_routed {} {
     puts "eco: copied 6_clock to 7_eco"
 }
 
-# Repair and route again while the extracted wires show a miss, at most three rounds: in R12 the
+# Repair and route again while the extracted wires show a miss, at most five rounds: in R12 the
 # one round's hold repair added a fanout buffer, and the antenna repair after it three diodes on
 # that buffer's net, which sign-off then read at 441 fF and 2.8 ns of slew. With setup met in the
 # functional mode and hold in both, and no slew, capacitance or antenna miss, nothing is repaired.
@@ -69,7 +70,12 @@ for {set round 1} {1} {incr round} {
     # Slew and capacitance violators (sta::max_fanout_violation_count crashes this OpenROAD)
     utl::teeStringBegin
     report_check_types -max_slew -max_capacitance -violators
-    set electrical [regexp -all {VIOLATED} [utl::teeStringEnd]]
+    set said [utl::teeStringEnd]
+    set electrical [regexp -all {VIOLATED} $said]
+    set over_drivers {}
+    foreach {line pin} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)$} $said] {
+        lappend over_drivers [string range $pin 0 [expr {[string last / $pin] - 1}]]
+    }
     puts [format "eco: routed setup %.3f ns, hold %.3f ns with the test controls free, %d slew or capacitance violations, antenna violations: %s" \
         $setup_slack $hold_slack $electrical $antennas]
     if {$setup_slack >= 0 && $hold_slack >= 0 && !$electrical && !$antennas} {
@@ -81,8 +87,8 @@ for {set round 1} {1} {incr round} {
         puts "eco: nothing left to repair after [expr {$round - 1}] rounds"
         break
     }
-    if {$round > 3} {
-        puts "eco: misses left after three rounds"
+    if {$round > 5} {
+        puts "eco: misses left after five rounds"
         break
     }
 
@@ -95,15 +101,39 @@ for {set round 1} {1} {incr round} {
     remove_fillers
     global_route -start_incremental
 
-    # Margins as at global route: rerouting the changed nets moved six slew and ten capacitance pins
-    # back over the limits in R8
-    repair_design -slew_margin 10 -cap_margin 10
-    repair_timing -setup -repair_tns 100
-    unset_case_analysis [get_ports {test_mode scan_en}]
-    if {[catch {repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5} message]} {
-        puts "eco: hold repair stopped: $message"
+    # Drive what the extracted wires read over its limit one size up, before any repair: the
+    # repair works on the incremental route's estimates, which read these pins under the
+    # limit. R20's first try ended three rounds with an and2_1 and a buf_1 at 309 fF, and its
+    # second, which upsized after the repair, ended with new buf_1 fanout buffers that the
+    # repair had put on the same long nets.
+    set upsized 0
+    foreach name [lsort -unique $over_drivers] {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || [$inst isFixed]} continue
+        if {![regexp {^(.*)_(\d+)$} [[$inst getMaster] getName] -> base size]} continue
+        foreach larger {2 4 8 16} {
+            if {$larger <= $size || [lsearch -exact $::approved_off ${base}_$larger] >= 0} continue
+            set master [[ord::get_db] findMaster ${base}_$larger]
+            if {$master eq "NULL"} continue
+            $inst swapMaster $master
+            incr upsized
+            break
+        }
     }
-    set_case_analysis 0 [get_ports {test_mode scan_en}]
+    puts "eco: $upsized drivers over a slew or capacitance limit on the extracted wires upsized"
+
+    # With timing and antennas met, the upsizing is the whole round. The repair keeps the
+    # margins of global route: rerouting the changed nets moved six slew and ten capacitance
+    # pins back over the limits in R8.
+    if {$setup_slack < 0 || $hold_slack < 0 || $antennas} {
+        repair_design -slew_margin 10 -cap_margin 10
+        repair_timing -setup -repair_tns 100
+        unset_case_analysis [get_ports {test_mode scan_en}]
+        if {[catch {repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5} message]} {
+            puts "eco: hold repair stopped: $message"
+        }
+        set_case_analysis 0 [get_ports {test_mode scan_en}]
+    }
     setup_detours eco_detour
     lassign [detour_wires any_net 350.0 sg13g2_buf_4 0] connections buffers
     puts "eco: $connections connections whose paths both crossed a partition, $buffers buffers"
