@@ -43,6 +43,19 @@ Cases
        one sample apart: ``0x000F`` with no load pending, and ``0x0000``
        with all four pending. Every IF loads other presets two markers after
        each meeting, so that the outcomes count on alike from there.
+   * - ``link_replay``
+     - A link reset alone while the FIFO is empty, after 13 words (modulo
+       16) since the segment's start, the last eight of which are a write
+       of ``0x0000`` to ``0x09``, a write of ``0xFFFF`` and two writes to the
+       unused top address ``0x0B``. The second blocks, which start after the
+       reset, must all be sent.
+   * - ``enable_repairs``
+     - ``load_meeting``, the two segments of the channel enable's
+       ``enable_resets``, ``stats_epoch``, ``load_replace`` and
+       ``link_replay`` in one run, with a sample reset between them, since
+       sign-off takes at most twelve bench runs. ``load_meeting`` goes
+       first, at the clock phases for which its lead was tuned; placed
+       fifth, its writes landed outside the markers.
 
 Epoch load meeting a marker
 ---------------------------
@@ -152,3 +165,25 @@ before the repairs it reports tags 0, 1, 2 and 8 for ``0x000F``, tags 0,
 1, 2, 8, 18, 24, 25 and 26 for ``0x0F0F``, no blocks of tags 25 to 28,
 all-zero payloads of tags 4, 12 and 20, and tuner 4's state counts at zero
 in every statistics packet.
+
+Mutants
+-------
+
+``link_replay`` was added for a survivor of sign-off's mutant draw: the first
+stage of the synchroniser that brings ``lnk_rst_n`` into the sample clock
+stuck at 1. The sample side then never takes a link reset alone, its read
+pointer stays where it was while the link side's write pointer clears, and
+it reads the FIFO's words past its read pointer once more. The FIFO's words
+take no reset, so those are the last words that the link accepted. With 13
+words since the start, three are read again: the write that turned every
+channel off and the header of the one after it, so that every channel stays
+off. On a copy of the repaired RTL with that stage stuck at 1 the run fails
+with ``BENCH FAIL channel 0 block 1 (last sample 66327) never sent``; on the
+repaired RTL it passes.
+
+The other survivors of the draw are those of the earlier releases, with the
+arguments given in "Test cases", section "Mutants that no case catches", and
+in the channel enable's cases: the sample count saturating,
+``u_if2.reg_wdata_pin`` never reset, the load condition of the arbiter's
+statistics word, and ``A_MEN`` of the SRAM of channel (3, 0) stuck at 1.
+
