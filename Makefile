@@ -87,8 +87,8 @@ HANDOFF_MODES := func shift
 KLAYOUT_MAP := $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
 
 # Names of the sign-off runs in the run table; renew them with each whole run
-IF_RUN := R19
-BANK_RUN := R20
+IF_RUN := R21
+BANK_RUN := R22
 
 TOP_GDS := $(BANK)/7_eco.gds
 TOP_NETLIST := $(BANK)/7_eco.v

@@ -1,6 +1,144 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 repairs four faults of the top's RTL and lays the top out
+afresh from the repaired copy:
+
+* a statistics packet carries the count of the epoch whose statistics
+  follow, also when the snapshot rises while the reader waits after the
+  packet before it;
+* a write to ``0x08`` replaces all four pending load bits, so a 0 withdraws
+  a pending load;
+* the channel enable bit of tuner t < 4 of partition p is ``4p + t``, with
+  ``TUNERS`` passed to the partitions; at ``TUNERS`` = 5 tuner 4 is always
+  enabled;
+* each side of the configuration link takes the other domain's reset
+  through a two-flop synchroniser on its own clock, and the FIFO's words
+  take no reset.
+
+The channel enable register of release 1.1 stays. The release 1.0 RTL and
+benches are unchanged; make applies ``eco/channel_enable/`` and
+``eco/top_repairs/`` to a copy under ``build/`` and builds the top from it.
+The partition's RTL is release 1.0's. At ``TUNERS`` = 4 the repairs leave
+the output stream of release 1.1 unchanged, word for word and cycle for
+cycle, in the runner's cases. Release 1.1's ECO scripts (``flow/eco.mk``,
+``flow/eco/channel_enable/``) stay in the tree outside the build and CI,
+and run at commit a062f62.
+
+What changes at the ports:
+
+* after ``smp_rst_n`` falls alone, ``cfg_ready`` falls within 3 ``lnk_clk``
+  cycles, and words that the link takes in between are dropped with the
+  packet in progress;
+* ``cfg_ready`` rises within 8 ``lnk_clk`` cycles of the later release;
+* the timing of the outcomes at the ports is now given in the interface
+  ("Where requests meet") and the plan (Latency, Statistics,
+  Arbitration).
+
+Sign-off
+~~~~~~~~
+
+Release 1.2 is signed off by run M5, ``make THREADS=4 signoff
+SIGNOFF_FLAGS=--record`` in a fresh clone with an empty build folder (run
+record "make signoff from a clean checkout"). The clone was made at
+d6dac1e and updated to bd6a0d6 before the top's routed ECO stage, whose
+script is the only input of the build that changed between them.
+
+.. code-block:: text
+
+   SIGNOFF PASS dbbc_if: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+   SIGNOFF PASS dbbc_bank: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Every own check of M5 passed and the run ended ``signoff: PASS``: flat
+timing with both cell Liberties, the clock targets, the partition's
+utilisation (58.40% at the floorplan) and channels (29.82 um), the audit
+(no removed cell in any stage group), the scan shift (182,169 bits in the
+partition and 888,723 at the top), the four-state check, the outline check
+and the timed sweep of the link's resets.
+
+The function checks ran again on b7cd71b, which adds the bench case
+``link_replay``, and passed with 27 of 30 and 19 of 20 mutants caught at
+the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Figure
+     - Run
+   * - setup, slow corner
+     - slack >= 0
+     - partition +0.138 ns, top +0.550 ns; flat +0.166 ns (sign-off's Liberty) and +0.003 ns (the kit's)
+     - R21, R22, own check
+   * - hold, both corners and modes
+     - slack >= 0
+     - partition +0.067 ns, top +0.059 ns; flat +0.185 ns and +0.059 ns (sign-off's Liberty), +0.160 ns and +0.024 ns (the kit's)
+     - R21, R22, own check
+   * - insertion delay, skew, flat
+     - <= 5.1 ns, <= 0.7 ns
+     - 4.539 ns, 0.560 ns
+     - own check
+   * - port-register skew, clock-pin slew
+     - <= 0.5 ns, <= 150 ps
+     - top 0.265 ns, 73 ps
+     - R22
+   * - static IR drop, top
+     - 2.0%
+     - 0.212%
+     - R22
+   * - DRC, LVS, routing, antennas, electrical
+     - clean
+     - clean at both levels
+     - R21, R22
+   * - throughput, all channels enabled
+     - <= 8.0 cycles per payload word
+     - 8.0
+     - R22
+   * - mutants, all and control draws
+     - 85% and 70%
+     - 90% and 95% (87% and 95% in R22, before ``link_replay``)
+     - b7cd71b, R22
+   * - line and branch coverage
+     - 90%
+     - 98.8% and 97.4%
+     - R22
+   * - reset crossing of the configuration link, timed
+     - no fault
+     - none in 1,657 runs; 29 and 160 faulty offsets before the repair
+     - own check
+   * - power, workload, typical corner
+     - reported
+     - 317.6 mW
+     - R22
+
+The pending list is empty.
+
+Weaknesses
+~~~~~~~~~~
+
+The weaknesses of releases 1.0 and 1.1 below stay. Release 1.2 adds these:
+
+* A rebuild is not exact: the partition's second routed clock round is
+  not repeatable in its wires, and a top built on a rebuilt partition
+  differs (M5's top and the workspace's R20 meet setup by +0.550 ns and
+  +0.527 ns). Both passed every sign-off check.
+* After ``smp_rst_n`` falls alone, the link takes up to two more words
+  before ``cfg_ready`` falls, and drops them. The release 1.0 bench fails
+  ``reset_sample`` on the repaired RTL for that reason; the patched bench
+  allows the two edges.
+* The reset sweep times the link alone, with a wire-load model and ideal
+  clocks at the slow corner, and leaves out the ARM and cancel paths and
+  ``test_mode``. It reports, and does not count as faults, setup
+  violations at the FIFO word that a link reset catches being written.
+* ``TUNERS`` = 3 and 5 are checked by simulation only; only 4 is laid out.
+* The unit tests of ``cfg_link`` and ``block_path`` exercise the release
+  1.0 RTL.
+* The top's mutant draw passes with one mutant to spare (27 of 30).
+
 Release 1.1
 -----------
 
@@ -128,10 +266,6 @@ The weaknesses of release 1.0 below stay. Release 1.1 adds these:
 * Channel (3,0)'s SRAM enable stuck at 1 survives. It changes only writes
   into a half that is rewritten before it is read; the SRAM probe checks
   every disabled channel's enable pin instead.
-* By reasoning on the model, an off-phase marker 8 to 15 samples after
-  another marker can put a snapshot into the statistics reader's blank
-  time, so that its packet carries the next epoch's count. Such epochs are
-  far below the minimum of 1,024 samples. This is not reproduced in RTL.
 * The release 1.0 bench ends a segment at once when it is shorter than the
   previous one's end sample. The ECO bench's patch corrects it; no release
   case meets it.

@@ -397,7 +397,43 @@ means the stage does not give the figure.
      - 0
      - -
      - :doc:`make_signoff`
-
+   * - R19
+     - ``dbbc_if``
+     - whole sign-off, workspace build of release 1.2's first commit:
+       SIGNOFF PASS, 29 checks
+     - +0.138
+     - 0
+     - +0.067
+     - -
+     - 0
+     - 896,573
+     - :doc:`release_1_2`
+   * - R20
+     - ``dbbc_bank``
+     - release 1.2 top laid out afresh, workspace build: 30 checks passed,
+       ``record`` failed against release 1.0's figures (excepted endpoints
+       12,733 against 12,923); its first layout failed ``electrical`` at
+       two pins of 309 fF
+     - +0.527
+     - 0
+     - +0.059
+     - -
+     - 0
+     - 757,432
+     - :doc:`release_1_2`
+   * - M5
+     - all
+     - ``make signoff`` from a clean clone (d6dac1e, updated to bd6a0d6
+       before the top's routed ECO): partition R21 and top R22 SIGNOFF
+       PASS with ``--record``; every own check passed, the link's reset sweep
+       included
+     - +0.550
+     - 0
+     - +0.059
+     - -
+     - 0
+     - 756,302
+     - :doc:`make_signoff`
 Areas of synthesis runs are cell areas from Yosys, those of placement are
 the placed cell area with macros (the top counts its partitions and
 SRAMs), and that of R1 is sign-off's cell area. R1's slack and DRC figures
@@ -424,4 +460,6 @@ F2 to F4's slack is the ECO timing stage's on extracted wires before (F2,
 F3) or after (F4) its repair, hold at either corner with the test controls
 free; their DRC count is the ECO's detailed route's at its end. R18's
 figures are its whole sign-off run's, its area the top's own cells. M4's
-slack is the rebuilt release top's routed ECO's at its end.
+slack is the rebuilt release top's routed ECO's at its end. R19's, R20's
+and M5's figures are their whole sign-off runs' (M5's the top's, R22), their
+areas sign-off's cell area of the level's own cells.

@@ -216,3 +216,69 @@ inherited from the release top (run record "Channel enable ECO"). The
 misses stand in ``signoff/pending``. The run's own checks were still
 running when this record was written, and are not recorded.
 
+
+Release run M5, commits d6dac1e and bd6a0d6
+-------------------------------------------
+
+Release 1.2 was cloned afresh at d6dac1e beside the workspace, and ``make
+THREADS=4 signoff SIGNOFF_FLAGS=--record`` ran in its empty build folder,
+while the workspace built the same commit (R19, R20). The partition and the
+top were built through the top's routed clock stage. The workspace's top
+then failed ``electrical`` at two pins of 309 fF against 300 fF that its
+routed ECO stage had left (run record "Release 1.2"), so the clone's run
+was stopped at that stage, the clone was updated to bd6a0d6, which changes
+only that stage's script among the build's inputs, and ``make`` was started
+again. Every content stamp up to the top's ``6_clock`` read ``unchanged``,
+and ``7_eco.stamp`` read ``changed``:
+
+.. code-block:: text
+
+   stamp: build/dbbc_bank/6_clock.stamp unchanged
+   stamp: build/dbbc_bank/7_eco.stamp changed
+
+The partition's final netlist equals the workspace's, and its routing
+differs in 885 DEF lines, from its second routed clock round, whose
+incremental route is not repeatable; its timing views differ in the fifth
+digit. The top's placement then differed in the orientation of two detour
+buffers. The top's routed ECO ended after two rounds with setup +0.370 ns
+and hold +0.046 ns on the extracted wires and no slew, capacitance or
+antenna miss (the workspace's: +0.346 and +0.043 ns).
+
+.. code-block:: text
+
+   SIGNOFF PASS dbbc_if: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+   SIGNOFF PASS dbbc_bank: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+The partition's run is R21 and the top's R22; both wrote their figures to
+``runs/signoff.csv``. R21's figures equal R16's and R19's to the fourth
+digit (setup +0.138 ns, hold +0.067 ns). R22 met setup by +0.550 ns and hold
+by +0.059 ns, with port-register skew 0.265 ns, clock-pin slew 73 ps, IR
+drop 0.212% and 317.6 mW.
+
+Every own check passed, and the run ended ``signoff: PASS``:
+
+.. code-block:: text
+
+   flat-timing: with the signoff Liberty
+   flat-timing:   func slow_1p08V_125C setup: WNS 0.166 ns, TNS 0.000 ns
+   flat-timing:   func slow_1p08V_125C hold: WNS 0.185 ns, TNS 0.000 ns
+   flat-timing:   func fast_1p32V_m40C hold: WNS 0.059 ns, TNS 0.000 ns
+   flat-timing: with the kit Liberty
+   flat-timing:   func slow_1p08V_125C setup: WNS 0.003 ns, TNS 0.000 ns
+   flat-timing:   func slow_1p08V_125C hold: WNS 0.160 ns, TNS 0.000 ns
+   flat-timing:   func fast_1p32V_m40C hold: WNS 0.024 ns, TNS 0.000 ns
+   clock_targets: insertion delay 4.539 ns at u_block_path.gen_part[0].gen_tuner[0].packed_word[2]_reg/CLK, limit 5.100 ns
+   clock_targets: skew 0.560 ns (3.979 to 4.539 ns), limit 0.700 ns
+   partition_targets: floorplan utilization 58.40%, target 58.00% within 0.50 points
+   partition_targets: channel u_if1 to u_if0 29.82 um, limit 30.00 um
+   audit: PASS, reports in build/checks/audit
+   scan: 182169 bits compared over 8 chains, 0 mismatches
+   scan: 888723 bits compared over 8 chains, 0 mismatches
+   XPROP PASS
+   outline: [   2.7 s] PASS: every shape lies inside its die box
+   reset_sweep: PASS: no fault at any offset; link reset 0/1333 offsets faulty, sample reset 0/320, length 0/4; 1657 runs in 550 s
+   signoff: PASS
+
+The shift mode read the same hold figures. Flat setup with the kit's
+Liberty is met by 3 ps (by 1 ps in M3), at the partitions' ``u_requant``
+count paths.
