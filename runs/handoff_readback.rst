@@ -309,3 +309,26 @@ and -0.013 ns in M2). The partition alone still reads -0.030 ns of setup:
     handoff-check:   dbbc_bank  func   slow    kit      setup  0.3431    0.4691      -126.1         not compared (kit Liberty)
     handoff-check:   dbbc_bank  func   slow    kit      hold   0.1514    0.1832      -31.8          not compared (kit Liberty)
     handoff-check:   dbbc_bank  func   fast    kit      hold   0.0514    0.0624      -11.0          not compared (kit Liberty)
+
+Release 1.2, run M5
+-------------------
+
+``make handoff handoff-check`` ran in M5's clone after its ``make
+signoff``, with the run names R21 and R22 given on the command line (the
+clone's commit, bd6a0d6, still named the workspace's runs). Both layouts
+read back (``readback_layout: PASS`` for both levels), the checksums
+matched, and every compared slack equalled sign-off's within 0.1 ps:
+
+.. code-block:: text
+
+    handoff-check:   dbbc_bank  func   slow    signoff  setup  0.5498    0.5498      0.0            PASS
+    handoff-check:   dbbc_bank  func   slow    signoff  hold   0.1847    0.1847      0.0            PASS
+    handoff-check:   dbbc_bank  func   fast    signoff  hold   0.0589    0.0589      -0.0           PASS
+    handoff-check:   dbbc_if    func   slow    kit      setup  -0.0297   0.1376      -167.3         not compared (kit Liberty)
+    handoff-check:   dbbc_bank  func   slow    kit      setup  0.3696    0.5498      -180.2         not compared (kit Liberty)
+    handoff-check:   dbbc_bank  func   fast    kit      hold   0.0443    0.0589      -14.6          not compared (kit Liberty)
+    handoff-check: PASS
+
+The partition alone still reads -0.030 ns of setup with the kit's Liberty,
+recorded and not compared. The clock and scan tables of the integration
+notes were written again from this package (``make handoff-doc``).

@@ -167,7 +167,8 @@ Open points and weaknesses:
 each level GDS, LEF with antenna figures, Liberty at slow, typical and
 fast, netlist, SPEF for each corner and SDC for each mode, and a manifest
 of checksums tied to the commit and the sign-off runs. `make
-handoff-check` reads them back in KLayout and OpenSTA
+handoff-check` reads them back in KLayout and OpenSTA; on M5's build it
+passed, with every compared slack equal to sign-off's
 ([runs/handoff_readback.rst](runs/handoff_readback.rst)). `make audit`
 writes the cell-list audit of each level by stage; the release runs'
 reports are in [runs/audit](runs/audit).
