@@ -316,8 +316,10 @@ Release 1.2, run M5
 ``make handoff handoff-check`` ran in M5's clone after its ``make
 signoff``, with the run names R21 and R22 given on the command line (the
 clone's commit, bd6a0d6, still named the workspace's runs). Both layouts
-read back (``readback_layout: PASS`` for both levels), the checksums
-matched, and every compared slack equalled sign-off's within 0.1 ps:
+read back (``readback_layout: PASS`` for both levels), the 22 files
+matched their checksums, and every compared slack equalled sign-off's
+within 0.1 ps. The manifest marks the commit dirty, because the clone's
+tree carried the ``runs/signoff.csv`` that the run had just recorded:
 
 .. code-block:: text
 
