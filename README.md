@@ -210,5 +210,6 @@ channel enable (which must also fail on the release 1.0 RTL), the
 `TUNERS` 3, 4 and 5 runner, `signoff run --early` at both levels, the
 four-state check, synthesis and placement of `dbbc_if`, and the floorplan
 check. The link's reset sweep runs in `make signoff`, not in CI. `.ci/run`
-calls it on a clean clone; it passed without a home folder on a clean
-clone of bd6a0d6 in 19 minutes, on a machine shared with the release run.
+calls it on a clean clone; it passed without a home folder on clean
+clones of bd6a0d6 (19 minutes, beside the release run) and 9d6f05f (14
+minutes).
