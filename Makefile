@@ -36,7 +36,7 @@ SYNTH_FILES := $(sort $(wildcard flow/synth/*))
 IF_SDC := $(wildcard flow/constraints/dbbc_if_*.sdc)
 BANK_SDC := $(wildcard flow/constraints/dbbc_bank_*.sdc)
 
-.PHONY: all cell-list test src \
+.PHONY: all cell-list test src port-timing \
 	if-synth if-floorplan if-pdn if-place if-cts if-eco if-abstract if-latency if-picture if-check if-early dbbc_if \
 	bank-synth bank-floorplan bank-pdn bank-place bank-cts bank-balance bank-route bank-clock bank-eco bank-gds bank-picture bank-final-picture bank-check bank-early dbbc_bank \
 	ci-place clean-if clean-bank FORCE
@@ -71,6 +71,10 @@ $(SRC)/done: $(SRC)/stamp
 	touch $@
 
 src: $(SRC)/done
+
+# Cycle counts at the ports for the documents, at every allowed TUNERS
+port-timing: $(SRC)/done
+	$(PYTHON) tests/port_timing/run_port_timing.py --rtl $(SRC)/rtl --work build/port_timing --jobs $(THREADS)
 
 # Stages of each level
 

@@ -491,4 +491,10 @@ edge at which its last word is accepted, and a marker or a channel sample
 at its input edge (see :doc:`plan`, Latency). Cycles are ``smp_clk``
 cycles, counted with the link FIFO otherwise empty and the parser idle. Between the two
 fixed outcomes either can happen, because the FIFO's pointer synchroniser
-can take one cycle more.
+can take one cycle more. The figures are for ``TUNERS`` = 4. The ARM and
+cancel rows hold at every ``TUNERS``. The epoch load and channel enable
+windows are one cycle longer for each tuner more and one cycle shorter for
+each tuner fewer. At ``TUNERS`` = 3 their edges are 45 and 47 cycles for
+the epoch load and 40 and 42 cycles for the channel enable, and at
+``TUNERS`` = 5 they are 47 and 49 cycles and 42 and 44 cycles (run T1, run
+record "Port timing at each TUNERS").

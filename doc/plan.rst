@@ -241,8 +241,12 @@ An input sample's input edge is the ``smp_clk`` edge at which it is on the
 bank's IF pins, and a channel sample's input edge is that of its newest
 input sample. With the stream idle, a data packet's first word is valid on
 the stream 58 cycles after the input edge of its block's last channel
-sample, and a statistics packet's first word 65 cycles after the input edge
-of its marker, in every partition (``TUNERS`` = 4).
+sample, and a statistics packet's first word 66 cycles after the input edge
+of its marker, in every partition. These figures are for ``TUNERS`` = 4.
+Both latencies are one cycle longer for each tuner more and one cycle
+shorter for each tuner fewer, so they are 57 and 65 cycles at ``TUNERS`` =
+3 and 59 and 67 cycles at ``TUNERS`` = 5 (run T1, run record "Port timing
+at each TUNERS").
 
 Configuration
 -------------
@@ -263,9 +267,10 @@ The arm is sampled only in the cycle of a marker. While a change is in
 flight, the parser reads no more words from the link, so no shadow register
 changes while a change moves through the pipeline. The partition reports
 the change in flight on ``reg_status`` until the apply bit has left
-``requant``, 55 cycles after the marker's input edge at ``TUNERS`` = 4. If
-the next marker cuts the marker's frame short, the 55 cycles count
-from the input edge of the marker that cuts it.
+``requant``, 55 cycles after the marker's input edge at ``TUNERS`` = 4,
+54 cycles at ``TUNERS`` = 3 and 56 cycles at ``TUNERS`` = 5 (run T1). If
+the next marker cuts the marker's frame short, these cycles count from the
+input edge of the marker that cuts it.
 
 A change is applied whole or not at all. Before the first shadow write to
 a partition after an ARM, the parser sends a cancel to that partition and

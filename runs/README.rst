@@ -434,6 +434,18 @@ means the stage does not give the figure.
      - 0
      - 756,302
      - :doc:`make_signoff`
+   * - T1
+     - ``dbbc_bank``
+     - RTL simulation of the port timing at ``TUNERS`` 3, 4 and 5
+       (``make port-timing``)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`port_timing`
+
 Areas of synthesis runs are cell areas from Yosys, those of placement are
 the placed cell area with macros (the top counts its partitions and
 SRAMs), and that of R1 is sign-off's cell area. R1's slack and DRC figures

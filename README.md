@@ -129,6 +129,10 @@ Open points and weaknesses:
   and does not count them as faults.
 - The `TUNERS` 3 and 5 builds are checked by simulation only
   (`tests/tuners/run_tuners.py`); only `TUNERS` = 4 is laid out.
+- The cycle counts at the ports that the plan and the interface give for
+  each `TUNERS` (latencies, time in flight, outcome windows) are measured
+  by `make port-timing` (run T1, [runs/port_timing.rst](runs/port_timing.rst)),
+  which compares them with nothing and runs in neither CI nor `make signoff`.
 - The unit tests of `cfg_link` and `block_path` (`tests/unit/`) exercise
   the release 1.0 RTL; the current top's function is checked by the bank
   bench and the runner above.
