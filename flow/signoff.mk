@@ -164,3 +164,9 @@ outline: $(IF)/6_final.gds $(IF)/dbbc_if.lef $(BANK)/7_eco.gds $(BANK)/dbbc_bank
 # clock's cycle: no register of the other domain may change off an edge of its own clock
 reset-sweep: $(SRC)/done
 	$(PYTHON) eco/top_repairs/reset_sweep/run_sweep.py --rtl $(SRC)/rtl --work $(CHECKS)/reset_sweep --jobs $(THREADS)
+
+# Antenna ratios of the top's layout, both levels merged, with only real diodes as protection.
+# A report, not part of signoff: the deck also ignores a driver joined on a lower metal.
+.PHONY: antenna-strict
+antenna-strict: $(BANK)/7_eco.gds
+	$(PYTHON) flow/checks/antenna_strict.py $(BANK)/7_eco.gds --top dbbc_bank --out $(CHECKS)/antenna_strict

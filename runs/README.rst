@@ -445,6 +445,18 @@ means the stage does not give the figure.
      - -
      - -
      - :doc:`port_timing`
+   * - A1
+     - ``dbbc_bank``
+     - kit antenna deck with only real diodes as protection, on R20's
+       merged layout (``make antenna-strict``): 4 gates over 200, largest
+       ratio 227.1
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`antenna_strict`
 
 Areas of synthesis runs are cell areas from Yosys, those of placement are
 the placed cell area with macros (the top counts its partitions and

@@ -129,6 +129,14 @@ Open points and weaknesses:
   and does not count them as faults.
 - The `TUNERS` 3 and 5 builds are checked by simulation only
   (`tests/tuners/run_tuners.py`); only `TUNERS` = 4 is laid out.
+- The kit's antenna deck with only real diodes as protection
+  (`make antenna-strict`, a report outside sign-off) reads four gates of
+  the workspace's top (R20) over the ratio of 200: three SRAM address
+  inputs at 227.1, 213.8 and 201.2 and one top mux at 201.0 (run A1,
+  [runs/antenna_strict.rst](runs/antenna_strict.rst)). The one at 227.1 is
+  over the 220 that such a reading may leave standing. Sign-off, the kit's
+  deck and OpenROAD pass them. The released top (R22) was not read, since
+  its layout is no longer on the build machine.
 - The cycle counts at the ports that the plan and the interface give for
   each `TUNERS` (latencies, time in flight, outcome windows) are measured
   by `make port-timing` (run T1, [runs/port_timing.rst](runs/port_timing.rst)),
