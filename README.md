@@ -223,5 +223,5 @@ channel enable (which must also fail on the release 1.0 RTL), the
 four-state check, synthesis and placement of `dbbc_if`, and the floorplan
 check. The link's reset sweep runs in `make signoff`, not in CI. `.ci/run`
 calls it on a clean clone; it passed without a home folder on clean
-clones of bd6a0d6 (19 minutes, beside the release run) and 9d6f05f (14
-minutes).
+clones of bd6a0d6 (19 minutes, beside the release run), 9d6f05f (14
+minutes) and 0deaccd (17 minutes).
