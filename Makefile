@@ -225,6 +225,7 @@ ci-sign-bank ci-probe ci-tuners ci-xprop ci-place ci-early-if ci-early-bank: | c
 
 ci-unit: cell-list
 	$(PYTHON) -m pytest -q tests/test_model.py tests/test_case_files.py tests/test_cell_list.py tests/unit tb/test_bench_checks.py
+	$(PYTHON_EXE) tests/antenna_strict/run_bad_input.py --work $(CI)/antenna_strict
 
 ci-sign-if:
 	signoff run signoff/dbbc_if.toml --only lock,design,bench,coverage,mutants --out $(CI)/signoff_dbbc_if

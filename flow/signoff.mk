@@ -24,7 +24,7 @@ FLAT_MODES := func shift
 FLAT_CORNERS := slow_1p08V_125C fast_1p32V_m40C
 
 SIGNOFF_STEPS := signoff-if signoff-bank clock-slew flat-timing clock-targets partition-targets \
-	audit scan-sim xprop-final outline reset-sweep
+	audit scan-sim xprop-final outline reset-sweep antenna-strict
 
 .PHONY: signoff $(SIGNOFF_STEPS)
 
@@ -165,8 +165,14 @@ outline: $(IF)/6_final.gds $(IF)/dbbc_if.lef $(BANK)/7_eco.gds $(BANK)/dbbc_bank
 reset-sweep: $(SRC)/done
 	$(PYTHON) eco/top_repairs/reset_sweep/run_sweep.py --rtl $(SRC)/rtl --work $(CHECKS)/reset_sweep --jobs $(THREADS)
 
-# Antenna ratios of the top's layout, both levels merged, with only real diodes as protection.
-# A report, not part of signoff: the deck also ignores a driver joined on a lower metal.
-.PHONY: antenna-strict
+# Antenna ratios of the top's layout, both levels merged, the metal and gates inside the SRAMs
+# and partitions included, with a driver's or diode's diffusion counted only from the metal that
+# joins it. Fails on any gate over the technology LEF's ratio of 200. Sign-off's antenna check
+# and the kit's deck count a driver that only a higher metal joins, and pass such gates.
+.PHONY: antenna-strict antenna-strict-test
 antenna-strict: $(BANK)/7_eco.gds
 	$(PYTHON) flow/checks/antenna_strict.py $(BANK)/7_eco.gds --top dbbc_bank --out $(CHECKS)/antenna_strict
+
+# The same check on a one-gate layout that must fail and one that must pass
+antenna-strict-test:
+	$(PYTHON_EXE) tests/antenna_strict/run_bad_input.py --work build/antenna_strict_test

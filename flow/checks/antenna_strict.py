@@ -61,6 +61,7 @@ def main():
     parser.add_argument("gds", type=Path)
     parser.add_argument("--top", required=True)
     parser.add_argument("--out", type=Path, required=True)
+    # The technology LEF's cumulative area ratio on every metal
     parser.add_argument("--limit", type=float, default=200.0)
     args = parser.parse_args()
 
@@ -91,9 +92,13 @@ def main():
                   reverse=True)
     for ratio, polygon, rules in over:
         say("antenna-strict: gate shape %s ratio %.1f (%s)" % (polygon.replace("polygon: ", ""), ratio, ", ".join(sorted(rules))))
-    largest = over[0][0] if over else 0.0
-    say("antenna-strict: %d gate shapes over %.0f, %d over %.0f, largest ratio %.1f" %
-        (len(over), args.limit, sum(1 for ratio, _, _ in over if ratio > 1.1 * args.limit), 1.1 * args.limit, largest))
+    largest = max([ratio for ratio, _ in worst.values()] + [0.0])
+    say("antenna-strict: %d gate shapes in the deck's report, %d over %.0f, %d over %.0f, largest ratio %.1f" %
+        (len(worst), len(over), args.limit, sum(1 for ratio, _, _ in over if ratio > 1.1 * args.limit), 1.1 * args.limit, largest))
+    if over:
+        say("antenna-strict: FAIL: %d gate shapes over the limit of %.0f" % (len(over), args.limit))
+        return 1
+    say("antenna-strict: PASS: no gate shape over the limit of %.0f" % args.limit)
     return 0
 
 

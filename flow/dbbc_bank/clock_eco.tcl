@@ -14,6 +14,7 @@ source [file join [file dirname [info script]] setup.tcl]
 source [file join $flow_dir lib parasitics.tcl]
 source [file join $flow_dir lib extract.tcl]
 source [file join [file dirname [info script]] rebalance.tcl]
+source [file join [file dirname [info script]] diodes.tcl]
 
 read_kit $blocks
 read_db $build_dir/6_final.odb
@@ -181,6 +182,10 @@ for {set round 1} {$round <= $rounds} {incr round} {
         global_connect
         break
     }
+
+    # A pad puts the sinks behind it on a new net: a diode for each block pin that left its own
+    # behind (diodes.tcl)
+    edge_diodes
 
     # Place the pads and resized buffers between the other cells, and route them in
     foreach inst [$block getInsts] {

@@ -9,6 +9,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join $flow_dir lib parasitics.tcl]
 source [file join [file dirname [info script]] detour.tcl]
+source [file join [file dirname [info script]] diodes.tcl]
 source [file join $flow_dir lib extract.tcl]
 
 read_kit $blocks
@@ -20,6 +21,7 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signa
 
 set block [ord::get_db_block]
 set fillers {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+report_edge_diodes $build_dir/reports/edge_diodes_clock.rpt
 set approved_off [read_list $cell_list_dir/dont_use.txt]
 
 # The port budgets count from the register nearest the mean clock arrival, which the SDC chooses
@@ -138,6 +140,9 @@ for {set round 1} {1} {incr round} {
     lassign [detour_wires any_net 350.0 sg13g2_buf_4 0] connections buffers
     puts "eco: $connections connections whose paths both crossed a partition, $buffers buffers"
 
+    # A diode for each block pin that a repair put on a new net (diodes.tcl)
+    edge_diodes
+
     # Only new and resized cells move
     foreach inst [$block getInsts] {
         if {[$inst isFixed]} continue
@@ -191,5 +196,6 @@ for {set round 1} {1} {incr round} {
     write_final
     extract_and_read $build_dir/7_eco.odb eco_round_$round
 }
+report_edge_diodes $build_dir/reports/edge_diodes_eco.rpt
 report_timing_summary $build_dir/reports/eco_after.rpt "routed, after the ECO"
 report_worst_slack -min

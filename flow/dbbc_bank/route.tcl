@@ -3,6 +3,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] detour.tcl]
 source [file join [file dirname [info script]] rebalance.tcl]
+source [file join [file dirname [info script]] diodes.tcl]
 
 read_kit $blocks
 read_db $build_dir/5_balance.odb
@@ -72,6 +73,9 @@ if {[catch {repair_timing -hold -hold_margin 0.1 -max_buffer_percent 5} message]
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 lassign [detour_wires any_net 350.0 sg13g2_buf_4 0] connections buffers
 puts "detour: $connections connections whose paths both crossed a partition, $buffers buffers"
+# A diode beside each gate at a hardened block's edge (diodes.tcl), once the repairs have put
+# each load on its final net
+edge_diodes
 detailed_placement
 check_placement -verbose
 global_connect
@@ -108,6 +112,7 @@ while {[check_antennas] && $rounds < 3} {
     incr rounds
 }
 check_antennas -report_file $build_dir/reports/antenna.rpt
+report_edge_diodes $build_dir/reports/edge_diodes.rpt
 
 # Save the final views before extraction
 save_stage $build_dir/6_final.odb
