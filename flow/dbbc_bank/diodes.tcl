@@ -10,10 +10,10 @@
 #
 # edge_diodes adds the diodes that are missing and may be called again after a repair that moves
 # loads to new nets: a gate counts as served when a diode on its net stands within
-# $::diode_reach um of its pin. Diodes in front of an SRAM stand in the rows of the placement
-# keepout along its pin edge, FIRM, since the keepout is kept clear for the pins' wires and
-# legalisation would push them 40 um away; the others are PLACED at their gate and left to the
-# next detailed_placement.
+# $::diode_reach um of its pin. Each diode stands FIRM on the free site nearest to its gate, so
+# that no legalisation moves it away. Those in front of an SRAM stand in the rows of the
+# placement keepout along its pin edge, which is kept clear for the pins' wires, and a hard
+# blockage is cut open at each diode that it covers.
 
 set diode_master_name sg13g2_antennanp
 set diode_reach 25.0
@@ -22,8 +22,6 @@ set diode_rail_clearance 2.5
 # How far a diode in front of an SRAM may stand from its pin's x, in um, and in how many rows
 set diode_sram_slide 6.0
 set diode_sram_rows 6
-
-proc diode_um {value} { return [expr {double($value) / [[ord::get_db_tech] getDbUnitsPerMicron]}] }
 
 # The gates that need a diode of their own: a list of {iterm kind}
 proc diode_targets {} {
@@ -91,109 +89,112 @@ proc diode_create {net} {
     return $inst
 }
 
-# The x spans of the standard cells in the strips along the SRAMs' pin edges, keyed by each
-# cell's lower and upper y; read once per call of edge_diodes
-proc diode_strip_cells {} {
+# The rows, and the x spans of the placed standard cells in each, keyed by the row's lower y:
+# read once per call of edge_diodes and kept up to date as diodes are put down
+proc diode_index {} {
     set block [ord::get_db_block]
-    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-    set strips {}
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] ne $::sram_name} continue
-        set box [$inst getBBox]
-        set reach [expr {round(60.0 * $dbu)}]
-        lappend strips [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
-            [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
-    }
-    set ::diode_strip_spans {}
-    foreach inst [$block getInsts] {
-        set master [$inst getMaster]
-        if {[$master isBlock]} continue
-        set ibox [$inst getBBox]
-        foreach strip $strips {
-            lassign $strip x0 y0 x1 y1
-            if {[$ibox xMax] <= $x0 || [$ibox xMin] >= $x1 || [$ibox yMax] <= $y0 || [$ibox yMin] >= $y1} continue
-            lappend ::diode_strip_spans [list [$ibox xMin] [$ibox xMax] [$ibox yMin] [$ibox yMax]]
-            break
-        }
-    }
-}
-
-proc diode_row_spans {y0 y1} {
-    set spans {}
-    foreach span $::diode_strip_spans {
-        lassign $span x0 x1 cy0 cy1
-        if {$cy1 <= $y0 || $cy0 >= $y1} continue
-        lappend spans [list $x0 $x1]
-    }
-    return $spans
-}
-
-# Free stretches of the rows in front of one SRAM's pin edge, nearest row first: a list of
-# {row y orient x0 x1 site occupied}, with the row's occupied spans in dbu
-proc diode_sram_rows {sram} {
-    set block [ord::get_db_block]
-    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-    set box [$sram getBBox]
-    set south [expr {[$sram getOrient] eq "R0"}]
-    set clearance [expr {round($::diode_rail_clearance * $dbu)}]
-    set rows {}
+    set ::diode_rows {}
     foreach row [$block getRows] {
-        set rbox [$row getBBox]
-        if {[$rbox xMax] <= [$box xMin] || [$rbox xMin] >= [$box xMax]} continue
-        if {$south} {
-            set distance [expr {[$box yMin] - [$rbox yMax]}]
-        } else {
-            set distance [expr {[$rbox yMin] - [$box yMax]}]
-        }
-        if {$distance < $clearance} continue
-        lappend rows [list $distance $row]
+        set box [$row getBBox]
+        lappend ::diode_rows [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [[$row getSite] getWidth] [$row getOrient]]
     }
-    set rows [lrange [lsort -integer -index 0 $rows] 0 [expr {$::diode_sram_rows - 1}]]
-    set result {}
-    foreach pair $rows {
-        set row [lindex $pair 1]
-        set rbox [$row getBBox]
-        set occupied {}
-        foreach span [diode_row_spans [$rbox yMin] [$rbox yMax]] {
-            if {[lindex $span 1] <= [$box xMin] - 20 * $dbu || [lindex $span 0] >= [$box xMax] + 20 * $dbu} continue
-            lappend occupied $span
-        }
-        lappend result [list $row [$rbox yMin] [$row getOrient] [$rbox xMin] [$rbox xMax] [[$row getSite] getWidth] $occupied]
+    set ::diode_spans [dict create]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] in {NONE UNPLACED}} continue
+        set box [$inst getBBox]
+        dict lappend ::diode_spans [$box yMin] [list [$box xMin] [$box xMax]]
     }
-    return $result
 }
 
-# Place a diode for an SRAM pin in the first row where a free spot lies within the slide of the
-# pin's x; returns the updated rows, or an error when none has room
-proc diode_place_sram {inst iterm rows} {
-    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+# Put the diode on the first free site of the rows, in their order, within the slide of the
+# point's x; returns whether it found one. The diode stands FIRM: legalisation moves the cells
+# around it and never the diode, which would leave its pin behind.
+proc diode_search {inst px rows slide} {
     set width [[$inst getMaster] getWidth]
-    lassign [diode_pin_centre $iterm] px py
-    set slide [expr {round($::diode_sram_slide * $dbu)}]
-    set index 0
-    foreach entry $rows {
-        lassign $entry row y orient x0 x1 site occupied
+    foreach row $rows {
+        lassign $row x0 y0 x1 y1 site orient
+        set spans [expr {[dict exists $::diode_spans $y0] ? [dict get $::diode_spans $y0] : {}}]
         set ideal [expr {$x0 + round(double($px - $width / 2 - $x0) / $site) * $site}]
         for {set step 0} {$step * $site <= $slide} {incr step} {
             foreach x [list [expr {$ideal - $step * $site}] [expr {$ideal + $step * $site}]] {
                 if {$x < $x0 || $x + $width > $x1} continue
                 set free 1
-                foreach span $occupied {
+                foreach span $spans {
                     if {[lindex $span 1] > $x && [lindex $span 0] < $x + $width} { set free 0; break }
                 }
                 if {!$free} continue
                 $inst setOrient $orient
-                $inst setLocation $x $y
+                $inst setLocation $x $y0
                 $inst setPlacementStatus FIRM
-                lappend occupied [list $x [expr {$x + $width}]]
-                lset rows $index [list $row $y $orient $x0 $x1 $site $occupied]
-                return $rows
+                dict lappend ::diode_spans $y0 [list $x [expr {$x + $width}]]
+                return 1
             }
         }
-        incr index
     }
-    utl::error FLOW 43 [format "diodes: no room within %.1f um of %s/%s in %d rows" $::diode_sram_slide \
-        [[$iterm getInst] getName] [[$iterm getMTerm] getName] [llength $rows]]
+    return 0
+}
+
+# A diode for an SRAM input stands in one of the nearest rows in front of the SRAM's pin edge,
+# clear of the SRAM grid's halo, within the slide of the pin's x
+proc diode_place_sram {inst iterm} {
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set sram [$iterm getInst]
+    set box [$sram getBBox]
+    lassign [diode_pin_centre $iterm] px py
+    set south [expr {abs($py - [$box yMin]) < abs($py - [$box yMax])}]
+    set clearance [expr {round($::diode_rail_clearance * $dbu)}]
+    set rows {}
+    foreach row $::diode_rows {
+        lassign $row x0 y0 x1 y1
+        if {$x1 <= [$box xMin] || $x0 >= [$box xMax]} continue
+        set distance [expr {$south ? [$box yMin] - $y1 : $y0 - [$box yMax]}]
+        if {$distance < $clearance} continue
+        lappend rows [list $distance $row]
+    }
+    set rows [lmap pair [lrange [lsort -integer -index 0 $rows] 0 [expr {$::diode_sram_rows - 1}]] { lindex $pair 1 }]
+    if {![diode_search $inst $px $rows [expr {round($::diode_sram_slide * $dbu)}]]} {
+        utl::error FLOW 43 [format "diodes: no room within %.1f um of %s/%s in %d rows" $::diode_sram_slide \
+            [$sram getName] [[$iterm getMTerm] getName] [llength $rows]]
+    }
+}
+
+# A diode for a partition input stands just outside the partition's edge, in front of the pin;
+# one for a gate stands on the gate; each on the nearest free site, within 10 um and four rows,
+# else within 25 um and eight rows
+proc diode_place_near {inst iterm kind} {
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    lassign [diode_pin_centre $iterm] px py
+    set master [$inst getMaster]
+    set width [$master getWidth]
+    set height [$master getHeight]
+    if {$kind eq "partition"} {
+        set box [[$iterm getInst] getBBox]
+        set gap [expr {round(2.0 * $dbu)}]
+        set sides [list [expr {$px - [$box xMin]}] west [expr {[$box xMax] - $px}] east \
+            [expr {$py - [$box yMin]}] south [expr {[$box yMax] - $py}] north]
+        set side [lindex [lsort -integer -stride 2 -index 0 $sides] 1]
+        switch $side {
+            west  { set px [expr {[$box xMin] - $gap - $width / 2}] }
+            east  { set px [expr {[$box xMax] + $gap + $width / 2}] }
+            south { set py [expr {[$box yMin] - $gap - $height / 2}] }
+            north { set py [expr {[$box yMax] + $gap + $height / 2}] }
+        }
+    }
+    foreach {slide count} {10.0 4 25.0 8} {
+        set reach [expr {round($slide * $dbu)}]
+        set rows {}
+        foreach row $::diode_rows {
+            lassign $row x0 y0 x1 y1
+            if {$x1 < $px - $reach || $x0 > $px + $reach} continue
+            set distance [expr {abs(($y0 + $y1) / 2 - $py)}]
+            if {$distance > $count * ($y1 - $y0)} continue
+            lappend rows [list $distance $row]
+        }
+        set rows [lmap pair [lsort -integer -index 0 $rows] { lindex $pair 1 }]
+        if {[diode_search $inst $px $rows $reach]} { return }
+    }
+    utl::error FLOW 44 [format "diodes: no free site within 25 um and eight rows of %s/%s" \
+        [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
 }
 
 # Open each hard placement blockage exactly where a FIRM diode stands, so that legalisation and
@@ -254,100 +255,12 @@ proc diode_open_keepouts {} {
     return $opened
 }
 
-# A diode for a partition input stands just outside the partition's edge, in front of the pin;
-# one for a gate stands on the gate. detailed_placement puts either on the nearest free sites.
-proc diode_place_near {inst iterm kind} {
-    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-    lassign [diode_pin_centre $iterm] px py
-    set master [$inst getMaster]
-    set width [$master getWidth]
-    set height [$master getHeight]
-    if {$kind eq "partition"} {
-        set box [[$iterm getInst] getBBox]
-        set gap [expr {round(2.0 * $dbu)}]
-        set sides [list [expr {$px - [$box xMin]}] west [expr {[$box xMax] - $px}] east \
-            [expr {$py - [$box yMin]}] south [expr {[$box yMax] - $py}] north]
-        set side [lindex [lsort -integer -stride 2 -index 0 $sides] 1]
-        switch $side {
-            west  { set x [expr {[$box xMin] - $gap - $width}]; set y [expr {$py - $height / 2}] }
-            east  { set x [expr {[$box xMax] + $gap}];          set y [expr {$py - $height / 2}] }
-            south { set x [expr {$px - $width / 2}];            set y [expr {[$box yMin] - $gap - $height}] }
-            north { set x [expr {$px - $width / 2}];            set y [expr {[$box yMax] + $gap}] }
-        }
-    } else {
-        set x [expr {$px - $width / 2}]
-        set y [expr {$py - $height / 2}]
-    }
-    # In front of a pin that a hard placement blockage covers, legalisation would take the diode
-    # out of the blockage, 150 um away for the scan inputs at the channels' mouths: it stands on
-    # the nearest free site instead, FIRM, and the blockage is opened for it
-    foreach blockage [[ord::get_db_block] getBlockages] {
-        if {[$blockage isSoft]} continue
-        set box [$blockage getBBox]
-        if {[$box xMax] > $x && [$box xMin] < $x + $width && [$box yMax] > $y && [$box yMin] < $y + $height} {
-            diode_place_firm $inst [expr {$x + $width / 2}] [expr {$y + $height / 2}]
-            return
-        }
-    }
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-}
-
-# Put a diode FIRM on the free site nearest to a point, within three rows and the slide
-proc diode_place_firm {inst px py} {
-    set block [ord::get_db_block]
-    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-    set width [[$inst getMaster] getWidth]
-    set slide [expr {round($::diode_sram_slide * $dbu)}]
-    set rows {}
-    foreach row [$block getRows] {
-        set rbox [$row getBBox]
-        if {[$rbox xMax] < $px - $slide || [$rbox xMin] > $px + $slide} continue
-        set distance [expr {abs(([$rbox yMin] + [$rbox yMax]) / 2 - $py)}]
-        if {$distance > 3 * [$rbox dy]} continue
-        lappend rows [list $distance $row]
-    }
-    set occupied {}
-    foreach other [$block getInsts] {
-        if {$other eq $inst} continue
-        set status [$other getPlacementStatus]
-        if {$status ni {PLACED LOCKED FIRM FIXED COVER}} continue
-        set box [$other getBBox]
-        if {[$box xMax] < $px - 2 * $slide || [$box xMin] > $px + 2 * $slide} continue
-        if {[$box yMax] < $py - 20 * $dbu || [$box yMin] > $py + 20 * $dbu} continue
-        lappend occupied [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-    foreach pair [lsort -integer -index 0 $rows] {
-        set row [lindex $pair 1]
-        set rbox [$row getBBox]
-        set site [[$row getSite] getWidth]
-        set y [$rbox yMin]
-        set ideal [expr {[$rbox xMin] + round(double($px - $width / 2 - [$rbox xMin]) / $site) * $site}]
-        for {set step 0} {$step * $site <= $slide} {incr step} {
-            foreach x [list [expr {$ideal - $step * $site}] [expr {$ideal + $step * $site}]] {
-                if {$x < [$rbox xMin] || $x + $width > [$rbox xMax]} continue
-                set free 1
-                foreach box $occupied {
-                    lassign $box x0 y0 x1 y1
-                    if {$x1 > $x && $x0 < $x + $width && $y1 > $y && $y0 < $y + [$rbox dy]} { set free 0; break }
-                }
-                if {!$free} continue
-                $inst setOrient [$row getOrient]
-                $inst setLocation $x $y
-                $inst setPlacementStatus FIRM
-                return
-            }
-        }
-    }
-    utl::error FLOW 44 [format "diodes: no free site for %s within %.1f um and three rows" [$inst getName] $::diode_sram_slide]
-}
-
 # Add the diodes that are missing; returns {targets added_sram added_partition added_gate}
 proc edge_diodes {} {
     if {![info exists ::diode_count]} { set ::diode_count 0 }
     set targets [diode_targets]
     set added [dict create sram 0 partition 0 gate 0]
-    set sram_rows [dict create]
+    diode_index
     set seen [dict create]
     foreach target $targets {
         lassign $target iterm kind
@@ -357,17 +270,13 @@ proc edge_diodes {} {
         if {[diode_served $iterm]} continue
         set inst [diode_create [$iterm getNet]]
         if {$kind eq "sram"} {
-            set sram [$iterm getInst]
-            set name [$sram getName]
-            if {![info exists ::diode_strip_spans] || ![dict size $sram_rows]} { diode_strip_cells }
-            if {![dict exists $sram_rows $name]} { dict set sram_rows $name [diode_sram_rows $sram] }
-            dict set sram_rows $name [diode_place_sram $inst $iterm [dict get $sram_rows $name]]
+            diode_place_sram $inst $iterm
         } else {
             diode_place_near $inst $iterm $kind
         }
         dict incr added $kind
     }
-    if {[dict get $added sram] || [dict get $added partition]} {
+    if {[dict get $added sram] || [dict get $added partition] || [dict get $added gate]} {
         puts "diodes: [diode_open_keepouts] placement blockages opened at their diodes"
     }
     set result [list [dict size $seen] [dict get $added sram] [dict get $added partition] [dict get $added gate]]
