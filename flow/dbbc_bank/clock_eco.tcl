@@ -183,10 +183,6 @@ for {set round 1} {$round <= $rounds} {incr round} {
         break
     }
 
-    # A pad puts the sinks behind it on a new net: a diode for each block pin that left its own
-    # behind (diodes.tcl)
-    edge_diodes
-
     # Place the pads and resized buffers between the other cells, and route them in
     foreach inst [$block getInsts] {
         set name [$inst getName]
@@ -198,6 +194,10 @@ for {set round 1} {$round <= $rounds} {incr round} {
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
     }
+    # A pad puts the sinks behind it on a new net: a diode for each block pin that left its own
+    # behind (diodes.tcl), on the free sites that the placement left
+    edge_diodes
+    check_placement -verbose
     global_connect
     global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/reports/congestion_clock_eco.rpt
     filler_placement $fillers

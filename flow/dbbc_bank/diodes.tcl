@@ -160,7 +160,8 @@ proc diode_place_sram {inst iterm} {
 
 # A diode for a partition input stands just outside the partition's edge, in front of the pin;
 # one for a gate stands on the gate; each on the nearest free site, within 10 um and four rows,
-# else within 25 um and eight rows
+# else within 25 um and eight rows, else within 60 um and sixteen rows, where report_edge_diodes
+# lists it as too far
 proc diode_place_near {inst iterm kind} {
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
     lassign [diode_pin_centre $iterm] px py
@@ -180,7 +181,7 @@ proc diode_place_near {inst iterm kind} {
             north { set py [expr {[$box yMax] + $gap + $height / 2}] }
         }
     }
-    foreach {slide count} {10.0 4 25.0 8} {
+    foreach {slide count} {10.0 4 25.0 8 60.0 16} {
         set reach [expr {round($slide * $dbu)}]
         set rows {}
         foreach row $::diode_rows {
@@ -193,7 +194,7 @@ proc diode_place_near {inst iterm kind} {
         set rows [lmap pair [lsort -integer -index 0 $rows] { lindex $pair 1 }]
         if {[diode_search $inst $px $rows $reach]} { return }
     }
-    utl::error FLOW 44 [format "diodes: no free site within 25 um and eight rows of %s/%s" \
+    utl::error FLOW 44 [format "diodes: no free site within 60 um and sixteen rows of %s/%s" \
         [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
 }
 

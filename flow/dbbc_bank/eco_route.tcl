@@ -140,9 +140,6 @@ for {set round 1} {1} {incr round} {
     lassign [detour_wires any_net 350.0 sg13g2_buf_4 0] connections buffers
     puts "eco: $connections connections whose paths both crossed a partition, $buffers buffers"
 
-    # A diode for each block pin that a repair put on a new net (diodes.tcl)
-    edge_diodes
-
     # Only new and resized cells move
     foreach inst [$block getInsts] {
         if {[$inst isFixed]} continue
@@ -156,6 +153,10 @@ for {set round 1} {1} {incr round} {
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
     }
+    # A diode for each block pin that a repair put on a new net (diodes.tcl), on the free sites
+    # that the placement left
+    edge_diodes
+    check_placement -verbose
 
     # Count the cells that are new, resized or moved. Their nets keep their wires: the incremental
     # global route gives the changed nets new guides and detailed route reroutes them. With the

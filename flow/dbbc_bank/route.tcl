@@ -16,6 +16,13 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signa
 
 set block [ord::get_db_block]
 
+# A diode beside each gate at a hardened block's edge (diodes.tcl), on the placed database, so
+# that the repairs below legalise their new cells round them. Before the repairs, the spine
+# beside u_if3's east pins had room for every diode within 25 um; after them, none within 25 um
+# of stat_addr[5].
+edge_diodes
+check_placement -verbose
+
 # Global route, with less room on the crowded lower layers
 set_global_routing_layer_adjustment Metal2 0.3
 set_global_routing_layer_adjustment Metal3 0.2
@@ -73,10 +80,10 @@ if {[catch {repair_timing -hold -hold_margin 0.1 -max_buffer_percent 5} message]
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 lassign [detour_wires any_net 350.0 sg13g2_buf_4 0] connections buffers
 puts "detour: $connections connections whose paths both crossed a partition, $buffers buffers"
-# A diode beside each gate at a hardened block's edge (diodes.tcl), once the repairs have put
-# each load on its final net
-edge_diodes
 detailed_placement
+# A repair that buffers a net leaves the diode on the driver's side: add a diode for each gate
+# that the repairs put on a new net, on the free sites as the legal placement leaves them
+edge_diodes
 check_placement -verbose
 global_connect
 global_route -congestion_report_file $build_dir/reports/congestion_repaired_twice.rpt -congestion_iterations 10 -allow_congestion
