@@ -59,6 +59,34 @@ proc copy_routed {} {
     puts "eco: copied 6_clock to 7_eco"
 }
 
+# The instance that drives a pin that the timer names: the pin's own instance for an output, the
+# driver of its net for an input, such as an SRAM input over its slew limit. The timer prints
+# the brackets of a flattened name plain, which the database holds escaped.
+proc pin_driver {pin} {
+    set slash [string last / $pin]
+    set name [string range $pin 0 [expr {$slash - 1}]]
+    set inst [$::block findInst $name]
+    if {$inst eq "NULL"} { set inst [$::block findInst [string map {\[ \\\[ \] \\\]} $name]] }
+    if {$inst eq "NULL"} {
+        puts "eco: no instance for $pin"
+        return ""
+    }
+    set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+    if {$iterm eq "NULL"} {
+        puts "eco: no pin for $pin"
+        return ""
+    }
+    if {[$iterm isOutputSignal]} { return [$inst getName] }
+    set net [$iterm getNet]
+    if {$net ne "NULL"} {
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} { return [[$other getInst] getName] }
+        }
+    }
+    puts "eco: no driver for $pin"
+    return ""
+}
+
 # Repair and route again while the extracted wires show a miss, at most five rounds: in R12 the
 # one round's hold repair added a fanout buffer, and the antenna repair after it three diodes on
 # that buffer's net, which sign-off then read at 441 fF and 2.8 ns of slew. With setup met in the
@@ -76,7 +104,8 @@ for {set round 1} {1} {incr round} {
     set electrical [regexp -all {VIOLATED} $said]
     set over_drivers {}
     foreach {line pin} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)$} $said] {
-        lappend over_drivers [string range $pin 0 [expr {[string last / $pin] - 1}]]
+        set driver [pin_driver $pin]
+        if {$driver ne ""} { lappend over_drivers $driver }
     }
     puts [format "eco: routed setup %.3f ns, hold %.3f ns with the test controls free, %d slew or capacitance violations, antenna violations: %s" \
         $setup_slack $hold_slack $electrical $antennas]
