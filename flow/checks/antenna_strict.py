@@ -56,6 +56,20 @@ def gates(report):
     return worst
 
 
+# The deck's log must show gates read and every cumulative metal rule run: the report lists only
+# the gates at or over a limit, so an empty report alone does not show that anything was judged
+def ran_through(log):
+    text = log.read_text()
+    match = re.search(r"gatpoly_drw has (\d+) polygons", text)
+    if not match or int(match.group(1)) == 0:
+        raise RuntimeError("%s: no gate poly read" % log)
+    for metal in ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"):
+        for rule in ("Ant.b", "Ant.e"):
+            if "Executing %s_%s" % (rule, metal) not in text:
+                raise RuntimeError("%s: rule %s_%s not run" % (log, rule, metal))
+    return int(match.group(1))
+
+
 def main():
     parser = argparse.ArgumentParser(description="Run the kit's antenna deck without diffusion credit on a GDS.")
     parser.add_argument("gds", type=Path)
@@ -83,6 +97,7 @@ def main():
                                     stdout=log, stderr=subprocess.STDOUT)
         if result.returncode != 0 or not report.exists():
             raise RuntimeError("klayout stopped with %d, see %s" % (result.returncode, args.out / "antenna_strict.log"))
+        gate_shapes = ran_through(args.out / "antenna_strict.log")
         worst = gates(report)
     except (RuntimeError, OSError, ElementTree.ParseError) as error:
         say("antenna-strict: FAIL: %s" % error)
@@ -92,9 +107,11 @@ def main():
                   reverse=True)
     for ratio, polygon, rules in over:
         say("antenna-strict: gate shape %s ratio %.1f (%s)" % (polygon.replace("polygon: ", ""), ratio, ", ".join(sorted(rules))))
-    largest = max([ratio for ratio, _ in worst.values()] + [0.0])
-    say("antenna-strict: %d gate shapes in the deck's report, %d over %.0f, %d over %.0f, largest ratio %.1f" %
-        (len(worst), len(over), args.limit, sum(1 for ratio, _, _ in over if ratio > 1.1 * args.limit), 1.1 * args.limit, largest))
+    largest = "%.1f" % max(ratio for ratio, _ in worst.values()) if worst else "none reported"
+    say("antenna-strict: %d gate poly shapes read; %d gate shapes in the deck's report, which lists those at or over a limit: "
+        "%d over %.0f, %d over %.0f, largest ratio %s" %
+        (gate_shapes, len(worst), len(over), args.limit, sum(1 for ratio, _, _ in over if ratio > 1.1 * args.limit),
+         1.1 * args.limit, largest))
     if over:
         say("antenna-strict: FAIL: %d gate shapes over the limit of %.0f" % (len(over), args.limit))
         return 1

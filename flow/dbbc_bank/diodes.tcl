@@ -120,7 +120,13 @@ proc diode_search {inst px rows slide} {
                 if {$x < $x0 || $x + $width > $x1} continue
                 set free 1
                 foreach span $spans {
-                    if {[lindex $span 1] > $x && [lindex $span 0] < $x + $width} { set free 0; break }
+                    lassign $span left right
+                    if {$right > $x && $left < $x + $width} { set free 0; break }
+                    # No gap of one or two sites beside another cell: where no filler can stand,
+                    # as in a keepout, the two cells' NWells, each 0.24 um past its cell, would
+                    # stand 0 or 0.48 um apart, under the 0.62 um of NW.b
+                    set gap [expr {$right <= $x ? $x - $right : $left - ($x + $width)}]
+                    if {$gap > 0 && $gap < 3 * $site} { set free 0; break }
                 }
                 if {!$free} continue
                 $inst setOrient $orient
