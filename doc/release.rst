@@ -1,6 +1,56 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+Release 1.3 puts an antenna diode beside every gate at the top's hardened
+blocks' edges and makes the strict antenna reading a step of ``make
+signoff``. The RTL, the benches and the partition's flow are release
+1.2's; the top's layout changes from its route stage on
+(:doc:`../runs/release_1_3`).
+
+* The top's route stage puts an ``sg13g2_antennanp`` beside each SRAM
+  input, each partition input and each top gate that a partition output
+  drives (2,968 gates), FIRM on the free site nearest the gate; the clock
+  and timing ECO stages add one for each gate that a repair moves to a new
+  net (``flow/dbbc_bank/diodes.tcl``). The SRAM and partition views carry
+  only part of the metal behind their pins, so OpenROAD's antenna repair
+  cannot judge these gates.
+* ``make antenna-strict`` runs a copy of the kit's antenna deck in which a
+  driver's or diode's diffusion counts only from the metal that joins it,
+  on the top's merged GDS, and fails on any gate over the ratio of 200. It
+  is a step of ``make signoff``; ``make antenna-strict-test``, also in CI,
+  shows it failing on a one-gate layout and on a layout without a gate.
+* The top's routed ECO upsizes the driver of an input pin over its slew
+  limit, such as an SRAM input.
+
+Sign-off
+~~~~~~~~
+
+Open. The partition is signed off by run R23 (``SIGNOFF PASS``, 28
+checks), within ``make THREADS=4 signoff SIGNOFF_FLAGS=--record`` in the
+checkout at c97ecb7 (run M6). M6's top, R24, failed ``drc`` (NW.b at 16
+gaps of two sites between diodes in the SRAM keepouts) and passed its 29
+other checks; 3914d00 removes such gaps, and its top, R25, was being laid
+out when this was written.
+
+Weaknesses
+~~~~~~~~~~
+
+The weaknesses of releases 1.0 to 1.2 below stay, except the strict
+antenna reading of release 1.2's top, which the diodes close. Release 1.3
+adds these:
+
+* The strict deck's report lists only the gates at or over its limits, so
+  a clean layout gives no margin figure.
+* A diode stands within 25 um of its gate; the router chooses the metal on
+  which it joins the net, so the strict reading of the final layout, not
+  the placement, shows that it protects the gate.
+* The diodes in front of an SRAM stand in the keepout kept clear for its
+  pins' wires: 156 diodes in one to three rows, 2.5 um or more from each
+  SRAM.
+
 Release 1.2
 -----------
 

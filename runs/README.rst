@@ -457,7 +457,40 @@ means the stage does not give the figure.
      - -
      - -
      - :doc:`antenna_strict`
-
+   * - R23
+     - ``dbbc_if``
+     - whole sign-off within ``make signoff`` in the checkout at c97ecb7
+       (M6), on the partition built there from an empty build folder:
+       SIGNOFF PASS, 28 checks
+     - +0.138
+     - 0
+     - +0.067
+     - -
+     - 0
+     - 896,570
+     - :doc:`release_1_3`
+   * - R24
+     - ``dbbc_bank``
+     - whole sign-off within M6, the first top with diodes at the blocks'
+       edges: 29 checks passed, ``drc`` failed NW.b at 16 gaps of two sites
+       between diodes
+     - +0.568
+     - 0
+     - +0.053
+     - -
+     - 16
+     - 774,740
+     - :doc:`release_1_3`
+   * - A2
+     - ``dbbc_bank``
+     - strict antenna reading of R24's merged layout: no gate over 200
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`antenna_strict`
 Areas of synthesis runs are cell areas from Yosys, those of placement are
 the placed cell area with macros (the top counts its partitions and
 SRAMs), and that of R1 is sign-off's cell area. R1's slack and DRC figures
@@ -486,4 +519,4 @@ free; their DRC count is the ECO's detailed route's at its end. R18's
 figures are its whole sign-off run's, its area the top's own cells. M4's
 slack is the rebuilt release top's routed ECO's at its end. R19's, R20's
 and M5's figures are their whole sign-off runs' (M5's the top's, R22), their
-areas sign-off's cell area of the level's own cells.
+areas sign-off's cell area of the level's own cells; so are R23's to R25's.

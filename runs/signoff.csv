@@ -3,19 +3,19 @@ dbbc_bank,bench_cycles,105525
 dbbc_bank,bench_cycles_per_payload_word,8
 dbbc_bank,bench_window_end_ns,826587
 dbbc_bank,bench_window_start_ns,280410
-dbbc_bank,cell_area_um2,756302
+dbbc_bank,cell_area_um2,774743
 dbbc_bank,core_area_um2,8.78387e+06
 dbbc_bank,die_area_um2,8.81676e+06
-dbbc_bank,excepted_endpoints,12733
+dbbc_bank,excepted_endpoints,12739
 dbbc_bank,exceptions,11
-dbbc_bank,hold_slack_ns,0.058939
+dbbc_bank,hold_slack_ns,0.052705
 dbbc_bank,max_delays_ns,48.333
 dbbc_bank,period_ns,8.333
-dbbc_bank,power_mw,317.585
-dbbc_bank,setup_slack_ns,0.549812
+dbbc_bank,power_mw,318.144
+dbbc_bank,setup_slack_ns,0.567979
 dbbc_bank,synth_cells,17005
-dbbc_bank,timed_endpoints,40279
-dbbc_bank,wire_length_um,2.60822e+06
+dbbc_bank,timed_endpoints,40282
+dbbc_bank,wire_length_um,2.61928e+06
 dbbc_bank_eco1,bench_cycles,105525
 dbbc_bank_eco1,bench_cycles_per_payload_word,8
 dbbc_bank_eco1,bench_window_end_ns,826587
@@ -42,8 +42,8 @@ dbbc_if,exceptions,6
 dbbc_if,hold_slack_ns,0.066852
 dbbc_if,max_delays_ns,48.333
 dbbc_if,period_ns,8.333
-dbbc_if,power_mw,67.9995
+dbbc_if,power_mw,67.9993
 dbbc_if,setup_slack_ns,0.137618
 dbbc_if,synth_cells,28902
 dbbc_if,timed_endpoints,43983
-dbbc_if,wire_length_um,1.75643e+06
+dbbc_if,wire_length_um,1.75641e+06

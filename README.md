@@ -11,7 +11,7 @@ fab's approved subset of the standard cells, at 120 MHz, in two levels:
 the IF partition `dbbc_if`, hardened once and placed four times, and the
 top `dbbc_bank`.
 
-![Routed top level](runs/pictures/dbbc_bank_final.png)
+![Routed top level, run R24](runs/pictures/dbbc_bank_final.png)
 
 The specification is in [doc/plan.rst](doc/plan.rst), the ports,
 registers and packet formats in [doc/interface.rst](doc/interface.rst),
@@ -20,6 +20,34 @@ review findings in [doc/design_review.rst](doc/design_review.rst), and the
 release notes in [doc/release.rst](doc/release.rst).
 
 ## Status
+
+Release 1.3 puts an antenna diode (`sg13g2_antennanp`) beside every gate
+at the edge of the top's hardened blocks: each SRAM input, each partition
+input and each top gate that a partition output drives, 2,968 gates
+(`flow/dbbc_bank/diodes.tcl`). The SRAM and partition views carry only
+part of the metal behind their pins, so OpenROAD's antenna check and
+sign-off's pass gates that a stricter reading of the merged GDS puts over
+the ratio of 200 (227.1 at an SRAM address input of the release 1.2 flow's
+top, run A1). `make antenna-strict`, which runs the kit's antenna deck
+with a driver's or diode's diffusion counted only from the metal that
+joins it, is now a step of `make signoff` and fails on any gate over 200.
+The RTL, the benches and the partition's flow are release 1.2's; the top
+is laid out afresh from its route stage on
+([runs/release_1_3.rst](runs/release_1_3.rst),
+[runs/antenna_strict.rst](runs/antenna_strict.rst)).
+
+Release 1.3 is not yet signed off. Its partition is: run R23, within
+`make THREADS=4 signoff SIGNOFF_FLAGS=--record` in the checkout at
+c97ecb7 (run M6), gave `SIGNOFF PASS` with 28 checks on a partition built
+there from an empty build folder. M6's top (R24) failed sign-off's `drc`
+at 16 places where two diodes stood two sites apart in an SRAM keepout,
+with no filler between them, so that their NWells stood 0.48 um apart
+against the 0.62 um of NW.b; every other check of R24 passed, and the
+strict antenna reading of its layout (run A2) found no gate over 200.
+3914d00 keeps one or two sites from opening beside a diode; its top (run
+R25) was being laid out when this was written, and its sign-off and the
+own checks on it are open. The table below gives release 1.2's figures
+(run M5) until R25 replaces them.
 
 Release 1.2 repairs four faults of the top's RTL and lays the top out
 afresh: a statistics packet could carry the next epoch's count, a write to
@@ -129,14 +157,14 @@ Open points and weaknesses:
   and does not count them as faults.
 - The `TUNERS` 3 and 5 builds are checked by simulation only
   (`tests/tuners/run_tuners.py`); only `TUNERS` = 4 is laid out.
-- The kit's antenna deck with only real diodes as protection
-  (`make antenna-strict`, a report outside sign-off) reads four gates of
-  the workspace's top (R20) over the ratio of 200: three SRAM address
-  inputs at 227.1, 213.8 and 201.2 and one top mux at 201.0 (run A1,
-  [runs/antenna_strict.rst](runs/antenna_strict.rst)). The one at 227.1 is
-  over the 220 that such a reading may leave standing. Sign-off, the kit's
-  deck and OpenROAD pass them. The released top (R22) was not read, since
-  its layout is no longer on the build machine.
+- Release 1.2's top, read by the strict antenna deck, holds gates over the
+  ratio of 200 (227.1 at an SRAM address input of the workspace's R20, run
+  A1); its released layout (R22) was not read. Release 1.3's diodes are
+  the repair, and its released top is not yet signed off (see Status).
+- The strict deck's report lists only the gates at or over its limits, so
+  a clean layout gives no margin figure. A diode stands within 25 um of its
+  gate, and the router chooses the metal on which it joins the net, so
+  only the reading of the final layout shows that it protects the gate.
 - The cycle counts at the ports that the plan and the interface give for
   each `TUNERS` (latencies, time in flight, outcome windows) are measured
   by `make port-timing` (run T1, [runs/port_timing.rst](runs/port_timing.rst)),
@@ -163,7 +191,8 @@ Open points and weaknesses:
   under the limit ([runs/clock_balance.rst](runs/clock_balance.rst)).
 - The top's antenna check reads only the gate and diffusion areas of the
   partition pins: OpenROAD's `check_antennas` ignores the partial metal
-  areas that the abstract also carries.
+  areas that the abstract also carries. The diodes at the partitions' pins
+  and the strict reading of the merged layout stand in for it.
 - No timing mode covers scan capture (`test_mode` 1, `scan_en` 0); the
   shift mode is timed.
 - A GDS stream is not byte for byte repeatable (it carries its date), so a
@@ -214,7 +243,7 @@ command, which this project needs and does not contain: only its
     make ci
 
 It runs the unit, model and cell-list tests (with the outline, antenna,
-audit and read-back checks failing on bad inputs, the bench checks on
+strict antenna, audit and read-back checks failing on bad inputs, the bench checks on
 faulty RTL, and every locked test case regenerated bit for bit from the
 model), `signoff run --only lock,design,bench,coverage,mutants` at both
 levels (the top on the patched RTL and bench), the SRAM probe of the
@@ -224,4 +253,5 @@ four-state check, synthesis and placement of `dbbc_if`, and the floorplan
 check. The link's reset sweep runs in `make signoff`, not in CI. `.ci/run`
 calls it on a clean clone; it passed without a home folder on clean
 clones of bd6a0d6 (19 minutes, beside the release run), 9d6f05f (14
-minutes) and 0deaccd (17 minutes).
+minutes), 0deaccd (17 minutes) and 3914d00 (19 minutes, beside the top's
+layout run).
