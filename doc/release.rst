@@ -28,12 +28,64 @@ signoff``. The RTL, the benches and the partition's flow are release
 Sign-off
 ~~~~~~~~
 
-Open. The partition is signed off by run R23 (``SIGNOFF PASS``, 28
-checks), within ``make THREADS=4 signoff SIGNOFF_FLAGS=--record`` in the
-checkout at c97ecb7 (run M6). M6's top, R24, failed ``drc`` (NW.b at 16
-gaps of two sites between diodes in the SRAM keepouts) and passed its 29
-other checks; 3914d00 removes such gaps, and its top, R25, was being laid
-out when this was written.
+Both levels pass ``signoff``: the partition by run R23 (``SIGNOFF PASS``,
+28 checks), within ``make THREADS=4 signoff SIGNOFF_FLAGS=--record`` in
+the checkout at c97ecb7 (run M6), and the top of 3914d00 by run R25
+(``make THREADS=4 signoff-bank SIGNOFF_FLAGS=--record``, ``SIGNOFF PASS``,
+30 checks). Both were laid out in a checkout whose build folder began
+empty on the build machine, make redoing each stage whose inputs changed,
+and not in a fresh clone. M6's own top, R24, failed ``drc`` at 16 NW.b
+gaps between diodes, which 3914d00 removes. The own checks ran on R25 as
+make targets of their own (:doc:`../runs/release_1_3`), and two failed:
+
+.. code-block:: text
+
+   SIGNOFF PASS dbbc_if: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+   SIGNOFF PASS dbbc_bank: 30 passed; not applicable: frozen, rebuilt, faults, record
+   antenna-strict: FAIL: 6 gate shapes over the limit of 200
+   flat-timing: FAIL (kit/func/slow_1p08V_125C)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Figure
+     - Run
+   * - setup, slow corner
+     - slack >= 0
+     - partition +0.138 ns, top +0.629 ns; flat +0.164 ns (sign-off's Liberty) and -0.001 ns (the kit's)
+     - R23, R25, own check
+   * - hold, both corners and modes
+     - slack >= 0
+     - partition +0.067 ns, top +0.062 ns; flat +0.183 ns and +0.062 ns (sign-off's Liberty), +0.138 ns and +0.033 ns (the kit's)
+     - R23, R25, own check
+   * - insertion delay, skew, flat
+     - <= 5.1 ns, <= 0.7 ns
+     - 4.641 ns, 0.557 ns
+     - own check
+   * - port-register skew, clock-pin slew
+     - <= 0.5 ns, <= 150 ps
+     - top 0.220 ns, 75 ps
+     - R25
+   * - static IR drop, top
+     - 2.0%
+     - 0.212%
+     - R25
+   * - DRC, LVS, routing, antennas, electrical
+     - clean
+     - clean at both levels
+     - R23, R25
+   * - antenna ratio, merged top, diffusion counted from the joining metal
+     - <= 200
+     - 202.4, 201.0 and 200.4 at three top gates; no SRAM or partition gate
+     - A3
+   * - power, workload, typical corner
+     - reported
+     - 318.6 mW
+     - R25
+
+The pending list is empty.
 
 Weaknesses
 ~~~~~~~~~~
@@ -50,6 +102,16 @@ adds these:
 * The diodes in front of an SRAM stand in the keepout kept clear for its
   pins' wires: 156 diodes in one to three rows, 2.5 um or more from each
   SRAM.
+* The strict antenna reading fails at three plain top gates (202.4, 201.0
+  and 200.4), which no diode serves; the LEF's limit is 200.
+* Flat setup with the kit's cell Liberty 0.1.4 misses by 1 ps
+  (-0.001 ns) at a partition count path; with sign-off's it is met by
+  0.164 ns.
+* One hold buffer that ``u_if3`` drives has its diodes farther than 25 um
+  away, in the crowded spine beside ``u_if3``'s east pins.
+* Release 1.3 was built and checked in the checkout, not in a fresh clone,
+  and its own checks ran as separate make targets, not as one ``make
+  signoff``.
 
 Release 1.2
 -----------

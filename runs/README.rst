@@ -491,6 +491,30 @@ means the stage does not give the figure.
      - -
      - -
      - :doc:`antenna_strict`
+   * - R25
+     - ``dbbc_bank``
+     - whole sign-off (``make signoff-bank``) of the top of 3914d00, laid
+       out in the checkout from its route stage on: SIGNOFF PASS, 30
+       checks
+     - +0.629
+     - 0
+     - +0.062
+     - -
+     - 0
+     - 777,050
+     - :doc:`release_1_3`
+   * - A3
+     - ``dbbc_bank``
+     - ``make antenna-strict`` on R25's merged layout: FAIL, three top
+       gates (six shapes) at 200.4 to 202.4, none at a block's edge
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`antenna_strict`
+
 Areas of synthesis runs are cell areas from Yosys, those of placement are
 the placed cell area with macros (the top counts its partitions and
 SRAMs), and that of R1 is sign-off's cell area. R1's slack and DRC figures

@@ -43,10 +43,10 @@ added. Every one of the 2,968 gates had a diode within 25 um at the end
 (``build/dbbc_bank/reports/edge_diodes_eco.rpt``).
 
 .. image:: pictures/dbbc_bank_sram_diodes.png
-   :alt: Diodes (red) in the first two rows below the address and control
+   :alt: Diodes (red) in the first three rows below the address and control
          pins of SRAM (1,1), 60 um by 50 um, with the Metal2 to Metal4 wires
 
-The picture shows a 60 by 50 um window of R24's final DEF (run M6) below SRAM (1,1),
+The picture shows a 60 by 50 um window of R25's final DEF below SRAM (1,1),
 where its address and control pins lie closest together (``flow/lib/picture.py
 --window 3190 1490 3250 1540 --mark sg13g2_antennanp``).
 
@@ -99,3 +99,46 @@ That script printed a largest ratio of 0.0 when the report held no gate;
 it now prints 'none reported', and fails when the deck's log shows no gate
 poly read or a cumulative metal rule not run. R24 failed sign-off's
 ``drc`` at 16 gaps between diodes, so it is not the released top.
+
+Run A3: release 1.3's top (R25)
+-------------------------------
+
+A3 is ``make antenna-strict`` at 3914d00 on the merged GDS of R25, the
+top that sign-off passed (8,462,108 gate poly shapes read, about 21
+minutes). Each gate has two shapes; one line of each pair is shown:
+
+.. code-block:: text
+
+   antenna-strict: gate shape (3491.28,1480.335;3491.28,1481.175;3491.41,1481.175;3491.41,1480.335) ratio 202.4 (Ant.b_Metal4, Ant.b_Metal5, Ant.b_TopMetal1, Ant.b_TopMetal2)
+   antenna-strict: gate shape (3506.965,833.94;3506.965,834.58;3507.095,834.58;3507.095,833.94) ratio 201.0 (Ant.b_Metal2, Ant.b_Metal3, Ant.b_Metal4, Ant.b_Metal5, Ant.b_TopMetal1, Ant.b_TopMetal2)
+   antenna-strict: gate shape (3260.755,1431.18;3260.755,1431.82;3260.885,1431.82;3260.885,1431.18) ratio 200.4 (Ant.b_Metal3, Ant.b_Metal4, Ant.b_Metal5, Ant.b_TopMetal1, Ant.b_TopMetal2)
+   antenna-strict: 8462108 gate poly shapes read; 6 gate shapes in the deck's report, which lists those at or over a limit: 6 over 200, 0 over 220, largest ratio 202.4
+   antenna-strict: FAIL: 6 gate shapes over the limit of 200
+
+The gates lie in three top cells, found by their placement in R25's DEF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate at (um)
+     - Cell
+     - Ratio
+   * - 3491.3, 1478.8 to 1481.2
+     - ``_22490_`` (``sg13g2_and3_1``), east of the SRAM field
+     - 202.4
+   * - 3507.0, 832.2 to 834.6
+     - ``_24048_`` (``sg13g2_and2_1``), east of the SRAM field
+     - 201.0
+   * - 3260.8, 1429.4 to 1431.8
+     - ``_19704_`` (``sg13g2_and2_1``), between two SRAM rows
+     - 200.4
+
+None is an SRAM gate, a partition gate or a top gate that a partition
+drives: no gate of the kind that A1 found is left. The three are plain top
+gates, like A1's mux at 201.0, which OpenROAD's check, sign-off's
+``antenna`` check and the kit's deck pass. They lie within the 220 that
+the sign-off guide lets a strict reading leave standing, but over the
+LEF's 200, so the check fails and they stand as a miss of release 1.3.
+Their nets were not traced and no diode was added for them: a fix needs
+another routing round and sign-off run, which did not fit in the time
+left.

@@ -83,7 +83,9 @@ their content.
        run was stopped in ``flat-timing``, after the top's failure.
      - no gap of one or two sites beside a diode
    * - 3914d00
-     - the top laid out again (R25); open when this was written
+     - the top laid out again: R25 ``SIGNOFF PASS`` (30 checks); strict
+       antenna (A3) FAIL at three plain top gates, 200.4 to 202.4; flat
+       setup with the kit's cell Liberty -0.001 ns
      - -
 
 R24's timing ECO ended its first round with setup +0.483 ns and hold
@@ -94,4 +96,59 @@ capacitance or antenna miss, and every gate served; sign-off read setup
 Run R25
 -------
 
-Open: R25 was being laid out when this was written.
+R25 is 3914d00's top, laid out in the checkout from its route stage on,
+on M6's partition and top stages up to the clock balance. Its route stage
+added 2,968 diodes and then 33 after the repairs, the clock stage 11 and
+the timing ECO 7, 3,019 in all, beside 151 from the router's antenna
+repair; no diode has a gap of one or two sites to a neighbour. The SRAM
+diodes stand in one row (2,366), two (126) or three (4) below or above
+their pins. One gate, ``hold18392/A`` on ``stat_rdata[103]`` (a hold
+buffer that ``u_if3`` drives, in the spine beside its east pins), has its
+diodes farther than 25 um away (``edge_diodes_eco.rpt``); the strict
+reading found nothing at it. The timing ECO took two rounds: the first
+repaired hold (-0.148 ns with the test controls free), the second upsized
+three fanout buffers at up to 0.38 pF against 0.30 pF, and the third
+reading was setup +0.488 ns and hold +0.036 ns with no miss.
+
+``make THREADS=4 signoff-bank SIGNOFF_FLAGS=--record`` gave ``SIGNOFF
+PASS dbbc_bank: 30 passed`` (``signoff_dbbc_bank.txt``): setup +0.629 ns,
+hold +0.062 ns, static IR drop 0.212%, port-register skew 0.220 ns,
+clock-pin slew 75 ps, 318.6 mW. The own checks of ``make signoff`` then ran
+as make targets of their own in the same checkout, since the whole target
+would have repeated the partition's sign-off (R23, whose inputs 3914d00
+leaves as they were) before the top's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - ``clock-slew``, ``partition-targets``, ``outline``
+     - PASS (utilisation 58.40% at the floorplan, 68.06% routed; channel
+       29.82 um)
+   * - ``clock-targets``
+     - PASS: insertion 4.641 ns, skew 0.557 ns
+   * - ``flat-timing``
+     - FAIL: with sign-off's cell Liberty setup +0.164 ns, hold +0.183 ns
+       (slow) and +0.062 ns (fast); with the kit's newer one setup
+       -0.001 ns at ``u_if1/u_requant.g_tuner[0].g_state[1].count_i_reg[13]_reg/D``
+       (arrival 11.652 ns, required 11.651 ns), hold +0.138 ns and
+       +0.033 ns
+   * - ``xprop-final``
+     - PASS: no unknown at an output after reset
+   * - ``reset-sweep``
+     - PASS: no fault in 1,657 runs
+   * - ``scan-sim``
+     - PASS: 182,169 bits in the partition and 888,723 at the top, no mismatch
+   * - ``audit``
+     - PASS: no removed cell in any stage group (``runs/audit``)
+   * - ``antenna-strict``
+     - FAIL: three top gates at 202.4, 201.0 and 200.4 (A3,
+       :doc:`antenna_strict`)
+
+Release 1.3 is therefore signed off by ``signoff`` at both levels (R23,
+R25) and misses two of its own checks: the strict antenna reading, by
+three plain top gates at up to 202.4 against 200, and flat setup with the
+kit's cell Liberty, by 1 ps at a partition count path whose margin was
+3 ps in release 1.2. Neither was repaired: each needs another routing
+round of the top and a new sign-off run.

@@ -3,19 +3,19 @@ dbbc_bank,bench_cycles,105525
 dbbc_bank,bench_cycles_per_payload_word,8
 dbbc_bank,bench_window_end_ns,826587
 dbbc_bank,bench_window_start_ns,280410
-dbbc_bank,cell_area_um2,774743
+dbbc_bank,cell_area_um2,777049
 dbbc_bank,core_area_um2,8.78387e+06
 dbbc_bank,die_area_um2,8.81676e+06
 dbbc_bank,excepted_endpoints,12739
 dbbc_bank,exceptions,11
-dbbc_bank,hold_slack_ns,0.052705
+dbbc_bank,hold_slack_ns,0.062375
 dbbc_bank,max_delays_ns,48.333
 dbbc_bank,period_ns,8.333
-dbbc_bank,power_mw,318.144
-dbbc_bank,setup_slack_ns,0.567979
+dbbc_bank,power_mw,318.583
+dbbc_bank,setup_slack_ns,0.629067
 dbbc_bank,synth_cells,17005
 dbbc_bank,timed_endpoints,40282
-dbbc_bank,wire_length_um,2.61928e+06
+dbbc_bank,wire_length_um,2.62569e+06
 dbbc_bank_eco1,bench_cycles,105525
 dbbc_bank_eco1,bench_cycles_per_payload_word,8
 dbbc_bank_eco1,bench_window_end_ns,826587

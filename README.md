@@ -11,7 +11,7 @@ fab's approved subset of the standard cells, at 120 MHz, in two levels:
 the IF partition `dbbc_if`, hardened once and placed four times, and the
 top `dbbc_bank`.
 
-![Routed top level, run R24](runs/pictures/dbbc_bank_final.png)
+![Routed top level, run R25](runs/pictures/dbbc_bank_final.png)
 
 The specification is in [doc/plan.rst](doc/plan.rst), the ports,
 registers and packet formats in [doc/interface.rst](doc/interface.rst),
@@ -36,18 +36,35 @@ is laid out afresh from its route stage on
 ([runs/release_1_3.rst](runs/release_1_3.rst),
 [runs/antenna_strict.rst](runs/antenna_strict.rst)).
 
-Release 1.3 is not yet signed off. Its partition is: run R23, within
-`make THREADS=4 signoff SIGNOFF_FLAGS=--record` in the checkout at
-c97ecb7 (run M6), gave `SIGNOFF PASS` with 28 checks on a partition built
-there from an empty build folder. M6's top (R24) failed sign-off's `drc`
-at 16 places where two diodes stood two sites apart in an SRAM keepout,
-with no filler between them, so that their NWells stood 0.48 um apart
-against the 0.62 um of NW.b; every other check of R24 passed, and the
-strict antenna reading of its layout (run A2) found no gate over 200.
-3914d00 keeps one or two sites from opening beside a diode; its top (run
-R25) was being laid out when this was written, and its sign-off and the
-own checks on it are open. The table below gives release 1.2's figures
-(run M5) until R25 replaces them.
+Release 1.3 passes `signoff` at both levels: the partition by run R23
+(`SIGNOFF PASS`, 28 checks), within `make THREADS=4 signoff
+SIGNOFF_FLAGS=--record` in the checkout at c97ecb7 (run M6), and the top
+of 3914d00 by run R25 (`make THREADS=4 signoff-bank
+SIGNOFF_FLAGS=--record`, `SIGNOFF PASS`, 30 checks), both in both modes
+with `lock` and the locked goals. Both were built in this checkout from a
+build folder that began empty, make redoing each stage whose inputs
+changed; neither ran in a fresh clone. M6's own top (R24) failed `drc` at
+16 places where two diodes stood two sites apart in an SRAM keepout, so
+that their NWells stood 0.48 um apart against the 0.62 um of NW.b;
+3914d00 keeps such gaps from opening. The own checks ran on R25 as make
+targets of their own, and two of them fail, so release 1.3 is not closed:
+
+- `antenna-strict` (run A3): three plain top gates, `_22490_`,
+  `_24048_` and `_19704_`, at 202.4, 201.0 and 200.4 against 200. No SRAM
+  gate, partition gate or gate that a partition drives is over 200.
+- `flat-timing` with the kit's newer cell Liberty: setup -0.001 ns at a
+  count register of `u_if1`'s requantizer (+0.164 ns with sign-off's).
+
+The clock targets, partition targets, outline, four-state check, reset
+sweep, `clock-slew`, the audit by stage (no removed cell) and the scan
+shift through every chain (182,169 bits in the partition and 888,723 at
+the top, no mismatch) passed. The figures below are R23's, R25's
+and the own checks' at 3914d00 unless the table names another run
+([runs/release_1_3.rst](runs/release_1_3.rst)).
+
+Release 1.2 was signed off by run M5, `make THREADS=4 signoff
+SIGNOFF_FLAGS=--record` in a fresh clone with an empty build folder
+(partition R21, top R22; [runs/make_signoff.rst](runs/make_signoff.rst)).
 
 Release 1.2 repairs four faults of the top's RTL and lays the top out
 afresh: a statistics packet could carry the next epoch's count, a write to
@@ -70,50 +87,30 @@ The release 1.1 ECO, which the new layout no longer needs, stays in the
 tree outside the build and CI: `flow/eco.mk` and `flow/eco/channel_enable/`
 build and sign off release 1.1 at commit a062f62.
 
-Release 1.2 is signed off by run M5: `make THREADS=4 signoff
-SIGNOFF_FLAGS=--record` in a fresh clone beside the workspace, with an
-empty build folder ([runs/make_signoff.rst](runs/make_signoff.rst)). The
-clone was made at d6dac1e; when the workspace's run showed two capacitance
-misses in the top's routed ECO stage, the clone was updated to bd6a0d6,
-whose only change to the build was that stage's script, and make redid the
-top from that stage on, as its content stamps showed. Both levels gave
-`SIGNOFF PASS` in both modes, the partition with 28 checks passed (run
-R21) and the top with 30 (run R22), with `lock` and the locked goals, and
-`record` not applicable because the run wrote its figures into
-`runs/signoff.csv`. Every own check of the run passed: flat timing over
-both levels with both cell Liberties, the clock targets, the partition's
-utilisation and channels, the audit by stage, the scan shift through every
-chain (182,169 bits in the partition and 888,723 at the top, no mismatch),
-the four-state check, the outline check and the timed sweep of the link's
-resets, and the run ended `signoff: PASS`. The figures below are M5's
-unless the table names another run. The function checks were run again on
-b7cd71b, which adds one bench case: `lock`, `design`, `bench`, `coverage`
-and `mutants` passed there too, with 27 of 30 mutants caught instead of
-26.
-
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| setup, `smp_clk` 120 MHz, slow corner, 5% OCV, 250 ps | slack >= 0 | partition +0.138 ns; top +0.550 ns; flat +0.166 ns with sign-off's Liberty, +0.003 ns with the kit's | R21, R22, own check |
-| hold, slow and fast, 50 ps, both modes | slack >= 0 | partition +0.067 ns; top +0.059 ns; flat +0.185 ns (slow) and +0.059 ns (fast) with sign-off's Liberty, +0.160 ns and +0.024 ns with the kit's | R21, R22, own check |
-| insertion delay to every flop and SRAM clock pin | <= 5.1 ns | 4.539 ns flat | own check |
-| skew across both levels (aim 0.60 ns) | <= 0.7 ns | 0.560 ns flat | own check |
-| port-register skew (sign-off, with macros) | <= 0.5 ns | partition 0.090 ns; top 0.265 ns | R21, R22 |
-| clock-pin slew, typical corner | <= 150 ps | partition 108 ps; top 73 ps | R21, R22 |
-| IF input delay / stream in and out / link in and out | 3.3 / 3.75 / 8.0 ns | in the SDC; `sdc`, `constrained` and `exceptions` pass at both levels | R21, R22 |
+| setup, `smp_clk` 120 MHz, slow corner, 5% OCV, 250 ps | slack >= 0 | partition +0.138 ns; top +0.629 ns; flat +0.164 ns with sign-off's Liberty, **-0.001 ns with the kit's (miss)** | R23, R25, own check |
+| hold, slow and fast, 50 ps, both modes | slack >= 0 | partition +0.067 ns; top +0.062 ns; flat +0.183 ns (slow) and +0.062 ns (fast) with sign-off's Liberty, +0.138 ns and +0.033 ns with the kit's | R23, R25, own check |
+| insertion delay to every flop and SRAM clock pin | <= 5.1 ns | 4.641 ns flat | own check |
+| skew across both levels (aim 0.60 ns) | <= 0.7 ns | 0.557 ns flat | own check |
+| port-register skew (sign-off, with macros) | <= 0.5 ns | partition 0.090 ns (R21); top 0.220 ns | R21, R25 |
+| clock-pin slew, typical corner | <= 150 ps | partition 108 ps (R21); top 75 ps | R21, R25 |
+| IF input delay / stream in and out / link in and out | 3.3 / 3.75 / 8.0 ns | in the SDC; `sdc`, `constrained` and `exceptions` pass at both levels | R23, R25 |
 | partition utilisation | 58% | 58.40% at floorplan, 68.06% routed | own check |
 | channels between partitions | <= 30 um | 29.82 um | own check |
-| outline (locked goals) | partition <= 1,327,600 um2; top <= 8,816,800 um2 | 2,438.88 x 544.32 um; 3,756.00 x 2,347.38 um (1.600); `goals` pass | R21, R22 |
+| outline (locked goals) | partition <= 1,327,600 um2; top <= 8,816,800 um2 | 2,438.88 x 544.32 um; 3,756.00 x 2,347.38 um (1.600); `goals` pass | R23, R25 |
 | shapes past the outline | none | none in either level's GDS or LEF | own check |
-| static IR drop per rail | 3% (partition 1.0%, top 2.0%) | partition 0.101%; top 0.212% at the 736 feed points a net | R21, R22 |
+| static IR drop per rail | 3% (partition 1.0%, top 2.0%) | partition 0.101% (R21); top 0.212% at the 736 feed points a net | R21, R25 |
 | removed cells in final layouts | 0 | 0 in every stage group of both levels ([runs/audit](runs/audit)) | own check |
-| DRC, LVS, antennas, routing, electrical | clean | clean at both levels | R21, R22 |
-| throughput, `TUNERS` = 4, all channels enabled | <= 8.0 cycles per payload word | 8.0 (goal passes) | R22 |
-| latency, input register to requantized sample | <= 64 cycles, equal in all channels | 44 cycles | R21 |
-| mutants caught | 85% of 30, 70% of 20 | partition 93% and 90%; top 90% and 95% (87% and 95% in R22, before `link_replay`) | R21, b7cd71b |
+| DRC, LVS, antennas, routing, electrical | clean | clean at both levels | R23, R25 |
+| antenna ratio of the merged top, diffusion counted from the joining metal | <= 200 | **202.4, 201.0 and 200.4 at three top gates (miss)**; none at an SRAM or partition gate | A3 |
+| throughput, `TUNERS` = 4, all channels enabled | <= 8.0 cycles per payload word | 8.0 (goal passes) | R25 |
+| latency, input register to requantized sample | <= 64 cycles, equal in all channels | 44 cycles | R23 |
+| mutants caught | 85% of 30, 70% of 20 | partition 93% and 90%; top 90% and 95% | R21, R25 |
 | coverage, lines and branches | 90% | partition 98.3% and 96.4%; top 98.8% and 97.4% | R21, R22 |
 | reset crossing of the configuration link | no register of a domain changes off its clock's edge | no fault in 1,657 timed runs; 29 and 160 faulty offsets before the repair | own check |
-| power, workload, typical corner | - | top 317.6 mW; partition 68.0 mW | R22, R21 |
-| cells | about 83,000 (estimate) | 127,842 logic cells over both levels in sign-off's count | R22 |
+| power, workload, typical corner | - | top 318.6 mW; partition 68.0 mW | R25, R23 |
+| cells | about 83,000 (estimate) | 127,842 logic cells over both levels in sign-off's count | R25 |
 
 The cell count is well over the estimate of 83,000. The corrected planned
 size is about 128,000 cells at `TUNERS` = 4; [doc/plan.rst](doc/plan.rst)
@@ -157,10 +154,20 @@ Open points and weaknesses:
   and does not count them as faults.
 - The `TUNERS` 3 and 5 builds are checked by simulation only
   (`tests/tuners/run_tuners.py`); only `TUNERS` = 4 is laid out.
-- Release 1.2's top, read by the strict antenna deck, holds gates over the
-  ratio of 200 (227.1 at an SRAM address input of the workspace's R20, run
-  A1); its released layout (R22) was not read. Release 1.3's diodes are
-  the repair, and its released top is not yet signed off (see Status).
+- Miss: the strict antenna reading of release 1.3's top (A3) finds three
+  plain top gates over 200 (202.4, 201.0, 200.4), which no diode serves;
+  they lie within the 220 that the sign-off guide lets such a reading
+  leave, but not within the LEF's limit. A fix needs another routing round
+  and sign-off run.
+- Miss: flat setup with the kit's cell Liberty 0.1.4 is -0.001 ns at
+  `u_if1`'s requantizer count path (+3 ps in release 1.2); with sign-off's
+  Liberty 0.1.3 it is met by 0.164 ns.
+- Release 1.3 was built and checked in this checkout from an empty build
+  folder, not in a fresh clone, and its own checks ran as separate make
+  targets, not as one `make signoff` (see Status).
+- One hold buffer that `u_if3` drives (`hold18392`) has its diodes farther
+  than 25 um away, in the crowded spine beside `u_if3`'s east pins; the
+  strict reading finds nothing at it.
 - The strict deck's report lists only the gates at or over its limits, so
   a clean layout gives no margin figure. A diode stands within 25 um of its
   gate, and the router chooses the metal on which it joins the net, so
@@ -177,9 +184,6 @@ Open points and weaknesses:
   reset and the arbiter's statistics word load, whose arguments are in the
   test cases' notes, and channel (3,0)'s SRAM enable stuck at 1, which the
   SRAM probe checks instead (`make ci-probe`).
-- The kit's newer cell Liberty (0.1.4) reads the partition slower than
-  sign-off's (0.1.3): flat setup with it is met by 3 ps at the
-  partitions' `u_requant` count paths.
 - The top's IF input registers are clocked 0.15 to 0.5 ns after the
   register that the port budgets count from, so their hold rests on the
   routed ECO's hold buffers in the west strip.
@@ -204,15 +208,16 @@ Open points and weaknesses:
 
 ## Hand-off
 
-`make handoff` writes the views of release 1.2 into `build/handoff`: for
+`make handoff` writes the views of the current build into `build/handoff`: for
 each level GDS, LEF with antenna figures, Liberty at slow, typical and
 fast, netlist, SPEF for each corner and SDC for each mode, and a manifest
 of checksums tied to the commit and the sign-off runs. `make
 handoff-check` reads them back in KLayout and OpenSTA; on M5's build it
 passed, with every compared slack equal to sign-off's
-([runs/handoff_readback.rst](runs/handoff_readback.rst)). `make audit`
-writes the cell-list audit of each level by stage; the release runs'
-reports are in [runs/audit](runs/audit).
+([runs/handoff_readback.rst](runs/handoff_readback.rst)). Release 1.3's
+views were neither written nor read back. `make audit` writes the
+cell-list audit of each level by stage; R23's and R25's reports are in
+[runs/audit](runs/audit).
 
 ## Layout
 
