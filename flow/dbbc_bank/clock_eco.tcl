@@ -14,7 +14,7 @@ source [file join [file dirname [info script]] setup.tcl]
 source [file join $flow_dir lib parasitics.tcl]
 source [file join $flow_dir lib extract.tcl]
 source [file join [file dirname [info script]] rebalance.tcl]
-source [file join [file dirname [info script]] diodes.tcl]
+source [file join $flow_dir lib antennas.tcl]
 
 read_kit $blocks
 read_db $build_dir/6_final.odb
@@ -203,15 +203,8 @@ for {set round 1} {$round <= $rounds} {incr round} {
     filler_placement $fillers
     global_connect
     detailed_route -output_drc $build_dir/reports/clock_eco_drc.rpt -verbose 1 -droute_end_iter 10
-    set antenna_rounds 0
-    while {[check_antennas] && $antenna_rounds < 3} {
-        remove_fillers
-        repair_antennas sg13g2_antennanp -iterations 5 -allow_congestion
-        filler_placement $fillers
-        global_connect
-        detailed_route -output_drc $build_dir/reports/clock_eco_drc.rpt -verbose 1 -droute_end_iter 10
-        incr antenna_rounds
-    }
+    antenna_rounds $fillers $build_dir/reports/clock_eco_drc.rpt $build_dir/reports/antenna_margin_clock.rpt \
+        {-allow_congestion} {-droute_end_iter 10} {-allow_congestion}
     save_round clock_eco_$round
 
     # Measure again on the new wires, and keep the round only if it gained

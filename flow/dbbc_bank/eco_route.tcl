@@ -9,7 +9,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join $flow_dir lib parasitics.tcl]
 source [file join [file dirname [info script]] detour.tcl]
-source [file join [file dirname [info script]] diodes.tcl]
+source [file join $flow_dir lib antennas.tcl]
 source [file join $flow_dir lib extract.tcl]
 
 read_kit $blocks
@@ -210,16 +210,9 @@ for {set round 1} {1} {incr round} {
     # At most 10 passes: the routed database may carry shorts that the routing stage's passes left
     detailed_route -output_drc $build_dir/reports/eco_drc.rpt -verbose 1 -droute_end_iter 10
 
-    # Rerouted nets can break the antenna rule again
-    set rounds 0
-    while {[check_antennas] && $rounds < 3} {
-        remove_fillers
-        repair_antennas sg13g2_antennanp -iterations 5 -allow_congestion
-        filler_placement $fillers
-        global_connect
-        detailed_route -output_drc $build_dir/reports/eco_drc.rpt -verbose 1 -droute_end_iter 10
-        incr rounds
-    }
+    # Rerouted nets can break the antenna rule again, or come near it
+    antenna_rounds $fillers $build_dir/reports/eco_drc.rpt $build_dir/reports/antenna_margin_eco.rpt \
+        {-allow_congestion} {-droute_end_iter 10} {-allow_congestion}
     check_antennas -report_file $build_dir/reports/eco_antenna.rpt
 
 

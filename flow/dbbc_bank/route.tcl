@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] detour.tcl]
 source [file join [file dirname [info script]] rebalance.tcl]
-source [file join [file dirname [info script]] diodes.tcl]
+source [file join $flow_dir lib antennas.tcl]
 
 read_kit $blocks
 read_db $build_dir/5_balance.odb
@@ -107,17 +107,10 @@ global_connect
 # and stayed there, with a single pass of stubborn tiles taking 8 minutes or more
 detailed_route -output_drc $build_dir/reports/route_drc.rpt -verbose 1 -droute_end_iter 45
 
-# Repair the antennas that the routed wires still break, clear of the fillers, and route the
-# diodes in
-set rounds 0
-while {[check_antennas] && $rounds < 3} {
-    remove_fillers
-    repair_antennas sg13g2_antennanp -iterations 5 -allow_congestion
-    filler_placement $fillers
-    global_connect
-    detailed_route -output_drc $build_dir/reports/route_drc.rpt -verbose 1 -droute_end_iter 10
-    incr rounds
-}
+# Repair the antennas that the routed wires still break, and put a diode at each gate within the
+# margin of the limit (antennas.tcl), clear of the fillers, and route the diodes in
+antenna_rounds $fillers $build_dir/reports/route_drc.rpt $build_dir/reports/antenna_margin.rpt \
+    {-allow_congestion} {-droute_end_iter 10} {-allow_congestion}
 check_antennas -report_file $build_dir/reports/antenna.rpt
 report_edge_diodes $build_dir/reports/edge_diodes.rpt
 

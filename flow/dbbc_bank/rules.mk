@@ -55,7 +55,7 @@ $(BANK)/5_balance.odb: $(BANK)/5_balance.stamp
 	$(OPENROAD) -log $(BANK)/balance.log flow/dbbc_bank/balance.tcl
 
 $(BANK)/6_final.stamp: $(BANK)/5_balance.odb $(BANK)/dbbc_if.lef FORCE
-	@$(STAMP) $@ $< $(BANK)/dbbc_if.lef $(BANK_VIEWS) $(FLOW_LIB) flow/dbbc_bank/setup.tcl flow/dbbc_bank/detour.tcl flow/dbbc_bank/rebalance.tcl flow/dbbc_bank/diodes.tcl flow/dbbc_bank/route.tcl $(BANK_SDC)
+	@$(STAMP) $@ $< $(BANK)/dbbc_if.lef $(BANK_VIEWS) $(FLOW_LIB) flow/dbbc_bank/setup.tcl flow/dbbc_bank/detour.tcl flow/dbbc_bank/rebalance.tcl flow/lib/diodes.tcl flow/lib/antennas.tcl flow/dbbc_bank/route.tcl $(BANK_SDC)
 
 $(BANK)/6_final.odb: $(BANK)/6_final.stamp
 	$(OPENROAD) -log $(BANK)/route.log flow/dbbc_bank/route.tcl
@@ -63,7 +63,7 @@ $(BANK)/6_final.odb: $(BANK)/6_final.stamp
 # Clock balance on the routed database, measured on extracted wires
 $(BANK)/6_clock.stamp: $(BANK)/6_final.odb $(IF)/clock_latency.txt FORCE
 	@$(STAMP) $@ $< $(IF)/clock_latency.txt $(BANK)/dbbc_if.lef $(BANK_VIEWS) $(FLOW_LIB) flow/lib/parasitics.tcl flow/dbbc_bank/setup.tcl \
-	flow/lib/extract.tcl flow/dbbc_bank/rebalance.tcl flow/dbbc_bank/diodes.tcl flow/dbbc_bank/clock_eco.tcl flow/checks/scale_spef.py $(BANK_SDC)
+	flow/lib/extract.tcl flow/dbbc_bank/rebalance.tcl flow/lib/diodes.tcl flow/lib/antennas.tcl flow/dbbc_bank/clock_eco.tcl flow/checks/scale_spef.py $(BANK_SDC)
 
 $(BANK)/6_clock.odb: $(BANK)/6_clock.stamp
 	$(OPENROAD) -log $(BANK)/clock_eco.log flow/dbbc_bank/clock_eco.tcl
@@ -71,7 +71,7 @@ $(BANK)/6_clock.odb: $(BANK)/6_clock.stamp
 # Timing ECO on the routed database; its result is the top's final layout
 $(BANK)/7_eco.stamp: $(BANK)/6_clock.odb FORCE
 	@$(STAMP) $@ $< $(BANK)/dbbc_if.lef $(BANK_VIEWS) $(FLOW_LIB) flow/lib/parasitics.tcl flow/dbbc_bank/setup.tcl flow/dbbc_bank/detour.tcl \
-	flow/lib/extract.tcl flow/dbbc_bank/diodes.tcl flow/dbbc_bank/eco_route.tcl flow/checks/scale_spef.py $(BANK_SDC)
+	flow/lib/extract.tcl flow/lib/diodes.tcl flow/lib/antennas.tcl flow/dbbc_bank/eco_route.tcl flow/checks/scale_spef.py $(BANK_SDC)
 
 $(BANK)/7_eco.odb: $(BANK)/7_eco.stamp
 	$(OPENROAD) -log $(BANK)/eco_route.log flow/dbbc_bank/eco_route.tcl

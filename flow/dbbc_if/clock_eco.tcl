@@ -10,6 +10,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join $flow_dir lib parasitics.tcl]
 source [file join $flow_dir lib extract.tcl]
+source [file join $flow_dir lib antennas.tcl]
 
 read_kit
 read_db $build_dir/6_route.odb
@@ -134,15 +135,10 @@ proc place_and_route {placed} {
     filler_placement $::fillers
     global_connect
     detailed_route -output_drc $::build_dir/reports/clock_eco_drc.rpt -verbose 1 -droute_end_iter 10
-    set rounds 0
-    while {[check_antennas] && $rounds < 3} {
-        remove_fillers
-        repair_antennas sg13g2_antennanp -iterations 5
-        filler_placement $::fillers
-        global_connect
-        detailed_route -output_drc $::build_dir/reports/clock_eco_drc.rpt -verbose 1 -droute_end_iter 10
-        incr rounds
-    }
+    # The antennas that the new wires break, and a diode at each gate within the margin of the
+    # limit (antennas.tcl)
+    antenna_rounds $::fillers $::build_dir/reports/clock_eco_drc.rpt $::build_dir/reports/antenna_margin.rpt \
+        {} {-droute_end_iter 10} {}
 }
 
 proc open_change {} {
@@ -200,19 +196,19 @@ if {$after > $before - 0.005} {
     exit
 }
 
-# Repair the setup and hold that the pads moved, on the extracted wires, with the test controls
+# Repair the setup that the pads moved, up to the partition's margin, and hold, on the extracted wires, with the test controls
 # free for hold as at routing
 set setup [worst_slack -max]
 unset_case_analysis [get_ports {test_mode scan_en}]
 set hold [worst_slack -min]
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 puts [format "clock_eco: balanced setup %.3f ns, hold %.3f ns" $setup $hold]
-if {$setup >= 0 && $hold >= 0} {
+if {$setup >= $setup_margin && $hold >= 0} {
     copy_stage clock_eco_1
     exit
 }
 set placed [open_change]
-repair_timing -setup -repair_tns 100
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 unset_case_analysis [get_ports {test_mode scan_en}]
 repair_timing -hold -hold_margin 0.05
 set_case_analysis 0 [get_ports {test_mode scan_en}]

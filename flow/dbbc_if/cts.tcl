@@ -142,10 +142,10 @@ set_propagated_clock [all_clocks]
 set_max_transition $clock_slew -clock_path [all_clocks]
 estimate_parasitics -placement
 
-# Repair setup at the slow corner, then hold at the slow and fast corners with a small margin,
+# Repair setup at the slow corner with the partition's margin, then hold at the slow and fast corners with a small margin,
 # with the test controls free so that shift paths get their hold repair too
 unset_case_analysis [get_ports {test_mode scan_en}]
-repair_timing -setup -repair_tns 100
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin 0.05
 detailed_placement
 check_placement -verbose

@@ -51,8 +51,8 @@ $(IF)/6_route.odb: $(IF)/6_route.stamp
 
 # Clock balance and timing repair on the routed database, measured on extracted wires
 $(IF)/6_final.stamp: $(IF)/6_route.odb FORCE
-	@$(STAMP) $@ $< $(FLOW_LIB) flow/dbbc_if/setup.tcl flow/lib/parasitics.tcl flow/lib/extract.tcl flow/dbbc_if/clock_eco.tcl \
-	flow/checks/scale_spef.py $(IF_SDC)
+	@$(STAMP) $@ $< $(FLOW_LIB) flow/dbbc_if/setup.tcl flow/lib/parasitics.tcl flow/lib/extract.tcl flow/lib/diodes.tcl \
+	flow/lib/antennas.tcl flow/dbbc_if/clock_eco.tcl flow/checks/scale_spef.py $(IF_SDC)
 
 $(IF)/6_final.odb: $(IF)/6_final.stamp
 	$(OPENROAD) -log $(IF)/clock_eco.log flow/dbbc_if/clock_eco.tcl

@@ -30,5 +30,11 @@ set max_signal_layer Metal4
 set pin_layer_sides Metal3
 set pin_layer_ends Metal2
 
+# Setup margin of the repairs after the tree, in ns. At the top the partition's clock pin sees the
+# top's tree, so a path that meets by a few picoseconds alone can fail in one instance and pass in
+# another under flat timing; the margin keeps every internal path positive in all four instances
+# with either cell Liberty.
+set setup_margin 0.1
+
 # Placement
 set place_density 0.70

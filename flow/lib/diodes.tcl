@@ -78,20 +78,23 @@ proc diode_served {iterm} {
     return 0
 }
 
-proc diode_create {net} {
+proc diode_create {net {prefix edge_diode}} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster $::diode_master_name]
     if {$master eq "NULL"} { utl::error FLOW 42 "diodes: no master $::diode_master_name" }
-    while {[$block findInst edge_diode_$::diode_count] ne "NULL"} { incr ::diode_count }
-    set inst [odb::dbInst_create $block $master edge_diode_$::diode_count]
+    if {![info exists ::diode_count]} { set ::diode_count 0 }
+    while {[$block findInst ${prefix}_$::diode_count] ne "NULL"} { incr ::diode_count }
+    set inst [odb::dbInst_create $block $master ${prefix}_$::diode_count]
     incr ::diode_count
     [$inst findITerm A] connect $net
     return $inst
 }
 
 # The rows, and the x spans of the placed standard cells in each, keyed by the row's lower y:
-# read once per call of edge_diodes and kept up to date as diodes are put down
-proc diode_index {} {
+# read once per call of edge_diodes and kept up to date as diodes are put down. With
+# avoid_blockages, the hard placement blockages count as taken too, so that no diode stands in a
+# keepout.
+proc diode_index {{avoid_blockages 0}} {
     set block [ord::get_db_block]
     set ::diode_rows {}
     foreach row [$block getRows] {
@@ -103,6 +106,17 @@ proc diode_index {} {
         if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] in {NONE UNPLACED}} continue
         set box [$inst getBBox]
         dict lappend ::diode_spans [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+    if {$avoid_blockages} {
+        foreach blockage [$block getBlockages] {
+            if {[$blockage isSoft]} continue
+            set outline [$blockage getBBox]
+            foreach row $::diode_rows {
+                lassign $row x0 y0 x1 y1
+                if {$y1 <= [$outline yMin] || $y0 >= [$outline yMax]} continue
+                dict lappend ::diode_spans $y0 [list [$outline xMin] [$outline xMax]]
+            }
+        }
     }
 }
 
