@@ -91,8 +91,8 @@ HANDOFF_MODES := func shift
 KLAYOUT_MAP := $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
 
 # Names of the sign-off runs in the run table; renew them with each whole run
-IF_RUN := R21
-BANK_RUN := R22
+IF_RUN := R26
+BANK_RUN := R27
 
 TOP_GDS := $(BANK)/7_eco.gds
 TOP_NETLIST := $(BANK)/7_eco.v

@@ -5,18 +5,28 @@ Release 1.3
 -----------
 
 Release 1.3 puts an antenna diode beside every gate at the top's hardened
-blocks' edges and makes the strict antenna reading a step of ``make
-signoff``. The RTL, the benches and the partition's flow are release
-1.2's; the top's layout changes from its route stage on
+blocks' edges, gives every gate near the antenna limit a diode of its own
+at both levels, keeps a setup margin in the partition, and makes the
+strict antenna reading a step of ``make signoff``. The RTL and the benches
+are release 1.2's; both levels are laid out again
 (:doc:`../runs/release_1_3`).
 
 * The top's route stage puts an ``sg13g2_antennanp`` beside each SRAM
   input, each partition input and each top gate that a partition output
   drives (2,968 gates), FIRM on the free site nearest the gate; the clock
   and timing ECO stages add one for each gate that a repair moves to a new
-  net (``flow/dbbc_bank/diodes.tcl``). The SRAM and partition views carry
-  only part of the metal behind their pins, so OpenROAD's antenna repair
-  cannot judge these gates.
+  net (``flow/lib/diodes.tcl``). The SRAM and partition views carry only
+  part of the metal behind their pins, so OpenROAD's antenna repair cannot
+  judge these gates.
+* After detailed routing, the antenna rounds of both levels
+  (``flow/lib/antennas.tcl``) repair the nets that OpenROAD's check
+  reports and then put a diode beside each gate pin whose cumulative metal
+  ratio on any layer is 190 or more, 5% under the LEF's 200: the check and
+  the kit's deck read a ratio up to about 1.5% apart.
+* The partition's setup repairs in the tree stage and in the clock ECO on
+  extracted wires work to a margin of 0.1 ns, so that each of the four
+  instances keeps its internal paths positive at the top, with either
+  cell Liberty.
 * ``make antenna-strict`` runs a copy of the kit's antenna deck in which a
   driver's or diode's diffusion counts only from the metal that joins it,
   on the top's merged GDS, and fails on any gate over the ratio of 200. It
@@ -28,22 +38,21 @@ signoff``. The RTL, the benches and the partition's flow are release
 Sign-off
 ~~~~~~~~
 
-Both levels pass ``signoff``: the partition by run R23 (``SIGNOFF PASS``,
-28 checks), within ``make THREADS=4 signoff SIGNOFF_FLAGS=--record`` in
-the checkout at c97ecb7 (run M6), and the top of 3914d00 by run R25
-(``make THREADS=4 signoff-bank SIGNOFF_FLAGS=--record``, ``SIGNOFF PASS``,
-30 checks). Both were laid out in a checkout whose build folder began
-empty on the build machine, make redoing each stage whose inputs changed,
-and not in a fresh clone. M6's own top, R24, failed ``drc`` at 16 NW.b
-gaps between diodes, which 3914d00 removes. The own checks ran on R25 as
-make targets of their own (:doc:`../runs/release_1_3`), and two failed:
+Both levels pass ``signoff`` at ba5a500: the partition by run R26 (``make
+THREADS=4 signoff-if SIGNOFF_FLAGS=--record``, ``SIGNOFF PASS``, 28
+checks) and the top by run R27 (``make THREADS=4 signoff-bank
+SIGNOFF_FLAGS=--record``, ``SIGNOFF PASS``, 30 checks). Both were laid out
+in a checkout whose build folder held the previous layouts, make redoing by
+content each stage whose inputs changed, and not in a fresh clone. The
+other steps of ``make signoff`` ran on R26 and R27 as make targets of
+their own, and all pass:
 
 .. code-block:: text
 
    SIGNOFF PASS dbbc_if: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
    SIGNOFF PASS dbbc_bank: 30 passed; not applicable: frozen, rebuilt, faults, record
-   antenna-strict: FAIL: 6 gate shapes over the limit of 200
-   flat-timing: FAIL (kit/func/slow_1p08V_125C)
+   antenna-strict: PASS: no gate shape over the limit of 200
+   flat-timing: PASS
 
 .. list-table::
    :header-rows: 1
@@ -54,36 +63,32 @@ make targets of their own (:doc:`../runs/release_1_3`), and two failed:
      - Run
    * - setup, slow corner
      - slack >= 0
-     - partition +0.138 ns, top +0.629 ns; flat +0.164 ns (sign-off's Liberty) and -0.001 ns (the kit's)
-     - R23, R25, own check
+     - partition +0.260 ns, top +0.579 ns; flat +0.286 ns (sign-off's Liberty) and +0.114 ns (the kit's)
+     - R26, R27, own check
    * - hold, both corners and modes
      - slack >= 0
-     - partition +0.067 ns, top +0.062 ns; flat +0.183 ns and +0.062 ns (sign-off's Liberty), +0.138 ns and +0.033 ns (the kit's)
-     - R23, R25, own check
+     - partition +0.067 ns, top +0.047 ns; flat +0.213 ns and +0.037 ns (sign-off's Liberty), +0.146 ns and +0.021 ns (the kit's)
+     - R26, R27, own check
    * - insertion delay, skew, flat
      - <= 5.1 ns, <= 0.7 ns
-     - 4.641 ns, 0.557 ns
+     - 4.740 ns, 0.543 ns
      - own check
-   * - port-register skew, clock-pin slew
-     - <= 0.5 ns, <= 150 ps
-     - top 0.220 ns, 75 ps
-     - R25
    * - static IR drop, top
      - 2.0%
-     - 0.212%
-     - R25
+     - 0.211%
+     - R27
    * - DRC, LVS, routing, antennas, electrical
      - clean
      - clean at both levels
-     - R23, R25
+     - R26, R27
    * - antenna ratio, merged top, diffusion counted from the joining metal
      - <= 200
-     - 202.4, 201.0 and 200.4 at three top gates; no SRAM or partition gate
-     - A3
+     - no gate over 200
+     - A4
    * - power, workload, typical corner
      - reported
-     - 318.6 mW
-     - R25
+     - 317.8 mW
+     - R27
 
 The pending list is empty.
 
@@ -95,20 +100,26 @@ antenna reading of release 1.2's top, which the diodes close. Release 1.3
 adds these:
 
 * The strict deck's report lists only the gates at or over its limits, so
-  a clean layout gives no margin figure.
+  a clean layout gives no margin figure; the margin of the diodes rests on
+  OpenROAD's reading, which put three gates that the deck read at 200.4 to
+  202.4 at 199.1 to 199.8.
 * A diode stands within 25 um of its gate; the router chooses the metal on
   which it joins the net, so the strict reading of the final layout, not
-  the placement, shows that it protects the gate.
+  the placement, shows that it protects the gate. Nine gates of the final
+  top, eight IF data inputs of ``u_if2`` and one hold buffer, have their
+  diodes farther than 25 um away.
+* The antenna rounds stop after three; a gate still within the margin
+  then stays, and is listed in the stage's log.
+* The antenna rounds' incremental global route is given no congestion
+  report file, and OpenROAD then writes its congestion report, when there
+  is one, to a file with an unreadable name in the working folder. The
+  files are not results of the flow.
 * The diodes in front of an SRAM stand in the keepout kept clear for its
   pins' wires: 156 diodes in one to three rows, 2.5 um or more from each
   SRAM.
-* The strict antenna reading fails at three plain top gates (202.4, 201.0
-  and 200.4), which no diode serves; the LEF's limit is 200.
-* Flat setup with the kit's cell Liberty 0.1.4 misses by 1 ps
-  (-0.001 ns) at a partition count path; with sign-off's it is met by
-  0.164 ns.
-* One hold buffer that ``u_if3`` drives has its diodes farther than 25 um
-  away, in the crowded spine beside ``u_if3``'s east pins.
+* The top's sign-off hold fell from +0.062 ns (R25) to +0.047 ns and flat
+  hold at the fast corner from +0.062 ns to +0.037 ns with sign-off's
+  Liberty and from +0.033 ns to +0.021 ns with the kit's; each is met.
 * Release 1.3 was built and checked in the checkout, not in a fresh clone,
   and its own checks ran as separate make targets, not as one ``make
   signoff``.

@@ -514,6 +514,40 @@ means the stage does not give the figure.
      - -
      - -
      - :doc:`antenna_strict`
+   * - R26
+     - ``dbbc_if``
+     - whole sign-off (``make signoff-if``) of the partition of ba5a500,
+       laid out in the checkout with a setup margin of 0.1 ns and margin
+       diodes: SIGNOFF PASS, 28 checks
+     - +0.260
+     - 0
+     - +0.067
+     - -
+     - 0
+     - 896,300
+     - :doc:`release_1_3`
+   * - R27
+     - ``dbbc_bank``
+     - whole sign-off (``make signoff-bank``) of the top of ba5a500, on
+       R26's partition: SIGNOFF PASS, 30 checks
+     - +0.579
+     - 0
+     - +0.047
+     - -
+     - 0
+     - 775,876
+     - :doc:`release_1_3`
+   * - A4
+     - ``dbbc_bank``
+     - ``make antenna-strict`` on R27's merged layout: PASS, no gate in
+       the deck's report
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`antenna_strict`
 
 Areas of synthesis runs are cell areas from Yosys, those of placement are
 the placed cell area with macros (the top counts its partitions and
@@ -543,4 +577,4 @@ free; their DRC count is the ECO's detailed route's at its end. R18's
 figures are its whole sign-off run's, its area the top's own cells. M4's
 slack is the rebuilt release top's routed ECO's at its end. R19's, R20's
 and M5's figures are their whole sign-off runs' (M5's the top's, R22), their
-areas sign-off's cell area of the level's own cells; so are R23's to R25's.
+areas sign-off's cell area of the level's own cells; so are R23's to R27's.

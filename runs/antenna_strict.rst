@@ -21,7 +21,7 @@ The diodes
 ----------
 
 The top's route stage puts an ``sg13g2_antennanp`` beside every gate at a
-hardened block's edge (``flow/dbbc_bank/diodes.tcl``): each SRAM input (16
+hardened block's edge (``flow/lib/diodes.tcl``): each SRAM input (16
 SRAMs, 156 inputs each), each partition input, and each top gate that a
 partition output drives, 2,968 gates in all. Each diode stands on the free
 site nearest its gate and is FIRM, so that no legalisation moves it away:
@@ -34,19 +34,27 @@ on the balance stage's legal placement, before its first global route, and
 again, after its repairs, for each gate that a repair moved to a new net;
 the clock and timing ECO stages do the same after their placement.
 ``report_edge_diodes`` lists each gate that no diode on its net serves
-within 25 um.
+within 25 um. After detailed routing, the antenna rounds of both levels
+(``flow/lib/antennas.tcl``) put a diode beside each gate pin that
+OpenROAD's check reads at 190 or more of the cumulative limit of 200,
+since the check and the strict deck read a ratio up to about 1.5% apart
+(run A3 below).
 
 In R24, the top of run M6, the route stage added 2,968 diodes and then 34
 (5 SRAM, 22 partition, 7 gate), the clock stage 9 and the timing ECO 3, so
 the top holds 3,014 of them, beside 146 that the router's antenna repair
 added. Every one of the 2,968 gates had a diode within 25 um at the end
-(``build/dbbc_bank/reports/edge_diodes_eco.rpt``).
+(``build/dbbc_bank/reports/edge_diodes_eco.rpt``). R27, the top of
+ba5a500, holds 3,110 edge diodes, 11 margin diodes and 125 from the
+router's repair; nine of the 2,968 gates, eight IF data inputs of
+``u_if2`` and one hold buffer on ``stat_rdata[73]``, have their diodes
+farther than 25 um away.
 
 .. image:: pictures/dbbc_bank_sram_diodes.png
    :alt: Diodes (red) in the first three rows below the address and control
          pins of SRAM (1,1), 60 um by 50 um, with the Metal2 to Metal4 wires
 
-The picture shows a 60 by 50 um window of R25's final DEF below SRAM (1,1),
+The picture shows a 60 by 50 um window of R27's final DEF below SRAM (1,1),
 where its address and control pins lie closest together (``flow/lib/picture.py
 --window 3190 1490 3250 1540 --mark sg13g2_antennanp``).
 
@@ -100,8 +108,8 @@ it now prints 'none reported', and fails when the deck's log shows no gate
 poly read or a cumulative metal rule not run. R24 failed sign-off's
 ``drc`` at 16 gaps between diodes, so it is not the released top.
 
-Run A3: release 1.3's top (R25)
--------------------------------
+Run A3: the first signed-off top with diodes (R25)
+--------------------------------------------------
 
 A3 is ``make antenna-strict`` at 3914d00 on the merged GDS of R25, the
 top that sign-off passed (8,462,108 gate poly shapes read, about 21
@@ -138,7 +146,25 @@ drives: no gate of the kind that A1 found is left. The three are plain top
 gates, like A1's mux at 201.0, which OpenROAD's check, sign-off's
 ``antenna`` check and the kit's deck pass. They lie within the 220 that
 the sign-off guide lets a strict reading leave standing, but over the
-LEF's 200, so the check fails and they stand as a miss of release 1.3.
-Their nets were not traced and no diode was added for them: a fix needs
-another routing round and sign-off run, which did not fit in the time
-left.
+LEF's 200, so the check failed.
+
+OpenROAD's ``check_antennas -verbose`` on R25's database put the same
+three gates at 199.79 (``_22490_/A``, Metal4), 199.57 (``_19704_/B``,
+Metal3) and 199.09 (``_24048_/A``, Metal2), just under 200, with 16 more
+gate pins of the top between 190 and 198. ba5a500 puts a diode at each
+gate pin at 190 or more after detailed routing (:doc:`release_1_3`).
+
+Run A4: the top of ba5a500 (R27)
+--------------------------------
+
+A4 is ``make antenna-strict`` at ba5a500 on the merged GDS of R27, the
+top that sign-off passed (8,461,104 gate poly shapes read, about 21
+minutes):
+
+.. code-block:: text
+
+   antenna-strict: 8461104 gate poly shapes read; 0 gate shapes in the deck's report, which lists those at or over a limit: 0 over 200, 0 over 220, largest ratio none reported
+   antenna-strict: PASS: no gate shape over the limit of 200
+
+The top's routing stages had left no gate pin at 190 or more in
+OpenROAD's reading; the partition's clock ECO none either.

@@ -334,3 +334,33 @@ tree carried the ``runs/signoff.csv`` that the run had just recorded:
 The partition alone still reads -0.030 ns of setup with the kit's Liberty,
 recorded and not compared. The clock and scan tables of the integration
 notes were written again from this package (``make handoff-doc``).
+
+Release 1.3, runs R26 and R27
+-----------------------------
+
+``make THREADS=4 handoff-check`` ran in the checkout at ba5a500 after R26
+and R27, with the run names R26 and R27 set in the Makefile (uncommitted
+at the time, so the manifest marks the tree dirty). make wrote the top's
+fast and typical views, which were missing, and the package. Both layouts
+read back (``readback_layout: PASS`` for both levels), the 22 files
+matched their checksums, and every compared slack equalled sign-off's
+within 0.1 ps:
+
+.. code-block:: text
+
+    manifest: R26 build/signoff_full_if: SIGNOFF PASS dbbc_if: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+    manifest: R27 build/signoff_full_bank: SIGNOFF PASS dbbc_bank: 30 passed; not applicable: frozen, rebuilt, faults, record
+    handoff-check:   dbbc_if    func   slow    signoff  setup  0.2600    0.2600      0.0            PASS
+    handoff-check:   dbbc_if    func   fast    signoff  hold   0.0669    0.0669      -0.0           PASS
+    handoff-check:   dbbc_bank  func   slow    signoff  setup  0.5789    0.5789      0.0            PASS
+    handoff-check:   dbbc_bank  func   fast    signoff  hold   0.0468    0.0468      0.0            PASS
+    handoff-check:   dbbc_if    func   slow    kit      setup  0.0845    0.2600      -175.5         not compared (kit Liberty)
+    handoff-check:   dbbc_if    func   fast    kit      hold   0.0293    0.0669      -37.6          not compared (kit Liberty)
+    handoff-check:   dbbc_bank  func   slow    kit      setup  0.4813    0.5789      -97.6          not compared (kit Liberty)
+    handoff-check:   dbbc_bank  func   fast    kit      hold   0.0206    0.0468      -26.2          not compared (kit Liberty)
+    handoff-check: PASS
+
+The partition alone now meets setup with the kit's Liberty by +0.085 ns,
+where release 1.2's read -0.030 ns. The clock tables of the integration
+notes were written again from this package (``make handoff-doc``); the
+scan table did not change.

@@ -11,7 +11,7 @@ fab's approved subset of the standard cells, at 120 MHz, in two levels:
 the IF partition `dbbc_if`, hardened once and placed four times, and the
 top `dbbc_bank`.
 
-![Routed top level, run R25](runs/pictures/dbbc_bank_final.png)
+![Routed top level, run R27](runs/pictures/dbbc_bank_final.png)
 
 The specification is in [doc/plan.rst](doc/plan.rst), the ports,
 registers and packet formats in [doc/interface.rst](doc/interface.rst),
@@ -24,43 +24,43 @@ release notes in [doc/release.rst](doc/release.rst).
 Release 1.3 puts an antenna diode (`sg13g2_antennanp`) beside every gate
 at the edge of the top's hardened blocks: each SRAM input, each partition
 input and each top gate that a partition output drives, 2,968 gates
-(`flow/dbbc_bank/diodes.tcl`). The SRAM and partition views carry only
-part of the metal behind their pins, so OpenROAD's antenna check and
-sign-off's pass gates that a stricter reading of the merged GDS puts over
-the ratio of 200 (227.1 at an SRAM address input of the release 1.2 flow's
-top, run A1). `make antenna-strict`, which runs the kit's antenna deck
-with a driver's or diode's diffusion counted only from the metal that
-joins it, is now a step of `make signoff` and fails on any gate over 200.
-The RTL, the benches and the partition's flow are release 1.2's; the top
-is laid out afresh from its route stage on
+(`flow/lib/diodes.tcl`). The SRAM and partition views carry only part of
+the metal behind their pins, so OpenROAD's antenna check and sign-off's
+pass gates that a stricter reading of the merged GDS puts over the ratio
+of 200 (227.1 at an SRAM address input of the release 1.2 flow's top, run
+A1). After detailed routing, both levels also put a diode beside each
+gate that OpenROAD's check reads at 190 or more (`flow/lib/antennas.tcl`),
+since that check and the kit's deck read a ratio up to about 1.5% apart.
+`make antenna-strict`, which runs the kit's antenna deck with a driver's or
+diode's diffusion counted only from the metal that joins it, is a step of
+`make signoff` and fails on any gate over 200. The partition's setup
+repairs after the tree keep a margin of 0.1 ns, so that every instance's
+internal paths stay positive at the top with either cell Liberty. The RTL
+and the benches are release 1.2's; both levels are laid out again
 ([runs/release_1_3.rst](runs/release_1_3.rst),
 [runs/antenna_strict.rst](runs/antenna_strict.rst)).
 
-Release 1.3 passes `signoff` at both levels: the partition by run R23
-(`SIGNOFF PASS`, 28 checks), within `make THREADS=4 signoff
-SIGNOFF_FLAGS=--record` in the checkout at c97ecb7 (run M6), and the top
-of 3914d00 by run R25 (`make THREADS=4 signoff-bank
-SIGNOFF_FLAGS=--record`, `SIGNOFF PASS`, 30 checks), both in both modes
-with `lock` and the locked goals. Both were built in this checkout from a
-build folder that began empty, make redoing each stage whose inputs
-changed; neither ran in a fresh clone. M6's own top (R24) failed `drc` at
-16 places where two diodes stood two sites apart in an SRAM keepout, so
-that their NWells stood 0.48 um apart against the 0.62 um of NW.b;
-3914d00 keeps such gaps from opening. The own checks ran on R25 as make
-targets of their own, and two of them fail, so release 1.3 is not closed:
-
-- `antenna-strict` (run A3): three plain top gates, `_22490_`,
-  `_24048_` and `_19704_`, at 202.4, 201.0 and 200.4 against 200. No SRAM
-  gate, partition gate or gate that a partition drives is over 200.
-- `flat-timing` with the kit's newer cell Liberty: setup -0.001 ns at a
-  count register of `u_if1`'s requantizer (+0.164 ns with sign-off's).
-
-The clock targets, partition targets, outline, four-state check, reset
-sweep, `clock-slew`, the audit by stage (no removed cell) and the scan
-shift through every chain (182,169 bits in the partition and 888,723 at
-the top, no mismatch) passed. The figures below are R23's, R25's
-and the own checks' at 3914d00 unless the table names another run
+Release 1.3 is closed at ba5a500: both levels pass `signoff`, the
+partition by run R26 (`make THREADS=4 signoff-if SIGNOFF_FLAGS=--record`,
+`SIGNOFF PASS`, 28 checks) and the top by run R27 (`make THREADS=4
+signoff-bank SIGNOFF_FLAGS=--record`, `SIGNOFF PASS`, 30 checks), both in
+both modes with `lock` and the locked goals, and every other step of
+`make signoff` passes on them: the strict antenna reading (run A4, no gate
+over 200), flat timing with both cell Liberties (setup +0.286 ns with
+sign-off's and +0.114 ns with the kit's newer one), the clock targets,
+partition targets, outline, four-state check, reset sweep, `clock-slew`,
+the audit by stage (no removed cell) and the scan shift through every
+chain. Both levels were laid out in this checkout, whose build folder held
+the previous layouts, make redoing by content each stage whose inputs
+changed; the steps ran as make targets of their own, not as one `make
+signoff`, and not in a fresh clone. The figures below are R26's, R27's
+and the own checks' at ba5a500 unless the table names another run
 ([runs/release_1_3.rst](runs/release_1_3.rst)).
+
+The first release 1.3 layouts (R23 to R25, at c97ecb7 and 3914d00) passed
+`signoff` but missed two own checks, the strict antenna reading at three
+plain top gates (up to 202.4) and flat setup with the kit's Liberty
+(-0.001 ns at a partition count path); ba5a500 repairs both.
 
 Release 1.2 was signed off by run M5, `make THREADS=4 signoff
 SIGNOFF_FLAGS=--record` in a fresh clone with an empty build folder
@@ -89,28 +89,28 @@ build and sign off release 1.1 at commit a062f62.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| setup, `smp_clk` 120 MHz, slow corner, 5% OCV, 250 ps | slack >= 0 | partition +0.138 ns; top +0.629 ns; flat +0.164 ns with sign-off's Liberty, **-0.001 ns with the kit's (miss)** | R23, R25, own check |
-| hold, slow and fast, 50 ps, both modes | slack >= 0 | partition +0.067 ns; top +0.062 ns; flat +0.183 ns (slow) and +0.062 ns (fast) with sign-off's Liberty, +0.138 ns and +0.033 ns with the kit's | R23, R25, own check |
-| insertion delay to every flop and SRAM clock pin | <= 5.1 ns | 4.641 ns flat | own check |
-| skew across both levels (aim 0.60 ns) | <= 0.7 ns | 0.557 ns flat | own check |
-| port-register skew (sign-off, with macros) | <= 0.5 ns | partition 0.090 ns (R21); top 0.220 ns | R21, R25 |
-| clock-pin slew, typical corner | <= 150 ps | partition 108 ps (R21); top 75 ps | R21, R25 |
-| IF input delay / stream in and out / link in and out | 3.3 / 3.75 / 8.0 ns | in the SDC; `sdc`, `constrained` and `exceptions` pass at both levels | R23, R25 |
-| partition utilisation | 58% | 58.40% at floorplan, 68.06% routed | own check |
+| setup, `smp_clk` 120 MHz, slow corner, 5% OCV, 250 ps | slack >= 0 | partition +0.260 ns; top +0.579 ns; flat +0.286 ns with sign-off's Liberty, +0.114 ns with the kit's | R26, R27, own check |
+| hold, slow and fast, 50 ps, both modes | slack >= 0 | partition +0.067 ns; top +0.047 ns; flat +0.213 ns (slow) and +0.037 ns (fast) with sign-off's Liberty, +0.146 ns and +0.021 ns with the kit's | R26, R27, own check |
+| insertion delay to every flop and SRAM clock pin | <= 5.1 ns | 4.740 ns flat | own check |
+| skew across both levels (aim 0.60 ns) | <= 0.7 ns | 0.543 ns flat | own check |
+| port-register skew (sign-off, with macros) | <= 0.5 ns | partition 0.092 ns; top 0.182 ns | R26, R27 |
+| clock-pin slew, typical corner | <= 150 ps | partition 118 ps; top 77 ps | R26, R27 |
+| IF input delay / stream in and out / link in and out | 3.3 / 3.75 / 8.0 ns | in the SDC; `sdc`, `constrained` and `exceptions` pass at both levels | R26, R27 |
+| partition utilisation | 58% | 58.40% at floorplan, 68.04% routed | own check |
 | channels between partitions | <= 30 um | 29.82 um | own check |
-| outline (locked goals) | partition <= 1,327,600 um2; top <= 8,816,800 um2 | 2,438.88 x 544.32 um; 3,756.00 x 2,347.38 um (1.600); `goals` pass | R23, R25 |
+| outline (locked goals) | partition <= 1,327,600 um2; top <= 8,816,800 um2 | 2,438.88 x 544.32 um; 3,756.00 x 2,347.38 um (1.600); `goals` pass | R26, R27 |
 | shapes past the outline | none | none in either level's GDS or LEF | own check |
-| static IR drop per rail | 3% (partition 1.0%, top 2.0%) | partition 0.101% (R21); top 0.212% at the 736 feed points a net | R21, R25 |
+| static IR drop per rail | 3% (partition 1.0%, top 2.0%) | partition 0.101%; top 0.211% at the 736 feed points a net | R26, R27 |
 | removed cells in final layouts | 0 | 0 in every stage group of both levels ([runs/audit](runs/audit)) | own check |
-| DRC, LVS, antennas, routing, electrical | clean | clean at both levels | R23, R25 |
-| antenna ratio of the merged top, diffusion counted from the joining metal | <= 200 | **202.4, 201.0 and 200.4 at three top gates (miss)**; none at an SRAM or partition gate | A3 |
-| throughput, `TUNERS` = 4, all channels enabled | <= 8.0 cycles per payload word | 8.0 (goal passes) | R25 |
-| latency, input register to requantized sample | <= 64 cycles, equal in all channels | 44 cycles | R23 |
-| mutants caught | 85% of 30, 70% of 20 | partition 93% and 90%; top 90% and 95% | R21, R25 |
-| coverage, lines and branches | 90% | partition 98.3% and 96.4%; top 98.8% and 97.4% | R21, R22 |
+| DRC, LVS, antennas, routing, electrical | clean | clean at both levels | R26, R27 |
+| antenna ratio of the merged top, diffusion counted from the joining metal | <= 200 | no gate over 200 | A4 |
+| throughput, `TUNERS` = 4, all channels enabled | <= 8.0 cycles per payload word | 8.0 (goal passes) | R27 |
+| latency, input register to requantized sample | <= 64 cycles, equal in all channels | 44 cycles | R26 |
+| mutants caught | 85% of 30, 70% of 20 | partition 93% and 90%; top 90% and 95% | R26, R27 |
+| coverage, lines and branches | 90% | partition 98.3% and 96.4%; top 98.8% and 97.4% | R26, R27 |
 | reset crossing of the configuration link | no register of a domain changes off its clock's edge | no fault in 1,657 timed runs; 29 and 160 faulty offsets before the repair | own check |
-| power, workload, typical corner | - | top 318.6 mW; partition 68.0 mW | R25, R23 |
-| cells | about 83,000 (estimate) | 127,842 logic cells over both levels in sign-off's count | R25 |
+| power, workload, typical corner | - | top 317.8 mW; partition 67.9 mW | R27, R26 |
+| cells | about 83,000 (estimate) | 127,842 logic cells over both levels in sign-off's count | R27 |
 
 The cell count is well over the estimate of 83,000. The corrected planned
 size is about 128,000 cells at `TUNERS` = 4; [doc/plan.rst](doc/plan.rst)
@@ -154,24 +154,35 @@ Open points and weaknesses:
   and does not count them as faults.
 - The `TUNERS` 3 and 5 builds are checked by simulation only
   (`tests/tuners/run_tuners.py`); only `TUNERS` = 4 is laid out.
-- Miss: the strict antenna reading of release 1.3's top (A3) finds three
-  plain top gates over 200 (202.4, 201.0, 200.4), which no diode serves;
-  they lie within the 220 that the sign-off guide lets such a reading
-  leave, but not within the LEF's limit. A fix needs another routing round
-  and sign-off run.
-- Miss: flat setup with the kit's cell Liberty 0.1.4 is -0.001 ns at
-  `u_if1`'s requantizer count path (+3 ps in release 1.2); with sign-off's
-  Liberty 0.1.3 it is met by 0.164 ns.
-- Release 1.3 was built and checked in this checkout from an empty build
-  folder, not in a fresh clone, and its own checks ran as separate make
-  targets, not as one `make signoff` (see Status).
-- One hold buffer that `u_if3` drives (`hold18392`) has its diodes farther
-  than 25 um away, in the crowded spine beside `u_if3`'s east pins; the
-  strict reading finds nothing at it.
+- Release 1.3 was built and checked in this checkout, whose build folder
+  held the previous layouts, not in a fresh clone, and its own checks ran
+  as separate make targets, not as one `make signoff` (see Status). The
+  partition's clock ECO stage began before the last change to
+  `flow/lib/antennas.tcl` (a pin at 98% of the antenna limit or more may
+  get a second diode); no such pin came up in that stage, and its content
+  stamp was written for the committed files without running it again
+  ([runs/release_1_3.rst](runs/release_1_3.rst)).
+- Nine gates of the final top, eight IF data inputs of `u_if2` and the
+  hold buffer `hold16540` on `stat_rdata[73]`, have their diodes farther
+  than 25 um away, in the crowded strips beside the partitions' pins; the
+  strict reading finds nothing at them.
 - The strict deck's report lists only the gates at or over its limits, so
-  a clean layout gives no margin figure. A diode stands within 25 um of its
-  gate, and the router chooses the metal on which it joins the net, so
-  only the reading of the final layout shows that it protects the gate.
+  a clean layout gives no margin figure. The diodes' margin rests on
+  OpenROAD's reading, which put the three gates that the deck read at
+  200.4 to 202.4 in R25 at 199.1 to 199.8; the flow gives a diode to each
+  gate at 190 or more. A diode stands within 25 um of its gate, and the
+  router chooses the metal on which it joins the net, so only the reading
+  of the final layout shows that it protects the gate.
+- The antenna rounds after detailed routing stop after three; a gate still
+  within the margin then stays, listed in the stage's log.
+- The antenna rounds' incremental global route is given no congestion
+  report file, and OpenROAD then writes its congestion report, when there
+  is one, to a file with an unreadable name in the working folder. Such
+  files are not results of the flow.
+- Against R25, the top's sign-off hold fell from +0.062 ns to +0.047 ns,
+  and flat hold at the fast corner from +0.062 ns to +0.037 ns with
+  sign-off's Liberty and from +0.033 ns to +0.021 ns with the kit's; each
+  is met.
 - The cycle counts at the ports that the plan and the interface give for
   each `TUNERS` (latencies, time in flight, outcome windows) are measured
   by `make port-timing` (run T1, [runs/port_timing.rst](runs/port_timing.rst)),
@@ -215,9 +226,9 @@ of checksums tied to the commit and the sign-off runs. `make
 handoff-check` reads them back in KLayout and OpenSTA; on M5's build it
 passed, with every compared slack equal to sign-off's
 ([runs/handoff_readback.rst](runs/handoff_readback.rst)). Release 1.3's
-views were neither written nor read back. `make audit` writes the
-cell-list audit of each level by stage; R23's and R25's reports are in
-[runs/audit](runs/audit).
+package, written from R26's and R27's views at ba5a500, read back alike.
+`make audit` writes the cell-list audit of each level by stage; R26's and
+R27's reports are in [runs/audit](runs/audit).
 
 ## Layout
 
@@ -258,5 +269,5 @@ four-state check, synthesis and placement of `dbbc_if`, and the floorplan
 check. The link's reset sweep runs in `make signoff`, not in CI. `.ci/run`
 calls it on a clean clone; it passed without a home folder on clean
 clones of bd6a0d6 (19 minutes, beside the release run), 9d6f05f (14
-minutes), 0deaccd (17 minutes) and 3914d00 (19 minutes, beside the top's
-layout run).
+minutes), 0deaccd (17 minutes), 3914d00 (19 minutes, beside the top's
+layout run) and ba5a500 (16 minutes, beside the top's layout run).
